@@ -15,9 +15,33 @@ repair_tie_fanout -max_fanout 16 [get_lib_pins */$tie_high_cell/H]
 remove_buffers
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
+# Unbuffer the ports that join a hardened block's pin across a channel. The
+# block's own pin buffer drives or loads the die pin, so that no cell needs
+# a place in the channel
+set channel_buffers {}
+foreach pattern $unbuffered_ports {
+  foreach port [get_ports $pattern] {
+    set net [[ord::get_db_block] findNet [get_full_name $port]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $port_buffer_cell} {
+        lappend channel_buffers [$inst getName]
+      }
+    }
+  }
+}
+if {[llength $channel_buffers] > 0} {
+  remove_buffers {*}$channel_buffers
+  puts "place: removed [llength $channel_buffers] channel port buffers"
+}
+
 # Global placement, timing driven
-global_placement -timing_driven -routability_driven -density $place_density \
-  -overflow $place_overflow -pad_left $place_padding -pad_right $place_padding
+set placement_options [list -timing_driven -density $place_density -overflow $place_overflow \
+  -pad_left $place_padding -pad_right $place_padding]
+if {$place_routability} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
 estimate_parasitics -placement
 report_stage 4_global_place
 

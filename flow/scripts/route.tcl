@@ -65,6 +65,7 @@ global_connect
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage 5_3_global_route
+write_db $out/5_3_global_route.odb
 
 # Route in detail
 detailed_route -output_drc $out/reports/5_3_route_drc.rpt -verbose 1

@@ -1,6 +1,8 @@
 # Top placement
 
-set place_density 0.55
+# The spine's cells fill about 55% of its column with their padding, so a
+# lower target spreads every unit over the column's whole height
+set place_density 0.7
 
 # Stop spreading at 20% overflow: the fenced branch registers reach their
 # lowest overflow near 0.15 long before the spine does, and at the default
@@ -13,3 +15,13 @@ set clock_routing_layers M4-M7
 set routing_adjustment 0.25
 set place_padding 1
 set detail_padding 0
+
+# The routability mode reads the partitions' obstructions as congestion and
+# inflates the spine's cells until they spread over the column; the top's
+# first global route overflowed only over the partitions
+set place_routability 0
+
+# Lanes out and ready in run straight from the die's edge to the partition's
+# outer pins across the channel, which holds no placement
+set unbuffered_ports {dn*}
+

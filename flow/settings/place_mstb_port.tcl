@@ -7,3 +7,5 @@ set clock_routing_layers M4-M6
 set routing_adjustment 0.25
 set place_padding 1
 set detail_padding 0
+set place_routability 1
+set unbuffered_ports {}

@@ -111,8 +111,9 @@ one in every gap over the macros. The M6 straps are the partition's supply
 pins. Wider M5 straps over each macro join its M4 supply bars. A check of the
 grid fails the stage on any floating part.
 
-Placement removes the synthesis buffers, buffers every port, places the cells
-with timing and routability driven global placement, repairs slew,
+Placement removes the synthesis buffers, buffers every port but the top's
+``dn*`` ports, places the cells with timing driven global placement (and
+routability driven in the partition), repairs slew,
 capacitance and fanout, and legalises. It reports the worst setup slack at SS
 with the constraints' 5% derates and uncertainty, the cells and the
 utilization, both over the whole core and over the area outside the macros
@@ -120,7 +121,11 @@ and partitions. The top's global placement stops at 20% overflow, where the
 partition's stops at 10%. The top's small fenced branch registers reach
 their lowest overflow, near 15%, long before the spine does, and at 10% they
 rise again while the spine spreads, which the placer takes for divergence.
-Legalization closes the remaining overflow at the top's low density.
+Legalization closes the remaining overflow. The top places at a target
+density of 0.7 without the routability mode. That mode reads the
+partitions' obstructions as congestion and inflates the spine's cells, which
+then spread every unit over the column's whole height (-918 ps at
+placement, against +58.6 ps without it).
 
 The picture, ``reports/4_place.png``, is drawn from the database. Each
 1.08 um square is shaded by its cell density, full colour at 80%, in the
@@ -185,8 +190,11 @@ Top floorplan
 
 The top's synthesis gives 52,400 cells (7,300 um2 after the scan swap)
 outside the partitions. The partitions fill the die's height in two rows, and
-the spine column and the outer channels hold the rest at 45% of their area
-before placement.
+the spine column holds the rest at 58% of its free area before placement,
+with the placer's one-site padding. The outer channels hold no cells. Each
+``dn*`` port joins its partition's outer pin directly across the channel, so
+the partition's own pin buffer drives the die pin, and the channels' rows are
+taken out after the power grid is built.
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +205,8 @@ before placement.
    * - die
      - 254.016 x 380.16 um
      - 147 x 1.728 um by 44 x 8.64 um: two partition rows, two 95.04 um
-       partition columns, 4.32 um outer channels for the port buffers and a
-       55.3 um spine, which holds the fenced spine cells at the placer's
-       density; at this width the M7 strap pattern has a VDD and a VSS
+       partition columns, 4.32 um outer channels for the lane wires and a
+       55.3 um spine; at this width the M7 strap pattern has a VDD and a VSS
        strap over each outer channel
    * - partitions
      - ``u_port0`` MY and ``u_port1`` R0 below, ``u_port2`` MY and
@@ -266,23 +273,19 @@ the macros and partitions.
      - +101.4 ps
      - 0 ps
    * - ``mstb``
-     - 53,075
-     - 45.8%
-     - +54.7 ps
+     - 51,222
+     - 32.8%
+     - +58.6 ps
      - 0 ps
 
-The top's worst path runs inside ``u_rx_pair1`` from a lane's word index to
-its decoder, and the next from a decoder in ``u_rx_pair0`` to the slot
-mapper's table, 125 um up the spine. The payload bus, the lanes in and out and
-the configuration and status buses meet timing. The two lane pairs hold 80%
-of the spine's cells, more than the foot of the spine can take, so the placer
-puts most of ``u_rx_pair1`` in the spine's upper band, away from its codeword
-stores.
+The top's figures come from the placement of commit 5c56643. The two lane
+pairs hold 80% of the spine's cells, more than the foot of the spine can
+take, so the placer spreads both pairs over the spine's height, beside their
+codeword stores at the foot and up to the AHB slave at the head.
 
-The static drop of the placed top is 26.5 mV on VDD (4.2%) and 17.0 mV on
-VSS (2.7%), over the top's 2%, with 304 mW in all. The worst nodes are the
-codeword stores and the cells beside them at the foot; elsewhere the drop
-reaches 17.7 mV. ``make drop-top`` therefore fails until the mesh is widened.
+The static drop of the placed top is 8.2 mV on VDD (1.30%) and 9.4 mV on
+VSS (1.49%), within the top's 2%, with 301 mW in all. The worst nodes are
+the codeword stores at the foot. The integration notes give the table.
 
 Constraints
 -----------

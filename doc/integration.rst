@@ -82,35 +82,32 @@ with ``--check build/mstb/reports`` it holds the table to the points that
 The static drop budget of 3% a rail is shared out as 2% for the top and 1%
 for each partition, because the drops of the two levels add.
 
-The figures below are an estimate from the placed top at the slow corner
-(0.63 V). They take the vectorless power of the top's cells (44.5 mW) and
-the required power of the macros and partitions (260 mW), and the routed
-design will differ.
-
-.. list-table:: Static drop of the placed top
+.. list-table:: Static drop of the placed top, commit 5c56643
    :header-rows: 1
 
    * - Region
      - VDD
      - VSS
    * - Partitions' supply pins
-     - 4.3 mV
+     - 4.0 mV
      - 3.9 mV
-   * - Spine
-     - 13.2 mV
-     - 14.4 mV
-   * - Outer channels
-     - 18.5 mV
-     - 23.1 mV
+   * - Spine cells
+     - 7.5 mV
+     - 6.1 mV
+   * - Codeword stores
+     - 8.2 mV
+     - 9.4 mV
    * - Worst, as a share of 0.63 V
-     - 2.9%
-     - 3.7%
+     - 1.30%
+     - 1.49%
 
-The mesh and the bumps add at most 5.5 mV on VDD and 6.0 mV on VSS. The
-rest lies below M8, and it is largest under a cluster of strong repair
-buffers in the left outer channel, where it reaches 17.5 mV on VDD and
-22.3 mV on VSS with every M9 strap held at the supply. The top therefore
-exceeds its 2% share until that local drop falls.
+These figures are an estimate from the placed top at the slow corner
+(0.63 V), from ``make drop-top``. They take the vectorless power of the
+top's cells (41.0 mW) and the required power of the macros and partitions
+(259.8 mW), and the routed design will differ. The worst nodes are the
+codeword stores' supply pins at the foot of the spine. Before the outer
+channels were emptied, a cluster of repair buffers there dropped 17.5 mV on
+VDD and 22.3 mV on VSS.
 
 The SRAM macros are counted at 3.5 mW for each fakeregfile_128x64 and
 2.0 mW for each fakeram7_256x32. The kit's SRAM Liberty views carry

@@ -40,13 +40,45 @@ foreach unit [tee -q -s result.string select -list-mod $design/c:* %M] {
 
 # Elaborate and flatten inside the units. State registers stay as written,
 # since FSM extraction grows exponentially with a wide encoder's inputs
-synth -top $design -flatten -noabc -nofsm -run :fine
-synth -top $design -flatten -noabc -nofsm -run fine:check \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+hierarchy -check -top $design
+yosys proc
+check
+flatten
+
+# Drop the logic behind unit outputs that the level leaves open
+opt_hier
+opt_clean
+
+# Optimize generic logic, keeping don't-care values and every register out of
+# the memories' read ports. A register with no reset is then never merged with
+# a twin, tied to its constant input or copied, so each flop holds the function
+# of the RTL register whose name it carries, as the proof against the RTL needs
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+
+# Map to generic gates
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+check
 chformal -remove
 delete t:\$print
 renames -wire
-opt -purge
+opt -purge -keepdc
 
 # Map flops to the first flavour, leaving out cells with no scan twin
 set dont_use_args {}
@@ -54,7 +86,7 @@ foreach cell $dont_use_cells {
   lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty [lindex $ss_seq_libs 0] {*}$dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 # Map logic for delay; adders stay in generic gates, and SLVT is left to

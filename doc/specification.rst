@@ -94,9 +94,10 @@ when all lanes end their frame together, so the last one is ready
 sent to the solver. The decoder reports a frame ready a fixed time after its
 last word, two cycles before the worst case's last result lands, because the
 corrector uses its first correction three cycles after read-out starts. The
-latency probe on the RTL measures the frame ready 19 cycles after the
-frame's last word at the pin register, and the last correction result at
-most 21 cycles after it, against the bound of 24.
+latency probe (``make latency-rtl`` and ``make latency-netlist`` on the top's
+placed netlist with the routed partition, commit 6adee5f) measures the frame
+ready 17 cycles after the frame's last word at the pin register, and the
+last correction result at most 19 cycles after it, against the bound of 24.
 
 When one codeword of a frame is uncorrectable, the other is still
 corrected, and the whole frame's beats on that lane are poisoned. A frame

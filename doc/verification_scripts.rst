@@ -138,9 +138,12 @@ every cycle. The script also prints the delay to each branch register in
 ``u_fanoutP``. For the corrections it counts the solver results of each
 frame (``fec_corrected`` and ``fec_uncorrectable`` pulses) against
 ``tests/cases/fec_expected.mem``. It notes any result written after the
-frame's ready flag. The aligner completes a frame's last word only when the
-next word arrives, so the last frame of a run is never decoded and is not
-measured.
+frame's ready flag. The bounds are the requirements' 4 and 24 cycles
+(``--payload-bound`` and ``--correction-bound`` change them only to show the
+probe failing). A simulator ``ERROR`` or ``FATAL`` line, a non-zero exit, an
+unreadable trace line and a time-out each fail the probe, and the four-state
+check alike. On netlists each tool run is limited to 1,500 s
+(``VERIFY_NETLIST_TIMEOUT``).
 
 The bench presents zero words during the reset, because the aligner's word
 registers have no reset. Without that their unknown values reach the lock

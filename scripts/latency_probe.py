@@ -7,14 +7,12 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from reset_xcheck import (ROOT, CheckError, compile_bench, design_sources, need_file, need_tool,  # noqa: E402
-                          run_streamed, say)
+                          say, simulate, simulator_error)
 
 NAME = "latency_probe"
 PORTS = 4
 LANES = 4
 FRAME_WORDS = 99
-PAYLOAD_BOUND = 4
-CORRECTION_BOUND = 24
 SEARCH_DELAYS = 8
 
 # Capture register bits and the launch bits that they take
@@ -163,16 +161,19 @@ def parse_hex(text):
 def read_trace(path, widths):
     words = {}
     samples = []
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+    for number, line in enumerate(need_file(path).read_text().splitlines(), 1):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "W" and len(fields) == 3:
-            words[int(fields[2])] = int(fields[1])
-        elif fields[0] == "T" and len(fields) == 2 + len(widths):
-            samples.append((int(fields[1]), [parse_hex(text) for text in fields[2:]]))
-        else:
-            raise CheckError(f"trace line {number} unreadable: {line[:80]}")
+        try:
+            if fields[0] == "W" and len(fields) == 3:
+                words[int(fields[2])] = int(fields[1])
+            elif fields[0] == "T" and len(fields) == 2 + len(widths):
+                samples.append((int(fields[1]), [parse_hex(text) for text in fields[2:]]))
+            else:
+                raise ValueError("wrong field count")
+        except ValueError:
+            raise CheckError(f"trace line {number} unreadable: {line[:80]}") from None
     if not samples:
         raise CheckError("trace holds no sample")
     return words, samples
@@ -253,7 +254,7 @@ def payload_latency(samples, columns, first_cycle):
     return results
 
 
-def correction_latency(samples, columns, words):
+def correction_latency(samples, columns, words, bound):
     """Measure each frame's last word at the pin register to its decoder entry being ready."""
     last_cycle = samples[-1][0]
     results = {}
@@ -280,7 +281,7 @@ def correction_latency(samples, columns, words):
             pin_cycle = words[last_word] + 1
             if pin_cycle > last_cycle:
                 break
-            following = [cycle for cycle in ready_rises if pin_cycle < cycle <= pin_cycle + 4 * CORRECTION_BOUND]
+            following = [cycle for cycle in ready_rises if pin_cycle < cycle <= pin_cycle + 4 * bound]
             next_pin = words.get(last_word + FRAME_WORDS, last_cycle) + 1
             solved = [cycle for cycle in results_seen if pin_cycle < cycle < next_pin]
             frames.append((frame, pin_cycle, following[0] if following else None, solved))
@@ -363,6 +364,10 @@ def main():
     parser.add_argument("--expected-file", default="tests/cases/fec_expected.mem")
     parser.add_argument("--build", default="build/verify/latency", help="scratch folder")
     parser.add_argument("--timeout", type=int, default=3600, help="limit in seconds for each tool run")
+    parser.add_argument("--payload-bound", type=int, default=4,
+                        help="most cycles from the launch register to every capture register")
+    parser.add_argument("--correction-bound", type=int, default=24,
+                        help="most cycles from a frame's last word to its corrections")
     parser.add_argument("--plant-fault", action="store_true",
                         help="delay u_port3's capture registers by a cycle in a copy of the RTL, which must fail")
     args = parser.parse_args()
@@ -406,13 +411,14 @@ def main():
                 say(NAME, line.split(" ", 1)[1])
             elif line.startswith("LATENCY_DONE"):
                 done.append(line)
-            elif "error" in line.lower() or "fatal" in line.lower() or "assert" in line.lower():
+            elif simulator_error(line):
+                failures.append(f"simulator: {line}")
+                say(NAME, line)
+            elif "error" in line.lower() or "assert" in line.lower():
                 say(NAME, line)
 
-        run_streamed(NAME, ["vvp", "-n", image, f"+frames_file={ROOT / args.frames_file}", f"+trace={trace}",
-                            f"+frames={args.frames}"], build / "run.log", args.timeout, watch)
-        if not done:
-            raise CheckError(f"the bench did not finish (log {build / 'run.log'})")
+        simulate(NAME, ["vvp", "-n", image, f"+frames_file={ROOT / args.frames_file}", f"+trace={trace}",
+                        f"+frames={args.frames}"], build / "run.log", args.timeout, watch, done)
         words, samples = read_trace(trace, widths)
         say(NAME, f"trace: {len(samples)} cycles, {len(words)} words sent")
         check_pin_capture(samples, columns, words, frame_words)
@@ -427,13 +433,13 @@ def main():
         counts = sorted({figures[f"capture{port}"][0] for port, figures in enumerate(payload)})
         for port, figures in enumerate(payload):
             delay = figures[f"capture{port}"][0]
-            if delay > PAYLOAD_BOUND:
-                failures.append(f"u_port{port}: payload latency {delay} cycles, over the bound of {PAYLOAD_BOUND}")
+            if delay > args.payload_bound:
+                failures.append(f"u_port{port}: payload latency {delay} cycles, over the bound of {args.payload_bound}")
         if len(counts) != 1:
             failures.append(f"payload latency differs between partitions: {counts}")
 
         # RS corrections
-        corrections = correction_latency(samples, columns, words)
+        corrections = correction_latency(samples, columns, words, args.correction_bound)
         say(NAME, "RS corrections, cycles from a frame's last word at the pin register:")
         print(f"  {'lane':5} {'frames':>6} {'ready flag':>11} {'last result':>12} {'corrections ready':>18} "
               f"{'codewords solved':>17}")
@@ -449,7 +455,7 @@ def main():
                 if ready_cycle is None:
                     if measured_from is not None and frame != len(frames) - 1:
                         failures.append(f"lane {lane} frame {frame}: no ready flag within "
-                                        f"{4 * CORRECTION_BOUND} cycles")
+                                        f"{4 * args.correction_bound} cycles")
                     continue
                 measured_from = frame if measured_from is None else measured_from
                 ready = ready_cycle - pin_cycle
@@ -466,9 +472,9 @@ def main():
                 want = expected.get((frame, lane))
                 if want is not None and want != len(solved):
                     failures.append(f"lane {lane} frame {frame}: {len(solved)} codewords solved, {want} expected")
-                if latency > CORRECTION_BOUND:
+                if latency > args.correction_bound:
                     failures.append(f"lane {lane} frame {frame}: corrections ready after {latency} cycles, "
-                                    f"over the bound of {CORRECTION_BOUND}")
+                                    f"over the bound of {args.correction_bound}")
             if not latencies:
                 failures.append(f"lane {lane}: no frame reached the decoder")
                 continue
@@ -488,8 +494,8 @@ def main():
     if failures:
         print(f"{NAME}: FAIL ({len(failures)} findings)", flush=True)
         return 1
-    print(f"{NAME}: PASS (payload {counts[0]} cycles in every partition, bound {PAYLOAD_BOUND}; "
-          f"corrections at most {worst} cycles, bound {CORRECTION_BOUND})", flush=True)
+    print(f"{NAME}: PASS (payload {counts[0]} cycles in every partition, bound {args.payload_bound}; "
+          f"corrections at most {worst} cycles, bound {args.correction_bound})", flush=True)
     return 0
 
 

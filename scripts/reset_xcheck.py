@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import threading
@@ -46,9 +47,10 @@ def run_streamed(name, command, log_path, timeout, on_line=None):
                                    start_new_session=True)
         expired = threading.Event()
 
+        # Kill the whole session, since iverilog leaves its compiler stages running otherwise
         def stop():
             expired.set()
-            process.kill()
+            os.killpg(process.pid, signal.SIGKILL)
 
         timer = threading.Timer(timeout, stop)
         timer.start()
@@ -174,6 +176,20 @@ def plant_fault(name, design):
     return faulty
 
 
+def simulator_error(line):
+    """Tell whether a simulator line is an $error or $fatal message, from the bench or a model."""
+    return line.startswith(("ERROR:", "FATAL:"))
+
+
+def simulate(name, command, log_path, timeout, on_line, done):
+    """Run vvp and fail on a non-zero exit or a run that never printed its end line."""
+    code = run_streamed(name, command, log_path, timeout, on_line)
+    if code != 0:
+        raise CheckError(f"vvp exit code {code} (log {log_path})")
+    if not done:
+        raise CheckError(f"the bench did not finish (log {log_path})")
+
+
 def compile_bench(name, build, bench, sources, timeout):
     need_tool("iverilog")
     output = build / "bench.vvp"
@@ -220,7 +236,7 @@ def main():
         ports = []
 
         def watch(line):
-            if line.startswith("XCHECK_ERROR"):
+            if line.startswith("XCHECK_ERROR") or simulator_error(line):
                 errors.append(line)
                 say(NAME, line)
             elif line.startswith(("XCHECK_PROGRESS", "XCHECK_START")):
@@ -230,17 +246,24 @@ def main():
             elif line.startswith("XCHECK_DONE"):
                 done.append(line)
 
-        run_streamed(NAME, ["vvp", "-n", image, f"+reset_cycles={args.reset_cycles}",
-                            f"+run_cycles={args.run_cycles}"], build / "run.log", args.timeout, watch)
-        if not done:
-            raise CheckError(f"the bench did not finish (log {build / 'run.log'})")
-        reported = int(re.search(r"errors=(\d+)", done[0]).group(1))
-        if reported < len(errors) or (reported <= 20 and reported != len(errors)):
-            raise CheckError(f"bench reports {reported} errors, {len(errors)} printed")
+        simulate(NAME, ["vvp", "-n", image, f"+reset_cycles={args.reset_cycles}", f"+run_cycles={args.run_cycles}"],
+                 build / "run.log", args.timeout, watch, done)
+        summary = re.fullmatch(r"XCHECK_DONE errors=(\d+)", done[0].strip())
+        if not summary:
+            raise CheckError(f"unreadable end line: {done[0][:80]}")
+
+        # Count the bench's own errors, which it prints up to 20 of
+        reported = int(summary.group(1))
+        printed = len([line for line in errors if line.startswith("XCHECK_ERROR")])
+        if reported < printed or (reported <= 20 and reported != printed):
+            raise CheckError(f"bench reports {reported} errors, {printed} printed")
+        reported += len(errors) - printed
         for line in ports:
-            fields = line.split()
-            say(NAME, f"dn{fields[1]}: first dn{fields[1]}_valid {fields[3]} cycles after the release, "
-                      f"{fields[5]} words checked")
+            fields = re.fullmatch(r"XCHECK_PORT (\d) first_valid_cycle (\d+) words (\d+)", line.strip())
+            if not fields:
+                raise CheckError(f"unreadable port line: {line[:80]}")
+            port, first, words = fields.groups()
+            say(NAME, f"dn{port}: first dn{port}_valid {first} cycles after the release, {words} words checked")
     except CheckError as error:
         say(NAME, f"error: {error}")
         print(f"{NAME}: FAIL", flush=True)

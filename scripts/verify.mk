@@ -26,8 +26,11 @@ xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
 	python3 scripts/reset_xcheck.py --build $(VERIFY_BUILD)/xcheck
 
+# Time limit in seconds of each netlist tool run
+VERIFY_NETLIST_TIMEOUT ?= 1500
+
 xcheck-netlist:
-	python3 scripts/reset_xcheck.py --build $(VERIFY_BUILD)/xcheck $(VERIFY_NETLISTS)
+	python3 scripts/reset_xcheck.py --build $(VERIFY_BUILD)/xcheck --timeout $(VERIFY_NETLIST_TIMEOUT) $(VERIFY_NETLISTS)
 
 # Payload bus and RS correction latencies
 latency: latency-rtl latency-netlist
@@ -36,7 +39,8 @@ latency-rtl:
 	python3 scripts/latency_probe.py --build $(VERIFY_BUILD)/latency
 
 latency-netlist:
-	python3 scripts/latency_probe.py --build $(VERIFY_BUILD)/latency --frames $(VERIFY_NETLIST_FRAMES) $(VERIFY_NETLISTS)
+	python3 scripts/latency_probe.py --build $(VERIFY_BUILD)/latency --frames $(VERIFY_NETLIST_FRAMES) \
+	  --timeout $(VERIFY_NETLIST_TIMEOUT) $(VERIFY_NETLISTS)
 
 # Scan shift through every chain of both levels
 scan-shift: scan-shift-port scan-shift-top

@@ -111,8 +111,7 @@ one in every gap over the macros. The M6 straps are the partition's supply
 pins. Wider M5 straps over each macro join its M4 supply bars. A check of the
 grid fails the stage on any floating part.
 
-Placement removes the synthesis buffers, buffers every port but the top's
-``dn*`` ports, places the cells with timing driven global placement (and
+Placement removes the synthesis buffers, buffers every port, places the cells with timing driven global placement (and
 routability driven in the partition), repairs slew,
 capacitance and fanout, and legalises. It reports the worst setup slack at SS
 with the constraints' 5% derates and uncertainty, the cells and the
@@ -125,7 +124,7 @@ Legalization closes the remaining overflow. The top places at a target
 density of 0.7 without the routability mode. That mode reads the
 partitions' obstructions as congestion and inflates the spine's cells, which
 then spread every unit over the column's whole height (-918 ps at
-placement, against +58.6 ps without it).
+placement, against +74.5 ps without it).
 
 The picture, ``reports/4_place.png``, is drawn from the database. Each
 1.08 um square is shaded by its cell density, full colour at 80%, in the
@@ -191,10 +190,11 @@ Top floorplan
 The top's synthesis gives 52,400 cells (7,300 um2 after the scan swap)
 outside the partitions. The partitions fill the die's height in two rows, and
 the spine column holds the rest at 58% of its free area before placement,
-with the placer's one-site padding. The outer channels hold no cells. Each
-``dn*`` port joins its partition's outer pin directly across the channel, so
-the partition's own pin buffer drives the die pin, and the channels' rows are
-taken out after the power grid is built.
+with the placer's one-site padding. The outer channels hold only the lane
+ports' buffers. Placement puts each beside its pin and holds it there through
+global placement, and since no other cell connects to a channel, the placer
+leaves the channels empty. Placement fails if any other cell lands there,
+because its nets to the spine would cross a partition.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +205,7 @@ taken out after the power grid is built.
    * - die
      - 254.016 x 380.16 um
      - 147 x 1.728 um by 44 x 8.64 um: two partition rows, two 95.04 um
-       partition columns, 4.32 um outer channels for the lane wires and a
+       partition columns, 4.32 um outer channels for the lane ports' buffers and a
        55.3 um spine; at this width the M7 strap pattern has a VDD and a VSS
        strap over each outer channel
    * - partitions
@@ -273,12 +273,12 @@ the macros and partitions.
      - +101.4 ps
      - 0 ps
    * - ``mstb``
-     - 51,222
-     - 32.8%
-     - +58.6 ps
+     - 51,786
+     - 33.1%
+     - +74.5 ps
      - 0 ps
 
-The top's figures come from the placement of commit 5c56643. The two lane
+The top's figures come from the placement of commit 9f80a79. The two lane
 pairs hold 80% of the spine's cells, more than the foot of the spine can
 take, so the placer spreads both pairs over the spine's height, beside their
 codeword stores at the foot and up to the AHB slave at the head.

@@ -165,35 +165,5 @@ foreach net {VDD VSS} {
   }
 }
 
-# Take the rows out of the outer channels, with their taps, to keep the
-# spine's cells out: a net from there to the spine would cross a partition,
-# where its obstructions leave no track. This follows the grid, so that the
-# channels keep their rails, and a placement blockage there would break the
-# placer's density of every fence region
-set left_channel_edge [expr {round($outer_channel * $dbu)}]
-set right_channel_edge [expr {round(($die_width - $outer_channel) * $dbu)}]
-set channel_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMax] <= $left_channel_edge || [$box xMin] >= $right_channel_edge} {
-    lappend channel_rows $row
-  }
-}
-set channel_cells 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tap_cell} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMax] <= $left_channel_edge || [$box xMin] >= $right_channel_edge} {
-    odb::dbInst_destroy $inst
-    incr channel_cells
-  }
-}
-foreach row $channel_rows {
-  odb::dbRow_destroy $row
-}
-puts "floorplan: [llength $channel_rows] rows and $channel_cells taps taken out of the outer channels"
-
 report_stage 3_pdn
 write_db $out/3_pdn.odb

@@ -21,7 +21,7 @@ set detail_padding 0
 # first global route overflowed only over the partitions
 set place_routability 0
 
-# Lanes out and ready in run straight from the die's edge to the partition's
-# outer pins across the channel, which holds no placement
-set unbuffered_ports {dn*}
-
+# Lane ports' buffers stand in the outer channels beside their pins, clear
+# of the end caps
+set channel_ports {dn*}
+set channel_inset_sites 8

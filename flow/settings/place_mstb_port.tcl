@@ -8,4 +8,4 @@ set routing_adjustment 0.25
 set place_padding 1
 set detail_padding 0
 set place_routability 1
-set unbuffered_ports {}
+set channel_ports {}

@@ -278,7 +278,7 @@ the macros and partitions.
      - +74.5 ps
      - 0 ps
 
-The top's figures come from the placement of commit 9f80a79. The two lane
+The top's figures come from the placement of commit 708c98f. The two lane
 pairs hold 80% of the spine's cells, more than the foot of the spine can
 take, so the placer spreads both pairs over the spine's height, beside their
 codeword stores at the foot and up to the AHB slave at the head.

@@ -283,8 +283,8 @@ pairs hold 80% of the spine's cells, more than the foot of the spine can
 take, so the placer spreads both pairs over the spine's height, beside their
 codeword stores at the foot and up to the AHB slave at the head.
 
-The static drop of the placed top is 8.2 mV on VDD (1.30%) and 9.4 mV on
-VSS (1.49%), within the top's 2%, with 301 mW in all. The worst nodes are
+The static drop of the placed top is 8.3 mV on VDD (1.31%) and 9.4 mV on
+VSS (1.49%), within the top's 2%, with 300 mW in all. The worst nodes are
 the codeword stores at the foot. The integration notes give the table.
 
 Constraints

@@ -82,7 +82,7 @@ with ``--check build/mstb/reports`` it holds the table to the points that
 The static drop budget of 3% a rail is shared out as 2% for the top and 1%
 for each partition, because the drops of the two levels add.
 
-.. list-table:: Static drop of the placed top, commit 5c56643
+.. list-table:: Static drop of the placed top, commit 708c98f
    :header-rows: 1
 
    * - Region
@@ -92,22 +92,25 @@ for each partition, because the drops of the two levels add.
      - 4.0 mV
      - 3.9 mV
    * - Spine cells
-     - 7.5 mV
-     - 6.1 mV
+     - 7.3 mV
+     - 6.8 mV
+   * - Outer channels (lane ports' buffers)
+     - 0.4 mV
+     - 0.6 mV
    * - Codeword stores
-     - 8.2 mV
+     - 8.3 mV
      - 9.4 mV
    * - Worst, as a share of 0.63 V
-     - 1.30%
+     - 1.31%
      - 1.49%
 
 These figures are an estimate from the placed top at the slow corner
 (0.63 V), from ``make drop-top``. They take the vectorless power of the
-top's cells (41.0 mW) and the required power of the macros and partitions
+top's cells (40.3 mW) and the required power of the macros and partitions
 (259.8 mW), and the routed design will differ. The worst nodes are the
-codeword stores' supply pins at the foot of the spine. Before the outer
-channels were emptied, a cluster of repair buffers there dropped 17.5 mV on
-VDD and 22.3 mV on VSS.
+codeword stores' supply pins at the foot of the spine. When the placer
+spread spine cells and repair buffers into the outer channels, they dropped
+17.5 mV on VDD and 22.3 mV on VSS there.
 
 The SRAM macros are counted at 3.5 mW for each fakeregfile_128x64 and
 2.0 mW for each fakeram7_256x32. The kit's SRAM Liberty views carry

@@ -118,3 +118,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      - not routed
      - 7,908
      - :doc:`10_top_route_overflow`
+   * - 11
+     - ``mstb``
+     - placement, three trials
+     - +74.5
+     - 0
+     -
+     -
+     -
+     - 7,351
+     - :doc:`11_top_placement_density`

@@ -182,6 +182,18 @@ globally and in detail, and fills again. The router can stop on a pin of an
 untouched net that its old wires leave without access (DRT-1231). The stage
 then destroys that net's wires too and routes again, up to five times.
 
+At the top, the first ECO round first delays each partition's clock pin.
+The tree builder balances the spine's registers against the latest register
+of the partition's view (``max_clock_tree_path``, 403 ps at SS), while the
+partition's mean register clocks about 90 ps earlier, and the top's
+``dn*_ready`` budget counts from the spine's mean arrival. ``dn_ready`` loads
+the partition's output stage directly, so the lane ready path missed its
+budget by 25 to 27 ps at global routing. The stage puts one ``BUFx4`` at a
+time beside each partition's clock pin until that port's ready path meets
+its budget with 15 ps to spare, three at most. One buffer adds about 60 ps
+at SS and takes about 30 ps of hold from the ``pl_`` inputs at FF, which kept
+about 90 ps (trial on the global route of the top).
+
 Final database and stream
 -------------------------
 

@@ -59,3 +59,11 @@ foreach tag $vt_tags {
 # Stream: the partitions from their own GDS, the fake SRAMs empty
 set block_gds [lmap lef $block_lefs {file join [file dirname $lef] 6_final.gds}]
 set gds_allow_empty {fake.*}
+
+# ECO: delay each partition's clock pin, one buffer at a time, until its lane
+# ready input meets the top's budget with this margin (ps)
+set block_clock_skew {u_port0 dn0_ready u_port1 dn1_ready u_port2 dn2_ready u_port3 dn3_ready}
+set block_clock_pin link_clk
+set block_clock_buffer BUFx4_ASAP7_75t_R
+set block_clock_margin 15
+set block_clock_max_buffers 3

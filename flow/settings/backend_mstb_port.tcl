@@ -51,3 +51,6 @@ foreach tag $vt_tags {
 # Stream: the fake SRAMs have no layout of their own
 set block_gds {}
 set gds_allow_empty {fake.*}
+
+# No hardened block below the partition, so no clock pin to delay
+set block_clock_skew {}

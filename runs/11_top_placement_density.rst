@@ -66,6 +66,6 @@ their pins.
 
 The placement with the buffers held (commit 708c98f) went on to the clock
 tree, where the mean ``link_clk`` latency is 626 ps at SS and 346 ps at FF,
-and to global routing, which ended with no overflow on any layer (run 12).
+and to global routing, which ended with no overflow on any layer (run 13).
 Its static drop is 1.31% on VDD and 1.49% on VSS, within the top's 2% (run
 10's placement: 4.2% and 2.7%).

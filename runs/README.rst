@@ -128,3 +128,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      -
      - 7,351
      - :doc:`11_top_placement_density`
+   * - 12
+     - ``mstb_port``
+     - synthesis, ``signoff --only rtl``, six trials
+     -
+     -
+     -
+     -
+     -
+     - 8,200 at synthesis
+     - :doc:`12_partition_rtl_check`

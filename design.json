@@ -54,7 +54,8 @@
       "+test=resets",
       "+test=ready",
       "+test=sdp",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,7 +43,8 @@
       "+test=resets",
       "+test=ready",
       "+test=sdp",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=limits"
     ],
     "instance": "dut.u_port1"
   },

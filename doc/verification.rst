@@ -60,7 +60,7 @@ below.
   local stream changes from tag A to tag B, no beat of A follows the first
   beat of B.
 * An inverted frame must carry a beat from an uncorrectable upstream frame.
-  The frame that carries the first such beat of each tag must be inverted.
+  Every frame that carries a poisoned data beat must be inverted.
 * While the output tables are fixed (sdp run), each beat must lie in an
   output slot of its stream. Each SDP must be whole, with no data beat
   inside it, and in its place in the tag's sequence. A replaced audio SDP
@@ -136,7 +136,12 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        remapped from H to I once its fill is at most 16. No stream
        overflows. Finally, with the link held down by missing markers, a
        switch is left pending and a link reset clears busy and the pending
-       bits and sets link reset seen. A partition read that waits for its
+       bits and sets link reset seen. Port 1's stream 2 also holds beats of
+       a tag with no output slots and is then remapped, which must discard
+       those beats at the swap, and every tag may appear only in its
+       stream's slots of the old or the new table. After each later switch,
+       a changed stream with enough input counts no underflow and a removed
+       stream ends empty. A partition read that waits for its
        reply at that reset ends with ERROR.
      - L3, L4, L8 and L9, moved and remapped streams, a stopped stream
        that must not block a switch, growth from 1 to 64 slots, shadow
@@ -210,9 +215,23 @@ with the cycle, the port and the beat, and stops the run. Every run prints
      - Back-to-back audio and other SDPs on three ports, with 16 input and
        17 output slots on port 0 for more than 6 us. The template bank is
        changed six times under traffic, once with SDP store writes during the
-       reload. SDPs with replacement off pass unchanged.
+       reload. SDPs with replacement off pass unchanged, and so do SDPs of a
+       port that turns replacement on before any template is loaded.
      - O2, SDP bank change in mid-SDP, store write against reload
      - 14,100
+   * - ``+test=limits``
+     - Counters and queues at their limits under traffic. Port 2's stream 1
+       is held full, its beats must stay in order and its overflow count
+       must saturate at 255. Port 3 is held while an uncorrectable frame
+       arrives, so that its poison queue of four fills, and its overflow
+       count must equal the poisoned beats less four. An output frame whose
+       only poisoned beat is its first one must be inverted on every lane
+       (set up on port 1). Port 0's stream 1 runs dry more than 128 times,
+       and each port's underflow count must equal the slots that carried
+       fill right after a slot that carried a beat.
+     - overflow and underflow counts, poison queue full, poison of a frame's
+       first beat
+     - 21,700
    * - ``+test=ahb``
      - ID, sizes other than a word, unaligned and unmapped addresses,
        read-back of every RW register kind, ignored writes to read-only

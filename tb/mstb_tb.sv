@@ -449,6 +449,18 @@ module mstb_tb;
     end
   endfunction
 
+  // Move a port's output slots on by a number of slots
+  function automatic void rotate_out(int port, int by);
+    logic [2:0] moved [64];
+
+    for (int slot = 0; slot < slot_end; slot++) begin
+      moved[(slot + by) % 64] = out_new[port][slot];
+    end
+    for (int slot = 0; slot < slot_end; slot++) begin
+      out_new[port][slot] = moved[slot];
+    end
+  endfunction
+
   // Move each quarter of the output slots on by its number, so that data takes every beat position of a block
   function automatic void stagger_out(int port);
     logic [2:0] spread [64];
@@ -621,6 +633,8 @@ module mstb_tb;
     int old_tag;
     int new_tag;
     longint limit;
+    bit watched [PORTS][4];
+    logic [7:0] underflows [PORTS][4];
 
     $display("[%0d] switch: %s", cycle, label);
 
@@ -648,6 +662,7 @@ module mstb_tb;
     run_writes();
 
     // Set the sinks to accept the old and the new tables
+    open_views();
     for (int t = 0; t < TAGS; t++) begin
       moved_from[t] = tag_port(1'b0, t);
       moved_to[t] = tag_port(1'b1, t);
@@ -683,6 +698,20 @@ module mstb_tb;
       end
       while (gen_frame < window_frame + 3) begin
         @(posedge link_clk);
+      end
+    end
+
+    // Note the underflow counts of changed streams whose input slots keep them from underflowing
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        old_tag = stream_tag_in(1'b0, p, s);
+        new_tag = stream_tag_in(1'b1, p, s);
+        watched[p][s] = !first && old_tag != new_tag && (old_tag == 0 || steady_input(1'b0, p, s, old_tag)) &&
+                        (new_tag == 0 || steady_input(1'b1, p, s, new_tag));
+        if (watched[p][s]) begin
+          reg_read(reg_stream_status(p, s), value);
+          underflows[p][s] = value[23:16];
+        end
       end
     end
 
@@ -725,6 +754,22 @@ module mstb_tb;
       check_refused_entries();
     end
 
+    // A changed stream counts no underflow while it waits and starts again from empty; a removed one ends empty
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (watched[p][s]) begin
+          reg_read(reg_stream_status(p, s), value);
+          if (value[23:16] != underflows[p][s]) begin
+            fail($sformatf("%s: changed stream %0d of port %0d counted %0d underflows across the switch", label, s, p,
+                           8'(value[23:16] - underflows[p][s])));
+          end
+          if (stream_tag_in(1'b1, p, s) == 0 && value[7:0] != 0) begin
+            fail($sformatf("%s: removed stream %0d of port %0d still holds %0d beats", label, s, p, value[7:0]));
+          end
+        end
+      end
+    end
+
     // Check moved tags for continuity, then take the new tables
     for (int t = 1; t < TAGS; t++) begin
       if (moved_from[t] >= 0 && moved_to[t] >= 0 && moved_from[t] != moved_to[t]) begin
@@ -751,6 +796,7 @@ module mstb_tb;
     for (int s = 0; s < slot_end; s++) begin
       alloc_now[s] = alloc_new[s];
     end
+    open_views();
     $display("[%0d] switch: %s done", cycle, label);
   endtask
 
@@ -798,6 +844,33 @@ module mstb_tb;
     end
   endtask
 
+  // A tag's input covers its stream's output slots at a PHY no faster than the link, and loses no slot to another
+  // tag while the source waits
+  function automatic bit steady_input(bit next, int port, int stream, int tag);
+    if (ready_mode[port] == READY_ALWAYS || ready_mode[port] == READY_RANDOM) begin
+      return 1'b0;
+    end
+    for (int s = 0; s < slot_end; s++) begin
+      if (alloc_now[s] != alloc_new[s] && alloc_now[s] != 0 && alloc_new[s] != 0 &&
+          (int'(alloc_now[s]) == tag || int'(alloc_new[s]) == tag)) begin
+        return 1'b0;
+      end
+    end
+    return slot_count(next, tag) >= out_count(next, port, stream);
+  endfunction
+
+  function automatic int out_count(bit next, int port, int stream);
+    int count;
+
+    count = 0;
+    for (int s = 0; s < slot_end; s++) begin
+      if ((next ? out_new[port][s] : out_now[port][s]) == {1'b1, 2'(stream)}) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic int stream_tag_in(bit next, int port, int stream);
     for (int t = 1; t < TAGS; t++) begin
       if ((next ? sel_new[port][t] : sel_now[port][t]) == {1'b1, 2'(stream)}) begin
@@ -805,6 +878,20 @@ module mstb_tb;
       end
     end
     return 0;
+  endfunction
+
+  // Let each tag take the slots of its stream in the active or the shadow tables
+  function automatic void open_views();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int t = 0; t < TAGS; t++) begin
+        sel_before[p][t] = sel_now[p][t];
+      end
+      for (int s = 0; s < slot_end; s++) begin
+        out_before[p][s] = out_now[p][s];
+      end
+    end
+    copy_views();
+    slot_rule = 1'b1;
   endfunction
 
   function automatic void copy_views();
@@ -1569,6 +1656,7 @@ module mstb_tb;
 
   logic [31:0] template_words [12];
   int bank_now [PORTS][4];
+  bit enable_only [PORTS][4];
 
   task automatic write_template(input int port, input int stream, input int bank);
     ahb_ops.delete();
@@ -1586,7 +1674,7 @@ module mstb_tb;
 
     value = '0;
     for (int s = 0; s < 4; s++) begin
-      value[s] = replace_on[port][s];
+      value[s] = replace_on[port][s] || enable_only[port][s];
       value[8 + s] = bank_now[port][s] != 0;
     end
     return value;
@@ -1628,6 +1716,7 @@ module mstb_tb;
       streams[p] = (p + 1) % STREAMS;
       for (int s = 0; s < 4; s++) begin
         bank_now[p][s] = 0;
+        enable_only[p][s] = 1'b0;
       end
     end
     set_port(0, 1, streams[0], 17);
@@ -1671,17 +1760,32 @@ module mstb_tb;
     end
     $display("[%0d] sdp: SDPs start", cycle);
 
-    // Bank changes under back-to-back audio SDPs
+    // Bank changes under back-to-back audio SDPs. Port 1 enables replacement on its stream, which has no
+    // template yet and so passes its SDPs on unchanged, then loads its first template.
     for (int i = 0; i < 6; i++) begin
       wait_cycles(600 + 37 * i);
+      if (i == 1) begin
+        $display("[%0d] sdp: port 1 stream %0d enabled without a template", cycle, streams[1]);
+        enable_only[1][streams[1]] = 1'b1;
+        reg_write(reg_sdp_ctrl(1), sdp_ctrl_value(1));
+      end
       hits = template_new_hits[0][streams[0]];
       flip_bank(0, streams[0], 1'b0);
       if (i % 2 == 1) begin
         flip_bank(2, streams[2], 1'b1);
       end
+      if (i == 3) begin
+        enable_only[1][streams[1]] = 1'b0;
+        replace_on[1][streams[1]] = 1'b1;
+        template_none[1][streams[1]] = 1'b1;
+        flip_bank(1, streams[1], 1'b0);
+      end
       wait_cycles(900);
       if (template_new_hits[0][streams[0]] == hits || template_pending[0][streams[0]]) begin
         fail("sdp: port 0 never sent the new template");
+      end
+      if (i == 3 && (template_new_hits[1][streams[1]] == 0 || template_pending[1][streams[1]])) begin
+        fail("sdp: port 1 never sent its first template");
       end
       show_ports("sdp");
     end
@@ -1881,28 +1985,46 @@ module mstb_tb;
     switch_tables(1'b1, "five streams");
     wait_all_ports("switch");
 
-    // Add F, remove E, move B from port 1 to port 3, with refused requests
+    // Add F, remove E, move B from port 1 to port 3, select J on stream 2 of port 1 without output slots
     place_tag(6, 4, 0);
     drop_tag(5);
+    place_tag(10, 2, 0);
     counts = '{4, 0, 0, 0};
     set_out(1, counts);
     sel_new[1][2] = 3'b000;
     sel_new[1][6] = 3'b100;
+    sel_new[1][10] = 3'b110;
     set_port(3, 2, 0, 10);
-    switch_tables(1'b0, "add F, remove E, move B", 1'b1);
+    switch_tables(1'b0, "add F, remove E, move B, select J without output slots", 1'b1);
 
-    // Swap A and B between stream 2 of port 0 and stream 0 of port 3
+    // Swap A and B between stream 2 of port 0, whose slots move on by one, and stream 0 of port 3. Remap stream 2
+    // of port 1 from J to K on J's input slots, with two output slots; the beats of J that it holds are discarded.
     set_port(0, 2, 2, 10);
+    rotate_out(0, 1);
     set_port(3, 1, 0, 10);
-    switch_tables(1'b0, "remap stream 2 of port 0 and stream 0 of port 3 between A and B", 1'b0, 1'b1);
+    for (int s = 0; s < slot_end; s++) begin
+      if (alloc_new[s] == 10) begin
+        alloc_new[s] = 11;
+      end
+    end
+    counts = '{4, 0, 2, 0};
+    set_out(1, counts);
+    sel_new[1][10] = 3'b000;
+    sel_new[1][11] = 3'b110;
+    switch_tables(1'b0, "remap stream 2 of port 0 and stream 0 of port 3 between A and B, port 1 from J to K", 1'b0,
+                  1'b1);
 
-    // Grow C from 2 to 40 slots while D on the same port is removed
+    // Grow C from 2 to 40 slots while D on the same port and K are removed
+    drop_tag(11);
     place_tag(3, 26, 0);
     place_tag(3, 12, 4);
     counts = '{40, 0, 0, 0};
     set_out(2, counts);
     sel_new[2][4] = 3'b000;
-    switch_tables(1'b0, "grow C from 2 to 40 slots, remove D");
+    counts = '{4, 0, 0, 0};
+    set_out(1, counts);
+    sel_new[1][11] = 3'b000;
+    switch_tables(1'b0, "grow C from 2 to 40 slots, remove D and K");
 
     // Shrink C, add H with one slot and G, which stops after three beats
     place_tag(0, 20, 3);
@@ -2009,6 +2131,311 @@ module mstb_tb;
     wait_cycles(3 * FRAME_CYCLES);
   endtask
 
+  // Make lane 0's codeword A uncorrectable by three errors in its parity symbols, which leaves the data whole
+  function automatic void plan_parity_triple(int offset);
+    int positions [3];
+    logic [9:0] magnitudes [3];
+    int symbols [3];
+    int skipped;
+    int count;
+    int root_inside;
+    int verdict;
+
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      skipped = $urandom_range(3, 0);
+      count = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (k != skipped) begin
+          symbols[count] = 2 * (DATA_SYMBOLS + k);
+          positions[count] = CODE_LENGTH - 1 - symbols[count] / 2;
+          magnitudes[count] = 10'($urandom_range(1023, 1));
+          count++;
+        end
+      end
+      verdict = classify_errors(positions, magnitudes, root_inside);
+      if (verdict == CLASS_BOTH_OUTSIDE || verdict == CLASS_NO_ROOTS || verdict == CLASS_ZERO_TERM) begin
+        fec_errors[offset][0][0] = 3;
+        for (int e = 0; e < 3; e++) begin
+          fec_symbol[offset][0][0][e] = symbols[e];
+          fec_magnitude[offset][0][0][e] = magnitudes[e];
+        end
+        fec_uncorrectable[offset] = 1'b1;
+        return;
+      end
+    end
+    fail("bench plan: no uncorrectable pattern of three parity symbol errors found");
+  endfunction
+
+  // Poison an upstream frame that the source has not built yet, moving the error plan on when the frame lies beyond it
+  function automatic void poison_frame(longint frame);
+    if (frame < gen_frame) begin
+      fail($sformatf("bench plan: frame %0d is already built", frame));
+    end
+    if (fec_base < 0 || frame >= fec_base + PLAN_FRAMES) begin
+      fec_base = gen_frame;
+      for (int f = 0; f < PLAN_FRAMES; f++) begin
+        fec_fill[f] = 1'b0;
+        fec_uncorrectable[f] = 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          fec_errors[f][lane][0] = 0;
+          fec_errors[f][lane][1] = 0;
+        end
+      end
+    end
+    plan_parity_triple(int'(frame - fec_base));
+    $display("[%0d] limits: upstream frame %0d made uncorrectable", cycle, frame);
+  endfunction
+
+  function automatic longint saturated(longint count);
+    return count > 255 ? 255 : count;
+  endfunction
+
+  // Check each counter against what the ports showed before it was read and shortly after: the underflows of
+  // every stream with output slots, and the overflows of stream 1 of port 2, which loses beats at a full buffer
+  task automatic check_counts(input string what);
+    longint seen_under [PORTS][4];
+    longint seen_over;
+    logic [31:0] status [PORTS][4];
+    bit used [PORTS][4];
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        used[p][s] = out_count(1'b0, p, s) > 0;
+        seen_under[p][s] = underflows_seen[p][s];
+      end
+    end
+    seen_over = overflow_lost[2];
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (used[p][s]) begin
+          reg_read(reg_stream_status(p, s), status[p][s]);
+        end
+      end
+    end
+    wait_cycles(400);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (used[p][s]) begin
+          if (status[p][s][23:16] < saturated(seen_under[p][s]) ||
+              status[p][s][23:16] > saturated(underflows_seen[p][s])) begin
+            fail($sformatf("%s: port %0d stream %0d underflow count %0d, the port showed %0d to %0d", what, p, s,
+                           status[p][s][23:16], seen_under[p][s], underflows_seen[p][s]));
+          end
+        end
+      end
+    end
+    if (status[2][1][15:8] < saturated(seen_over)) begin
+      fail($sformatf("%s: port 2 stream 1 overflow count %0d, the port lost %0d beats before the read", what,
+                     status[2][1][15:8], seen_over));
+    end
+    $display("[%0d] %s: underflows %0d %0d on port 0, overflows %0d on port 2, as the ports showed", cycle, what,
+             status[0][1][23:16], status[0][2][23:16], status[2][1][15:8]);
+  endtask
+
+  // Number of times that an input slot occurs in an upstream frame
+  function automatic int slot_beats(int slot, longint frame);
+    int beat;
+
+    beat = ((slot - (start_slot + SLOT_STEP * int'(frame % MTP_SLOTS))) % MTP_SLOTS + MTP_SLOTS) % MTP_SLOTS;
+    return (beat + MTP_SLOTS < FRAME_BEATS) ? 2 : 1;
+  endfunction
+
+  // Upstream frame that carries a tag's beat, for a tag with one input slot, and whether it is the tag's last
+  // beat in that frame; the source sends the tag in every MTP but in the hole frame
+  function automatic void carrying_frame(int tag, int slot, longint index, output longint frame, output bit last);
+    longint first;
+    int count;
+
+    first = src_index[tag];
+    frame = gen_frame;
+    forever begin
+      count = (frame == hole_frame && tag == hole_tag) ? 0 : slot_beats(slot, frame);
+      if (index < first + count) begin
+        last = index == first + longint'(count) - 1;
+        return;
+      end
+      first += count;
+      frame++;
+    end
+  endfunction
+
+  // Poison one beat that a port will send as the first of a frame, whose later beats stay clean. The port's only
+  // stream has one output slot at slot 0 and one input slot, so in a steady state it sends one beat in each MTP,
+  // 29 in every 16 frames, and every sixteenth frame starts with it. When the beat is not the last of its upstream
+  // frame, which would poison the beat after it too, hold the port for an MTP and then leave the tag out of an
+  // upstream frame that carries it once. The beat that the hold adds to the stream's fill covers the missing one,
+  // so the port sends the same beats in the same slots, while each later beat comes from the slot after.
+  task automatic poison_head(input int port, input int tag);
+    int slot;
+    longint seen;
+    longint index;
+    longint target;
+    longint frame;
+    bit last;
+    string position;
+    longint limit;
+
+    slot = -1;
+    for (int s = 0; s < slot_end; s++) begin
+      if (int'(alloc_now[s]) == tag) begin
+        slot = s;
+      end
+    end
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      seen = head_frame[port];
+      limit = cycle + 5000;
+      while (head_frame[port] == seen) begin
+        if (cycle > limit) begin
+          fail($sformatf("limits: port %0d sent no frame that starts with a beat", port));
+        end
+        wait_cycles(20);
+      end
+      index = head_index[port];
+      target = head_frame[port];
+      do begin
+        index += 29;
+        target += 16;
+        carrying_frame(tag, slot, index, frame, last);
+      end while (frame < gen_frame + 2);
+      $display("[%0d] limits: port %0d frame %0d starts with beat %0d of tag %0d", cycle, port, head_frame[port],
+               head_index[port], tag);
+      position = last ? "last" : "first";
+      $display("[%0d] limits: frame %0d should start with beat %0d, the %s of its tag in upstream frame %0d", cycle,
+               target, index, position, frame);
+      if (last) begin
+        poison_frame(frame);
+        limit = cycle + 8000;
+        while (sink_frames[port] <= target) begin
+          if (cycle > limit) begin
+            fail($sformatf("limits: port %0d never reached frame %0d", port, target));
+          end
+          wait_cycles(50);
+        end
+        if (head_poison_frames[port] > 0) begin
+          $display("[%0d] limits: port %0d frame %0d carried its first beat alone poisoned", cycle, port, target);
+          return;
+        end
+      end
+      ready_hold[port] = 1'b1;
+      wait_cycles(150);
+      ready_hold[port] = 1'b0;
+      hole_frame = gen_frame + 1;
+      while (slot_beats(slot, hole_frame) != 1) begin
+        hole_frame++;
+      end
+      hole_tag = tag;
+      $display("[%0d] limits: upstream frame %0d leaves out tag %0d", cycle, hole_frame, tag);
+    end
+    fail($sformatf("limits: port %0d never sent a frame poisoned by its first beat alone", port));
+  endtask
+
+  // Counters to saturation, a buffer past full, a full poison queue, and a frame poisoned by its first beat alone.
+  // The underflow counter is followed past 128 only: each count needs a stream to start and run dry, at most one
+  // in every two output MTPs, so reaching 255 would take about 38000 cycles.
+  localparam longint LIMIT_UNDERFLOWS = 130;
+
+  task automatic run_limits();
+    logic [31:0] value;
+    longint frame;
+    longint limit;
+    int poisoned;
+
+    // Tags 1 and 2 take one input slot each, and streams 1 and 2 of port 0 one output slot each under a PHY that is
+    // always ready, so that they run dry in most MTPs. Tag 3 on stream 3 of port 1 likewise at the UHBR20 pace,
+    // which keeps it steady. Tag 4 has 24 input slots for 8 output slots of stream 1 of port 2, which stays full.
+    // Tag 5 has 8 slots in and out on stream 0 of port 3.
+    for (int s = 0; s < slot_end; s++) begin
+      alloc_new[s] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        out_new[p][s] = 0;
+      end
+    end
+    place_tag(1, 1, 0);
+    place_tag(2, 1, 0);
+    place_tag(3, 1, 0);
+    place_tag(4, 24, 0);
+    place_tag(5, 8, 0);
+    out_new[0][0] = 3'b101;
+    out_new[0][32] = 3'b110;
+    out_new[1][0] = 3'b111;
+    for (int i = 0; i < 8; i++) begin
+      out_new[2][8 * i + 3] = 3'b101;
+      out_new[3][8 * i + 5] = 3'b100;
+    end
+    sel_new[0][1] = 3'b101;
+    sel_new[0][2] = 3'b110;
+    sel_new[1][3] = 3'b111;
+    sel_new[2][4] = 3'b101;
+    sel_new[3][5] = 3'b100;
+    for (int s = 0; s < slot_end; s++) begin
+      src_table[s] = alloc_new[s];
+    end
+    ready_mode[0] = READY_ALWAYS;
+    overflow_ok[2] = 1'b1;
+    spill_ok[2] = 1'b1;
+    spill_ok[3] = 1'b1;
+    src_started = 1'b1;
+    power_up();
+    static_tables = 1'b1;
+    slot_tracking = 1'b1;
+    switch_tables(1'b1, "limits: five streams");
+    wait_all_ports("limits");
+
+    // Stream 1 of port 2 overflows until its counter saturates
+    limit = cycle + 10000;
+    while (overflow_lost[2] < 300) begin
+      if (cycle > limit) begin
+        fail($sformatf("limits: port 2 lost only %0d beats", overflow_lost[2]));
+      end
+      wait_cycles(200);
+    end
+    check_counts("limits: port 2 past full");
+    reg_expect(reg_stream_status(2, 1), 32'h0000_FF00, 32'h0000_FF00);
+    reg_expect(reg_port_status(2), 32'h2, 32'h2);
+
+    // Hold port 3 while an uncorrectable frame enters stream 0: the poison queue takes four of its beats and counts
+    // the others as overflow
+    $display("[%0d] limits: hold port 3 for an uncorrectable frame", cycle);
+    ready_hold[3] = 1'b1;
+    wait_cycles(20);
+    frame = gen_frame;
+    poison_frame(frame);
+    while (gen_frame < frame + 3) begin
+      wait_cycles(20);
+    end
+    wait_cycles(100);
+    poisoned = 0;
+    for (longint index = src_index[5] - 1; index >= 0 && rec_frame[5][index % RING] >= frame; index--) begin
+      if (rec_frame[5][index % RING] == frame && rec_poison[5][index % RING]) begin
+        poisoned++;
+      end
+    end
+    reg_read(reg_stream_status(3, 0), value);
+    $display("[%0d] limits: port 3 stream 0 holds %0d beats, %0d of them poisoned; status 0x%08h", cycle, value[7:0],
+             poisoned, value);
+    if (poisoned <= 4 || value[15:8] != poisoned - 4 || value[7:0] == 128) begin
+      fail($sformatf("limits: port 3 stream 0 overflow count %0d for %0d poisoned beats on a queue of four",
+                     value[15:8], poisoned));
+    end
+    ready_hold[3] = 1'b0;
+    check_counts("limits: poison queue full");
+
+    // Poison a beat that port 1 sends first in a frame
+    poison_head(1, 3);
+    check_counts("limits: first beat poisoned");
+
+    // Streams 1 and 2 of port 0 run dry until stream 1 has counted past 128
+    limit = cycle + 20000;
+    while (underflows_seen[0][1] < LIMIT_UNDERFLOWS) begin
+      if (cycle > limit) begin
+        fail($sformatf("limits: port 0 stream 1 ran dry only %0d times", underflows_seen[0][1]));
+      end
+      wait_cycles(200);
+    end
+    check_counts("limits: streams running dry");
+    reg_expect(reg_port_status(0), 32'h6, 32'h4);
+  endtask
+
   // Choose and start a run
   real watchdog_ns;
   string run_name;
@@ -2051,6 +2478,7 @@ module mstb_tb;
       "ready": run_ready();
       "sdp": run_sdp();
       "ahb": run_ahb();
+      "limits": run_limits();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
 

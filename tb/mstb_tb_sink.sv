@@ -66,8 +66,9 @@ module mstb_tb_sink #(
     int slot;
     logic [1:0] kind;
     beat_t beat;
-    bit any_poison;
-    bit first_poison;
+    int poisoned;
+    int poisoned_before;
+    bit head_poisoned;
 
     slot0 = int'((SLOT_STEP * frame_count) % MTP_SLOTS);
     for (int lane = 0; lane < loop_lanes; lane++) begin
@@ -88,22 +89,30 @@ module mstb_tb_sink #(
       end
     end
 
-    any_poison = 1'b0;
-    first_poison = 1'b0;
+    poisoned = 0;
+    head_poisoned = 1'b0;
     spill_seen[PORT] = 1'b0;
     frame_inverted = parity[0] == 1;
     for (int b = 0; b < FRAME_BEATS; b++) begin
       kind = lane_kinds[b % 4][2 * (b / 4) +: 2];
       beat = {payload[3][32 * b +: 32], payload[2][32 * b +: 32], payload[1][32 * b +: 32], payload[0][32 * b +: 32]};
       slot = (slot0 + b) % MTP_SLOTS;
+      if (slot_tracking && out_view[PORT][slot][2]) begin
+        note_slot(PORT, int'(out_view[PORT][slot][1:0]), kind != KIND_FILL);
+      end
+      poisoned_before = poisoned;
       case (kind)
-        KIND_DATA: check_data(PORT, slot, beat, word_time[beat_last_word(b)], any_poison, first_poison);
+        KIND_DATA: check_data(PORT, slot, beat, word_time[beat_last_word(b)], poisoned);
         KIND_SDP_HEADER, KIND_SDP_PAYLOAD: check_sdp_beat(PORT, slot, kind, beat, word_time[beat_last_word(b)]);
         default: begin
         end
       endcase
+      if (b == 0 && kind == KIND_DATA) begin
+        note_head(PORT, int'(beat[35:32]));
+        head_poisoned = poisoned > poisoned_before;
+      end
     end
-    check_frame_poison(PORT, parity[0] == 1, any_poison, first_poison);
+    check_frame_poison(PORT, parity[0] == 1, poisoned, head_poisoned);
     sink_frames[PORT]++;
   endfunction
 

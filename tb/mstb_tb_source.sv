@@ -23,7 +23,6 @@ module mstb_tb_source (
   logic [1:0] kinds [FRAME_BEATS];
   int beat_tag [FRAME_BEATS];
   longint beat_index [FRAME_BEATS];
-  bit tag_in_frame [TAGS];
 
   initial begin
     up_data = '0;
@@ -96,7 +95,7 @@ module mstb_tb_source (
     end
 
     beat_tag[b] = 0;
-    if (tag == 0 || src_index[tag] >= src_limit[tag]) begin
+    if (tag == 0 || src_index[tag] >= src_limit[tag] || (frame == hole_frame && tag == hole_tag)) begin
       beats[b] = fill_beat(slot);
       kinds[b] = KIND_FILL;
       return;
@@ -113,10 +112,8 @@ module mstb_tb_source (
     rec_frame[tag][r] = int'(frame);
     rec_mtp_first[tag][r] = src_tag_mtp[tag] != src_mtp;
     rec_poison[tag][r] = poison;
-    rec_poison_first[tag][r] = poison && !tag_in_frame[tag];
     rec_corrupt[tag][r] = 1'b0;
     src_tag_mtp[tag] = src_mtp;
-    tag_in_frame[tag] = 1'b1;
   endfunction
 
   // Compare a reference frame with the bench's own and keep what the
@@ -235,7 +232,6 @@ module mstb_tb_source (
     end
 
     for (int t = 0; t < TAGS; t++) begin
-      tag_in_frame[t] = 1'b0;
       if (sched_request[t]) begin
         sched_on[t] = 1'b1;
         sched_base[t] = src_index[t];

@@ -46,6 +46,10 @@ package mstb_tb_state;
   longint src_index [TAGS];
   longint src_limit [TAGS];
   longint src_tag_mtp [TAGS];
+
+  // A frame in which one tag's slots carry fill
+  longint hole_frame;
+  int hole_tag;
   bit src_started;
 
   // Records of every beat sent, by tag and schedule position
@@ -53,7 +57,6 @@ package mstb_tb_state;
   int rec_frame [TAGS][RING];
   bit rec_mtp_first [TAGS][RING];
   bit rec_poison [TAGS][RING];
-  bit rec_poison_first [TAGS][RING];
   bit rec_corrupt [TAGS][RING];
   beat_t corrupt_beat [longint];
 
@@ -111,12 +114,20 @@ package mstb_tb_state;
   longint overflow_lost [PORTS];
   longint bubbles [PORTS];
   int poisoned_frames [PORTS];
+  int head_poison_frames [PORTS];
+  longint head_frame [PORTS];
+  longint head_index [PORTS];
   longint sink_frames [PORTS];
 
   // Tables known to the sinks while no switch runs
   bit static_tables;
   logic [2:0] out_view [PORTS][64];
   logic [2:0] sel_view [PORTS][TAGS];
+
+  // Tables before a switch; the views above then hold those after it
+  bit slot_rule;
+  logic [2:0] out_before [PORTS][64];
+  logic [2:0] sel_before [PORTS][TAGS];
 
   // Changed streams: no old tag after the first new one
   bit order_on [PORTS][4];
@@ -129,6 +140,7 @@ package mstb_tb_state;
   logic [31:0] template_now [PORTS][4][12];
   logic [31:0] template_next [PORTS][4][12];
   bit template_pending [PORTS][4];
+  bit template_none [PORTS][4];
   longint template_deadline [PORTS][4];
   int template_old_hits [PORTS][4];
   int template_new_hits [PORTS][4];
@@ -136,6 +148,11 @@ package mstb_tb_state;
   beat_t sdp_held [PORTS][4][3];
   longint sdp_stamp [PORTS][4];
   int sdp_done [PORTS];
+
+  // Underflows seen at the ports: a stream's slot with fill right after one with a beat
+  bit slot_tracking;
+  bit slot_had_beat [PORTS][4];
+  longint underflows_seen [PORTS][4];
 
   function automatic void fail(string message);
     if (!failed) begin
@@ -156,6 +173,8 @@ package mstb_tb_state;
     src_mtp = 0;
     gen_frame = 0;
     src_started = 1'b0;
+    hole_frame = NEVER;
+    hole_tag = 0;
     marker_corrupt = 1'b0;
     pause_word = -1;
     fec_base = -1;
@@ -168,6 +187,8 @@ package mstb_tb_state;
     window_to = NEVER;
     window_beats = 0;
     static_tables = 1'b0;
+    slot_tracking = 1'b0;
+    slot_rule = 1'b0;
     for (int s = 0; s < 64; s++) begin
       src_table[s] = 0;
       src_next[s] = 0;
@@ -187,7 +208,6 @@ package mstb_tb_state;
         rec_frame[t][r] = 0;
         rec_mtp_first[t][r] = 1'b0;
         rec_poison[t][r] = 1'b0;
-        rec_poison_first[t][r] = 1'b0;
         rec_corrupt[t][r] = 1'b0;
       end
     end
@@ -221,6 +241,9 @@ package mstb_tb_state;
       overflow_lost[p] = 0;
       bubbles[p] = 0;
       poisoned_frames[p] = 0;
+      head_poison_frames[p] = 0;
+      head_frame[p] = -1;
+      head_index[p] = -1;
       sink_frames[p] = 0;
       sdp_done[p] = 0;
       for (int t = 0; t < TAGS; t++) begin
@@ -232,9 +255,11 @@ package mstb_tb_state;
         remove_skipped[p][t] = 1'b0;
         first_at_mtp[p][t] = 1'b0;
         sel_view[p][t] = 3'b000;
+        sel_before[p][t] = 3'b000;
       end
       for (int s = 0; s < 64; s++) begin
         out_view[p][s] = 3'b000;
+        out_before[p][s] = 3'b000;
       end
       for (int s = 0; s < 4; s++) begin
         order_on[p][s] = 1'b0;
@@ -242,7 +267,10 @@ package mstb_tb_state;
         order_new[p][s] = 0;
         order_seen_new[p][s] = 1'b0;
         replace_on[p][s] = 1'b0;
+        slot_had_beat[p][s] = 1'b0;
+        underflows_seen[p][s] = 0;
         template_pending[p][s] = 1'b0;
+        template_none[p][s] = 1'b0;
         template_deadline[p][s] = NEVER;
         template_old_hits[p][s] = 0;
         template_new_hits[p][s] = 0;
@@ -351,8 +379,7 @@ package mstb_tb_state;
   endfunction
 
   // Account for a delivered beat at its schedule position
-  function automatic void take_position(int port, int tag, longint index, inout bit any_poison,
-                                        inout bit first_poison);
+  function automatic void take_position(int port, int tag, longint index, inout int poisoned);
     int r;
 
     r = int'(index % RING);
@@ -398,10 +425,7 @@ package mstb_tb_state;
                      port, tag, index));
     end
     if (rec_poison[tag][r]) begin
-      any_poison = 1'b1;
-    end
-    if (rec_poison_first[tag][r]) begin
-      first_poison = 1'b1;
+      poisoned++;
     end
 
     // A full poison queue may send a beat poisoned if a poisoned beat of its tag stood behind it in the buffer
@@ -437,8 +461,13 @@ package mstb_tb_state;
     return int'(out_view[port][slot][1:0]);
   endfunction
 
-  function automatic void check_data(int port, int slot, beat_t beat, longint stamp, inout bit any_poison,
-                                     inout bit first_poison);
+  // A tag's beat takes a slot of its stream in the tables before or after a switch
+  function automatic bit slot_allowed(int port, int slot, int tag);
+    return (sel_before[port][tag][2] && out_before[port][slot] == sel_before[port][tag]) ||
+           (sel_view[port][tag][2] && out_view[port][slot] == sel_view[port][tag]);
+  endfunction
+
+  function automatic void check_data(int port, int slot, beat_t beat, longint stamp, inout int poisoned);
     int tag;
     logic [31:0] n;
     longint index;
@@ -477,6 +506,10 @@ package mstb_tb_state;
       fail($sformatf("port %0d slot %0d: beat %0d of tag %0d, which this port does not take", port, slot,
                      longint'(n), tag));
     end
+    if (slot_rule && !slot_allowed(port, slot, tag)) begin
+      fail($sformatf("port %0d slot %0d: beat %0d of tag %0d in a slot of neither its old nor its new stream", port,
+                     slot, index, tag));
+    end
     if (pattern && rec_corrupt[tag][index % RING] && index < src_index[tag]) begin
       fail($sformatf("port %0d tag %0d: beat %0d of an uncorrectable codeword arrived changed", port, tag, index));
     end
@@ -491,7 +524,7 @@ package mstb_tb_state;
     end
 
     check_order(port, tag);
-    take_position(port, tag, index, any_poison, first_poison);
+    take_position(port, tag, index, poisoned);
     delivered[port]++;
     if (stamp >= window_from && stamp < window_to) begin
       window_beats++;
@@ -518,8 +551,7 @@ package mstb_tb_state;
     int part;
     bit now_match;
     bit next_match;
-    bit any_poison;
-    bit first_poison;
+    int poisoned;
 
     index = expect_index[port][tag];
     if (index < 0) begin
@@ -534,12 +566,18 @@ package mstb_tb_state;
       now_match = 1'b1;
       next_match = template_pending[port][stream];
       for (int k = 0; k < 3; k++) begin
-        now_match = now_match && template_match(port, stream, 1'b0, k, sdp_held[port][stream][k]);
+        // Before the first template is loaded, an audio SDP leaves as it came
+        if (template_none[port][stream]) begin
+          now_match = now_match && sdp_held[port][stream][k] == sdp_beat(4'(tag), 32'(number), k, sdp_type(number));
+        end else begin
+          now_match = now_match && template_match(port, stream, 1'b0, k, sdp_held[port][stream][k]);
+        end
         next_match = next_match && template_match(port, stream, 1'b1, k, sdp_held[port][stream][k]);
       end
       if (next_match) begin
         template_now[port][stream] = template_next[port][stream];
         template_pending[port][stream] = 1'b0;
+        template_none[port][stream] = 1'b0;
         template_new_hits[port][stream]++;
       end else if (now_match) begin
         if (template_pending[port][stream] && sdp_stamp[port][stream] > template_deadline[port][stream]) begin
@@ -561,10 +599,9 @@ package mstb_tb_state;
       end
     end
 
-    any_poison = 1'b0;
-    first_poison = 1'b0;
+    poisoned = 0;
     for (int k = 0; k < 3; k++) begin
-      take_position(port, tag, index + k, any_poison, first_poison);
+      take_position(port, tag, index + k, poisoned);
     end
     sdp_done[port]++;
   endfunction
@@ -605,17 +642,36 @@ package mstb_tb_state;
     sdp_part[port][stream] = part;
   endfunction
 
-  // Parity of a frame against the poison of the beats it carried
-  function automatic void check_frame_poison(int port, bit inverted, bit any_poison, bit first_poison);
+  // Note the beat that a frame of a port carries first
+  function automatic void note_head(int port, int tag);
+    if (tag != 0 && expect_index[port][tag] > 0) begin
+      head_frame[port] = sink_frames[port];
+      head_index[port] = expect_index[port][tag] - 1;
+    end
+  endfunction
+
+  // Count an underflow where a stream's slot carries fill after one that carried a beat
+  function automatic void note_slot(int port, int stream, bit has_beat);
+    if (slot_had_beat[port][stream] && !has_beat) begin
+      underflows_seen[port][stream]++;
+    end
+    slot_had_beat[port][stream] = has_beat;
+  endfunction
+
+  // Parity of a frame against the poisoned data beats it carried; note frames poisoned by their first beat alone
+  function automatic void check_frame_poison(int port, bit inverted, int poisoned, bit head_poisoned);
     if (inverted) begin
       poisoned_frames[port]++;
-      if (!any_poison && !gap_ok && !(spill_ok[port] && spill_seen[port])) begin
+      if (poisoned == 0 && !gap_ok && !(spill_ok[port] && spill_seen[port])) begin
         fail($sformatf("port %0d: frame %0d has inverted parity but carries no poisoned beat", port,
                        sink_frames[port]));
       end
-    end else if (first_poison) begin
-      fail($sformatf("port %0d: frame %0d carries the first beat of an uncorrectable frame but its parity is right",
-                     port, sink_frames[port]));
+      if (poisoned == 1 && head_poisoned) begin
+        head_poison_frames[port]++;
+      end
+    end else if (poisoned != 0) begin
+      fail($sformatf("port %0d: frame %0d carries %0d beats of uncorrectable frames but its parity is right", port,
+                     sink_frames[port], poisoned));
     end
   endfunction
 

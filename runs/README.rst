@@ -138,3 +138,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      -
      - 8,200 at synthesis
      - :doc:`12_partition_rtl_check`
+   * - 13
+     - ``mstb``
+     - detailed route
+     - -153.7
+     - -632
+     - +5.2
+     - 0
+     - 0
+     - 7,679
+     - :doc:`13_top_route`

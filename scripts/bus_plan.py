@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Top-level bus check against the bus plan
 import argparse
+import heapq
 import os
 import re
 import sys
@@ -10,12 +11,13 @@ NAME = "bus_plan"
 PORTS = 4
 LANES = 4
 
-# Planned figures, from the bus table of the plan (smew-mstb architecture,
-# section "Bus plan"). Flops count the registers between the source and the
-# sink, so the lane receiver's and the partition's own pin registers, which
-# end a bus, are not counted. Layers list the routing layers above M3, since
-# every pin is reached on M1 to M3. Widths are for one instance of a bus, so
-# the 164 lane input bits are 41 a lane, and lanes out include dn_ready.
+# Planned figures of each bus. Flops count the registers between the source
+# and the sink, so the lane receiver's and the partition's own pin registers,
+# which end a bus, are not counted. Layers list the routing layers above M3,
+# since every cell pin is reached on M1 to M3. Widths are for one instance of
+# a bus, so the 164 lane input bits are 41 a lane, and lanes out include
+# dn_ready. Lengths are the floorplan's estimates and a numeric repeater
+# count is the planned buffer; both only raise a note
 PLAN = {
     "lanes in": {"width": 41, "length_um": {0: 10, 1: 10, 2: 70, 3: 70}, "layers": {"M4", "M5"},
                  "flops": 0, "repeaters": "as placed"},
@@ -65,8 +67,31 @@ def is_partition(inst):
     return inst.getMaster().getName() == "mstb_port"
 
 
+def term_shapes(term):
+    """Pin shapes of an instance pin or a port as (layer, box) pairs in database units."""
+    if hasattr(term, "getInst"):
+        return [(layer.getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                for layer, box in term.getGeometries()]
+    return [(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            for pin in term.getBPins() for box in pin.getBoxes()]
+
+
+def term_name(term):
+    if hasattr(term, "getInst"):
+        return f"{plain(term.getInst().getName())}/{term.getMTerm().getName()}"
+    return plain(term.getName())
+
+
 class Wires:
-    """Routed length, layers and length over other partitions of each net, measured once."""
+    """Routed path of a bus bit from one pin to the next, net by net.
+
+    The router writes each wire segment as a path of its own, so the wire
+    graph is rebuilt from the geometry: segment ends and vias are nodes, a
+    segment is split where another one ends on it, and the nodes inside one
+    pin's shapes are joined. Only the path between the two pins counts, so a
+    fanout's other branches and the layers that a via stack passes through
+    are left out.
+    """
 
     def __init__(self, block, partitions):
         self.block = block
@@ -74,7 +99,8 @@ class Wires:
         self.partitions = {name: inst.getBBox() for name, inst in partitions.items()}
         self.cache = {}
 
-    def measure(self, net):
+    def graph(self, net):
+        """Build the net's wire graph once: node (layer, x, y) to {neighbour: length in database units}."""
         key = net.getName()
         if key in self.cache:
             return self.cache[key]
@@ -82,33 +108,111 @@ class Wires:
         wire = net.getWire()
         if wire is None:
             raise CheckError(f"net {plain(key)} has no routed wire; give the routed database")
-        layers = set()
-        over = defaultdict(float)
-        decoder = odb.dbWireDecoder()
-        decoder.begin(wire)
-        layer = None
-        previous = None
-        while True:
-            opcode = decoder.next()
-            if opcode == odb.dbWireDecoder.END_DECODE:
+
+        # Read the segments and vias
+        segments = []
+        vias = []
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            layer = path.layer.getName()
+            point = (path.point.getX(), path.point.getY())
+            while paths.getNextShape(shape):
+                next_layer = shape.layer.getName()
+                next_point = (shape.point.getX(), shape.point.getY())
+                if shape.shape.isVia():
+                    vias.append(((layer, point), (next_layer, next_point)))
+                elif next_point != point:
+                    segments.append((next_layer, point, next_point))
+                layer, point = next_layer, next_point
+
+        # Split each segment at the nodes that lie on it
+        edges = defaultdict(dict)
+
+        def join(a, b, length):
+            if a != b:
+                edges[a][b] = min(length, edges[a].get(b, length))
+                edges[b][a] = edges[a][b]
+
+        nodes = defaultdict(set)
+        for layer, a, b in segments:
+            nodes[layer].update((a, b))
+        for (layer_a, a), (layer_b, b) in vias:
+            nodes[layer_a].add(a)
+            nodes[layer_b].add(b)
+        for layer, a, b in segments:
+            inside = [point for point in nodes[layer]
+                      if min(a[0], b[0]) <= point[0] <= max(a[0], b[0])
+                      and min(a[1], b[1]) <= point[1] <= max(a[1], b[1])
+                      and (a[0] == b[0] == point[0] or a[1] == b[1] == point[1])]
+            inside.sort(key=lambda point: abs(point[0] - a[0]) + abs(point[1] - a[1]))
+            for first, second in zip(inside, inside[1:]):
+                join((layer, *first), (layer, *second), abs(first[0] - second[0]) + abs(first[1] - second[1]))
+        for (layer_a, a), (layer_b, b) in vias:
+            join((layer_a, *a), (layer_b, *b), 0)
+
+        # Join the nodes that land on one pin
+        for term in list(net.getITerms()) + list(net.getBTerms()):
+            on_pin = self.pin_nodes(nodes, term)
+            for first, second in zip(on_pin, on_pin[1:]):
+                join(first, second, 0)
+        self.cache[key] = (nodes, edges)
+        return nodes, edges
+
+    def pin_nodes(self, nodes, term):
+        found = set()
+        for layer, (x1, y1, x2, y2) in term_shapes(term):
+            found.update((layer, x, y) for x, y in nodes.get(layer, ()) if x1 <= x <= x2 and y1 <= y <= y2)
+        return sorted(found)
+
+    def route(self, net, driver, sink):
+        """Measure the wire from the driver pin to one sink pin.
+
+        Returns the length, the length on each layer and the length over
+        each partition, all in um.
+        """
+        nodes, edges = self.graph(net)
+        sources = self.pin_nodes(nodes, driver)
+        targets = set(self.pin_nodes(nodes, sink))
+        for term, found in ((driver, sources), (sink, targets)):
+            if not found:
+                raise CheckError(f"net {plain(net.getName())}: no routed wire reaches {term_name(term)}")
+
+        # Find the shortest way through the graph
+        queue = [(0, node) for node in sources]
+        best = {node: 0 for node in sources}
+        previous = {}
+        reached = None
+        while queue:
+            length, node = heapq.heappop(queue)
+            if node in targets:
+                reached = node
                 break
-            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                          odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-                layer = decoder.getLayer()
-                if opcode not in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-                    previous = None
-            elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-                point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()
-                point = (point[0], point[1])
-                if layer is not None:
-                    layers.add(layer.getName())
-                if previous is not None:
-                    for name, box in self.partitions.items():
-                        over[name] += self.overlap(previous, point, box)
-                previous = point
-        result = (wire.getLength() / self.dbu, layers, dict(over))
-        self.cache[key] = result
-        return result
+            if length > best.get(node, length):
+                continue
+            for neighbour, step in edges[node].items():
+                if length + step < best.get(neighbour, float("inf")):
+                    best[neighbour] = length + step
+                    previous[neighbour] = node
+                    heapq.heappush(queue, (length + step, neighbour))
+        if reached is None:
+            raise CheckError(f"net {plain(net.getName())}: the wire from {term_name(driver)} "
+                             f"does not reach {term_name(sink)}")
+
+        # Add up the layers and the partitions along the way
+        layers = defaultdict(float)
+        over = defaultdict(float)
+        node = reached
+        while node in previous:
+            before = previous[node]
+            if before[0] == node[0] and before[1:] != node[1:]:
+                layers[node[0]] += (abs(before[1] - node[1]) + abs(before[2] - node[2])) / self.dbu
+                for name, box in self.partitions.items():
+                    over[name] += self.overlap(before[1:], node[1:], box)
+            node = before
+        return best[reached] / self.dbu, dict(layers), dict(over)
 
     def overlap(self, start, end, box):
         """Length of a straight segment strictly inside a box, in um."""
@@ -149,23 +253,23 @@ def driver_of(net):
     return None
 
 
-def trace(start_net, direction, is_end, pipeline_units, depth_limit=64):
-    """Follow one bus bit from a net to its other end.
+def trace(start_term, direction, is_end, pipeline_units, depth_limit=64):
+    """Follow one bus bit from a pin to its other end.
 
     Repeaters are passed, and so are the cells of the bus's pipeline units
     (their registers and the reset gating in front of them). The search
-    returns the best path that reaches an end: its nets, repeaters and flops,
-    or the cell where it stopped.
+    returns the best path that reaches an end: its hops (net, driver, sink),
+    repeaters and flops, or the cells where it stopped.
     """
     best = None
     stops = []
 
-    def visit(net, nets, repeaters, flops, depth):
+    def visit(came, hops, repeaters, flops, depth):
         nonlocal best
+        net = came.getNet()
         if depth > depth_limit:
             stops.append(f"over {depth_limit} cells deep at {plain(net.getName())}")
             return
-        nets = nets + [net]
         if direction == "back":
             driver = driver_of(net)
             neighbours = [driver] if driver is not None else []
@@ -177,9 +281,9 @@ def trace(start_net, direction, is_end, pipeline_units, depth_limit=64):
             stops.append(f"net {plain(net.getName())} ends without a driver or load")
             return
         for term in neighbours:
-            ended = is_end(term)
-            if ended:
-                found = (nets, repeaters, flops)
+            hop = (net, term, came) if direction == "back" else (net, came, term)
+            if is_end(term):
+                found = (hops + [hop], repeaters, flops)
                 if best is None or len(found[2]) > len(best[2]):
                     best = found
                 continue
@@ -191,20 +295,20 @@ def trace(start_net, direction, is_end, pipeline_units, depth_limit=64):
                 next_flops = flops + [inst] if is_flop(inst) else flops
                 next_repeaters = repeaters + [inst] if is_repeater(inst) else repeaters
                 if direction == "back":
-                    following = [t.getNet() for t in input_terms(inst)
+                    following = [t for t in input_terms(inst)
                                  if not is_flop(inst) or t.getMTerm().getName() == "D"]
                 else:
                     if is_flop(inst) and term.getMTerm().getName() != "D":
                         continue
-                    following = [t.getNet() for t in output_terms(inst)]
-                for next_net in following:
-                    if next_net.getSigType() in ("POWER", "GROUND"):
+                    following = output_terms(inst)
+                for next_term in following:
+                    if next_term.getNet().getSigType() in ("POWER", "GROUND"):
                         continue
-                    visit(next_net, nets, next_repeaters, next_flops, depth + 1)
+                    visit(next_term, hops + [hop], next_repeaters, next_flops, depth + 1)
             else:
                 stops.append(f"{plain(inst.getName())} ({inst.getMaster().getName()})")
 
-    visit(start_net, [], [], [], 0)
+    visit(start_term, [], [], [], 0)
     return best, stops
 
 
@@ -237,7 +341,7 @@ def either(*tests):
 def bus_list(block):
     """List each bus instance as (bus, index, label, own partition, bits).
 
-    Each bit is (pin, net, direction, end test, pipeline units).
+    Each bit is (pin, start term, direction, end test, pipeline units).
     """
     buses = []
     for lane in range(LANES):
@@ -246,7 +350,7 @@ def bus_list(block):
             port = block.findBTerm(name)
             if port is None or port.getNet() is None:
                 raise CheckError(f"no connected port {name}")
-            bits.append((name, port.getNet(), "forward", in_units([f"u_rx_pair{lane // 2}"]), []))
+            bits.append((name, port, "forward", in_units([f"u_rx_pair{lane // 2}"]), []))
         buses.append(("lanes in", lane, f"lane {lane}", None, bits))
     for partition in range(PORTS):
         inst = block.findInst(f"u_port{partition}")
@@ -267,11 +371,11 @@ def bus_list(block):
                 if bus == "lanes out":
                     top_name = f"dn{partition}_" + pin[3:]
                     if pin == "dn_ready":
-                        bits.append((pin, term.getNet(), "back", is_port(re.escape(top_name)), []))
+                        bits.append((pin, term, "back", is_port(re.escape(top_name)), []))
                     else:
-                        bits.append((pin, term.getNet(), "forward", is_port(re.escape(top_name)), []))
+                        bits.append((pin, term, "forward", is_port(re.escape(top_name)), []))
                 else:
-                    bits.append((pin, term.getNet(), direction, end, units))
+                    bits.append((pin, term, direction, end, units))
             buses.append((bus, partition, f"u_port{partition}", f"u_port{partition}", bits))
     return buses
 
@@ -306,24 +410,28 @@ def main():
             plan = PLAN[bus]
             say(f"trace {bus}, {label}: {len(bits)} bits")
             lengths, flop_counts, repeater_counts = [], [], []
-            layers = set()
+            layers = defaultdict(float)
             over_others = 0.0
             unconnected = []
-            for pin, net, direction, end, units in bits:
+            for pin, term, direction, end, units in bits:
+                net = term.getNet() if term is not None else None
                 if net is None or (direction == "forward" and not has_load(net)):
                     unconnected.append(pin)
                     continue
-                best, stops = trace(net, direction, end, units)
+                best, stops = trace(term, direction, end, units)
                 if best is None:
                     failures.append(f"{bus} {label} {pin}: no path to its other end, stops at "
                                     + ", ".join(sorted(set(stops))[:3]))
                     continue
-                nets, repeaters, flops = best
+                hops, repeaters, flops = best
+
+                # Sum the routed pin-to-pin wire of each hop
                 length = 0.0
-                for path_net in nets:
-                    net_length, net_layers, over = wires.measure(path_net)
-                    length += net_length
-                    layers |= net_layers
+                for path_net, driver, sink in hops:
+                    hop_length, hop_layers, over = wires.route(path_net, driver, sink)
+                    length += hop_length
+                    for layer, value in hop_layers.items():
+                        layers[layer] += value
                     over_others += sum(value for name, value in over.items() if name != own)
                 lengths.append(length)
                 flop_counts.append(len(flops))
@@ -333,17 +441,23 @@ def main():
                 continue
             planned_flops = planned(plan["flops"], index)
             planned_length = planned(plan["length_um"], index)
-            long_layers = layers - LOCAL_LAYERS
+            long_layers = set(layers) - LOCAL_LAYERS
+            if len(bits) != plan["width"]:
+                failures.append(f"{bus} {label}: {len(bits)} pins, plan {plan['width']}")
             if set(flop_counts) != {planned_flops}:
                 failures.append(f"{bus} {label}: {sorted(set(flop_counts))} flops a bit, plan {planned_flops}")
             if not long_layers <= plan["layers"]:
-                failures.append(f"{bus} {label}: routed on {sorted(long_layers - plan['layers'])}, "
-                                f"plan {sorted(plan['layers'])}")
+                extra = ", ".join(f"{layer} {layers[layer]:.1f} um" for layer in sorted(long_layers - plan["layers"]))
+                failures.append(f"{bus} {label}: {extra} of {sum(lengths):.0f} um wire in all bits, "
+                                f"plan {', '.join(sorted(plan['layers']))}")
             if over_others > 0.0:
                 failures.append(f"{bus} {label}: {over_others:.1f} um of wire over other partitions")
             note = ""
             if max(lengths) > LENGTH_MARGIN * planned_length:
                 note = f"longest bit {max(lengths):.0f} um against about {planned_length} um planned"
+            if isinstance(plan["repeaters"], int) and set(repeater_counts) != {plan["repeaters"]}:
+                note = (note + "; " if note else "") + \
+                    f"{min(repeater_counts)} to {max(repeater_counts)} repeaters a bit, plan {plan['repeaters']}"
             if unconnected:
                 note = (note + "; " if note else "") + f"{len(unconnected)} pins without a load: " + \
                     ", ".join(unconnected)
@@ -357,11 +471,12 @@ def main():
         return 1
 
     print(f"  {'bus':14} {'instance':9} {'bits':>9} {'length um':>13} {'plan':>5} {'flops':>6} {'plan':>4} "
-          f"{'repeaters':>9} {'over':>6}  layers (plan)")
+          f"{'repeaters':>9} {'plan':>6} {'over':>6}  layers (plan)")
     for (bus, label, traced, width, short, long, plan_length, layers, plan_layers, flops_low, flops_high,
          plan_flops, repeaters_low, repeaters_high, plan_repeaters, over, note) in rows:
         print(f"  {bus:14} {label:9} {traced:>4}/{width:<4} {short:>6.0f}-{long:<6.0f} {plan_length:>5} "
-              f"{flops_low:>2}-{flops_high:<3} {plan_flops:>4} {repeaters_low:>4}-{repeaters_high:<4} {over:>6.1f}  "
+              f"{flops_low:>2}-{flops_high:<3} {plan_flops:>4} {repeaters_low:>4}-{repeaters_high:<4} "
+              f"{'placed' if plan_repeaters == 'as placed' else plan_repeaters:>6} {over:>6.1f}  "
               f"{','.join(layers)} ({','.join(plan_layers)})")
         if note:
             say(f"note: {bus} {label}: {note}")

@@ -70,17 +70,70 @@ set port_spef [need [setting FLAT_PORT_SPEF build/mstb_port/6_final.spef]]
 foreach partition {u_port0 u_port1 u_port2 u_port3} {
   guarded read_spef -path $partition $port_spef
 }
+
+# Check the annotation; a driver without parasitics fails unless nothing loads it
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts -nonewline $annotation
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] && $unannotated > 0} {
-  fail "$unannotated drivers without parasitics"
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "unreadable parasitic annotation report"
+}
+set section ""
+set listed {}
+foreach line [split $annotation "\n"] {
+  set line [string trim $line]
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
+    set section [expr {$partly eq "" ? "unannotated" : "partial"}]
+  } elseif {$line ne "" && $section eq "unannotated"} {
+    lappend listed $line
+  }
+}
+if {[llength $listed] != $unannotated} {
+  fail "the annotation report lists [llength $listed] of $unannotated unannotated drivers"
+}
+set loaded {}
+foreach name $listed {
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      fail "unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  set loads 0
+  if {[llength $net] == 1 && $net ne "NULL"} {
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+      if {[[$iterator next] is_load]} {
+        incr loads
+      }
+    }
+    $iterator finish
+  } elseif {[llength $port] == 1} {
+    set loads unknown
+  }
+  if {$loads ne "0"} {
+    lappend loaded $name
+  }
+}
+puts "flat_timing: $unannotated drivers without parasitics, [llength $loaded] of them with loads; $partial partially annotated"
+if {[llength $loaded] > 0} {
+  fail "[llength $loaded] loaded drivers without parasitics, first [lrange $loaded 0 4]"
+}
+if {$partial > 0} {
+  fail "$partial drivers partially annotated"
 }
 puts "flat_timing: parasitics read"
 
-# Read the sign-off constraints of the mode, with propagated clocks
+# Read the sign-off constraints of the mode, with propagated clocks. Mark the
+# tree as built first, so that the port budgets count from the mean clock
+# arrival and not from the ideal edge
 set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
 guarded read_sdc [need [setting FLAT_SDC constraints/mstb.sdc]]
 if {$mode eq "func"} {
   guarded read_sdc [need [setting FLAT_FUNC_SDC constraints/mstb_scan_func.sdc]]
@@ -88,12 +141,27 @@ if {$mode eq "func"} {
 set_propagated_clock [all_clocks]
 puts "flat_timing: constraints read"
 
+# Report the mean clock arrival that the port budgets count from
+foreach clock {link_clk fabric_clk} {
+  puts [format "flat_timing: %s mean arrival %.1f ps over both levels' registers" $clock [mean_clock_arrival $clock]]
+}
+
 # Report the worst paths
-set setup [worst_slack -max]
-set hold [worst_slack -min]
 report_checks -path_delay max -group_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
 report_tns -digits 1
+set worst {}
+foreach check {max min} {
+  set paths [find_timing_paths -path_delay $check -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    fail "no constrained $check path"
+  }
+  set path [lindex $paths 0]
+  dict set worst $check [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+lassign [dict get $worst max] setup setup_start setup_end
+lassign [dict get $worst min] hold hold_start hold_end
 
 # Report the payload paths, branch register to each partition's capture register
 set payload {}
@@ -132,7 +200,8 @@ foreach entry $payload {
   lassign $entry partition check slack start end
   puts [format "%-9s %-6s %10.1f  %s -> %s" $partition [expr {$check eq "min" ? "hold" : "setup"}] $slack $start $end]
 }
-puts [format "flat_timing: worst setup %.1f ps, worst hold %.1f ps (%s, %s)" $setup $hold $mode $corner]
+puts [format "flat_timing: worst setup %.1f ps (%s, %s), %s -> %s" $setup $mode $corner $setup_start $setup_end]
+puts [format "flat_timing: worst hold %.1f ps (%s, %s), %s -> %s" $hold $mode $corner $hold_start $hold_end]
 set problems {}
 if {$corner eq "ss" && $setup < 0} {
   lappend problems "setup"

@@ -7,7 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from reset_xcheck import (ROOT, CheckError, compile_bench, design_sources, need_file, need_tool,  # noqa: E402
-                          run_streamed, say)
+                          say, simulate)
 
 NAME = "scan_shift"
 PORTS = 4
@@ -77,9 +77,9 @@ def fit_chain(inputs, outputs, chain, longest):
 
 def read_trace(path, width, cycles):
     outputs = []
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+    for number, line in enumerate(need_file(path).read_text().splitlines(), 1):
         fields = line.split()
-        if len(fields) != 3 or fields[0] != "S" or int(fields[1]) != len(outputs):
+        if len(fields) != 3 or fields[0] != "S" or fields[1] != str(len(outputs)):
             raise CheckError(f"trace line {number} unreadable: {line[:60]}")
         text = fields[2]
         if len(text) != width:
@@ -139,10 +139,8 @@ def main():
             elif "error" in line.lower() or "fatal" in line.lower():
                 say(NAME, line)
 
-        run_streamed(NAME, ["vvp", "-n", image, f"+pattern={pattern}", f"+trace={trace}", f"+cycles={cycles}"],
-                     build / "run.log", args.timeout, watch)
-        if not done:
-            raise CheckError(f"the bench did not finish (log {build / 'run.log'})")
+        simulate(NAME, ["vvp", "-n", image, f"+pattern={pattern}", f"+trace={trace}", f"+cycles={cycles}"],
+                 build / "run.log", args.timeout, watch, done)
         if memory_messages:
             say(NAME, f"note: {len(memory_messages)} SRAM model messages while shifting, which do not touch the chains")
         outputs = read_trace(trace, width, cycles)

@@ -66,9 +66,9 @@ flat-timing:
 	    FLAT_PORT_SPEF=$(VERIFY_PORT_SPEF) FLAT_MACRO_LIBS="$(VERIFY_MACRO_LIBS)" \
 	      timeout $(VERIFY_TIME_LIMIT) sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	    code=$$?; \
-	    grep -E '^(flat_timing:|u_port[0-3] )' $$log; \
+	    grep -E '^(flat_timing:|partition |u_port[0-3] )' $$log; \
 	    if [ $$code -ne 0 ]; then \
-	      tail -n 3 $$log; \
+	      grep -q '^flat_timing: FAIL' $$log || tail -n 3 $$log; \
 	      echo "flat-timing: FAIL ($$mode, $$corner, exit code $$code)"; \
 	      status=1; \
 	    fi; \

@@ -436,19 +436,19 @@ Bus plan
    * - lanes in
      - 164
      - bottom pins to ``lane_rx`` input registers
-     - M4, M5
+     - M4 to M7
      - input register only
      - none
    * - payload, each partition
      - 144
      - launch register (centre) to branch register to partition capture
-     - M5 and M7 vertical, M4 into the pin window
+     - M5 and M7 vertical, M4 and M6 across, M4 into the pin window
      - 1 branch register, 2 cycles in all
      - none
    * - configuration, each partition
      - 46
      - ``reg_bridge`` to partition
-     - M5, M7 vertical, M4 in
+     - as payload
      - 1 for ``u_port0`` and ``u_port1``, 0 for ``u_port2`` and ``u_port3``
      - none
    * - status, each partition
@@ -470,5 +470,9 @@ Bus plan
      - reserved
      - reserved
 
-The routed lengths, layers, flops and repeaters of each bus are measured by
-``scripts/bus_plan.py`` on the routed top and recorded in the run records.
+Inside the spine a bus may take any of M4 to M7. On M6 the top routes only
+on the two thirds of the tracks that the partitions leave to it, which the
+route stage checks. The lanes of the upper pair run about 70 um up the spine
+and take M7 where M5 is full. The routed lengths, layers, flops and repeaters
+of each bus are measured by ``scripts/bus_plan.py`` on the routed top and
+recorded in the run records.

@@ -19,13 +19,13 @@ LANES = 4
 # dn_ready. Lengths are the floorplan's estimates and a numeric repeater
 # count is the planned buffer; both only raise a note
 PLAN = {
-    "lanes in": {"width": 41, "length_um": {0: 10, 1: 10, 2: 70, 3: 70}, "layers": {"M4", "M5"},
+    "lanes in": {"width": 41, "length_um": {0: 10, 1: 10, 2: 70, 3: 70}, "layers": {"M4", "M5", "M6", "M7"},
                  "flops": 0, "repeaters": "as placed"},
-    "payload": {"width": 144, "length_um": 95, "layers": {"M4", "M5", "M7"},
+    "payload": {"width": 144, "length_um": 95, "layers": {"M4", "M5", "M6", "M7"},
                 "flops": 1, "repeaters": "as placed"},
-    "configuration": {"width": 46, "length_um": {0: 250, 1: 250, 2: 100, 3: 100}, "layers": {"M4", "M5", "M7"},
+    "configuration": {"width": 46, "length_um": {0: 250, 1: 250, 2: 100, 3: 100}, "layers": {"M4", "M5", "M6", "M7"},
                       "flops": {0: 1, 1: 1, 2: 0, 3: 0}, "repeaters": "as placed"},
-    "status": {"width": 37, "length_um": {0: 250, 1: 250, 2: 100, 3: 100}, "layers": {"M4", "M5", "M7"},
+    "status": {"width": 37, "length_um": {0: 250, 1: 250, 2: 100, 3: 100}, "layers": {"M4", "M5", "M6", "M7"},
                "flops": {0: 1, 1: 1, 2: 0, 3: 0}, "repeaters": "as placed"},
     "lanes out": {"width": 162, "length_um": 4, "layers": {"M4"}, "flops": 0, "repeaters": 1},
 }

@@ -8,41 +8,42 @@ streams. Four copies of one hardened port partition select, buffer and
 rebuild those streams for four downstream links. The spine is the top level
 `mstb`; the partition is `mstb_port`, placed as `u_port0` to `u_port3`.
 
-![Routed partition](runs/mstb_port_route.png)
+![Routed top level](runs/mstb_route.png)
 
-The placed top level is in `runs/mstb_place.png`.
+The routed partition is in `runs/mstb_port_route.png`.
 
-Status: the partition is routed to GDS with its hand-off views and has run
-the full sign-off (OPEN, with its misses in `signoff/pending`). The top level
-is not yet routed: its first global routing overflowed over the partitions
-(runs 10). The design is not signed off.
+Status: both levels are routed. The partition has its GDS, hand-off views
+and a full sign-off (OPEN). The top is routed with no router violation and
+has been through its ECO; its sign-off is recorded in runs 14. The design
+is not signed off: the items in `signoff/pending` are open.
 
 ## Targets and results
 
 Figures of the partition come from its second full sign-off (runs 8,
-`runs/signoff.csv`); the top's from its placement and trial clock trees
-(runs 9 and 10). Figures that rest on the SRAMs' typical-only views are
-estimates.
+`runs/signoff.csv`) and a later bench, coverage and mutant run (runs 8);
+the top's from its route and ECO (runs 13 and 14). Figures that rest on the
+SRAMs' typical-only views are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +16.7 ps (SS), hold +12.1 ps (FF), both modes | runs 8, commit 419ff1a |
-| link clock, top | as above | not routed; -67.6 ps setup after the trial tree, placement parasitics | runs 10 |
+| link clock, top, routed | as above | TOP_TIMING | runs 14 |
+| flat timing, both levels | as above | FLAT_TIMING | runs 14 |
 | throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | `signoff --only bench` |
-| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL) | `make latency-rtl` |
-| RS correction latency | at most 24 cycles | 19 (frame ready), 21 (last result), RTL | `make latency-rtl` |
+| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL; top placed netlist with the routed partition) | `make latency-rtl`, `make latency-netlist` |
+| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and netlist | `make latency-rtl`, `make latency-netlist` |
 | static IR drop, partition | 1% a rail | 0.67% (estimate: typical-only SRAM power) | runs 8 |
-| static IR drop, top | 2% a rail | 2.9% VDD, 3.7% VSS at placement (estimate, open) | doc/integration.rst |
+| static IR drop, top | 2% a rail | TOP_IR | runs 14 |
 | partition utilization | 54% | 54.2% routed | runs 8 |
-| outline | partition about 1:2 | partition 95.04 x 190.08 um; top 254.016 x 380.16 um, not yet routed | runs 8, 10 |
-| SLVT share | at most 32% of cells per level | 0.1% (partition, routed) | runs 8 |
+| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | runs 8, 13 |
+| SLVT share | at most 32% of cells per level | 0.1% (both levels, routed) | runs 8, 13 |
 | cells | about 24,000 a partition, 18,000 spine | 43,714 and 53,801 at synthesis | runs 1 |
 | coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% (RTL) | runs 8, CI |
 | mutants, top | 26 of 30 and 14 of 20 caught | 27 and 14 | runs 6 |
-| mutants, partition | as above | 21 of 30 and 20 of 20 (open) | runs 8 |
-| DRC, LVS, partition | no error class beyond a stock block's | 0 violations on 40 of 200 windows; LVS pass (metal traced to pins) | runs 8 |
-| scan shift, partition | every chain of the final netlist | 4 chains of 1,927 and 1,928 flops pass | `make scan-shift-port` |
-| full sign-off, flat timing, bus plan | exit criteria | partition: 24 checks pass, gatesim 18 of 18 after the SRAM model fix (separate run), rtl and mutants open; top, flat timing and bus plan not yet run | runs 8 |
+| mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor changes no output) | commit 2aa0ed4 |
+| DRC, LVS | no error class beyond a stock block's | partition: 0 violations on 40 of 200 windows, LVS pass; top: TOP_DRC | runs 8, 14 |
+| scan shift | every chain of the final netlists | partition: 4 chains pass; top: SCAN_TOP | runs 8, 14 |
+| bus plan | routed layers and flops as planned | BUS_PLAN | runs 14 |
 
 ## RTL freeze
 
@@ -51,8 +52,9 @@ package constants (four streams a partition). From here an RTL change needs a
 reason from a report, a review finding or a failing test, and coverage runs
 in CI. Later changes to assertions only, which synthesis ignores, follow the
 same rule. The routed outline of the partition is 95.04 x 190.08 um (core
-92.88 x 187.92 um, 54.2% utilization); the top's outline is 254.016 x
-380.16 um, set after its first routing and not yet routed.
+92.88 x 187.92 um, 54.2% utilization). The routed outline of the top is
+254.016 x 380.16 um (core 251.856 x 378.0 um, standard cells at 34.5% of the
+area outside the macros and partitions).
 
 ## Building
 
@@ -94,26 +96,22 @@ It ends with a line that counts the steps that passed and failed.
 
 ## Open problems
 
-- The top level is not routed. Its first global routing overflowed over the
-  partitions, because placement spread the receive lane pairs into the
-  outer channels (runs 10). A fence over the spine column broke placement
-  and was taken out; the die is wider (spine 55.3 um), and the outer
-  channels still need an exclusive region that holds only the lane ports'
-  buffers.
-- The partition's `rtl` item fails: 1,444 registers are reported unmatched
-  to the RTL, though the synthesized and final netlists are equivalent and
-  simulate correctly from random starts. The cause is not found
-  (signoff/pending).
-- The partition's mutation draw catches 21 of 30 against a bar of 26; the
-  survivors need tests that reach `u_port1`'s poison spill, underflow
-  saturation and switch drain paths (signoff/pending).
-- The top's static drop estimate is 2.9% on VDD and 3.7% on VSS against its
-  2% share, mostly below M8 under dense spine cells (doc/integration.rst).
-- The lane paths are about twice the planned cells (runs 1). The two receive
-  lane pairs hold 80% of the spine's cells.
-- The flow's own constraints time `scan_en` at the link period inside the
-  partition, which neither sign-off mode does; its ECO therefore judges setup
-  only in the first round.
+- The top's routed database predates the synthesis change of commit
+  6adee5f, which keeps each flop matched to its RTL register. Until both
+  levels are synthesized again (`make signoff` from a clean checkout), the
+  `rtl` items of both levels report registers unmatched to the RTL
+  (runs 12, `signoff/pending`).
+- The top's ECO delays each partition's clock pin by two buffers, so that
+  the lane ready inputs meet their budget. The tree builder balances the
+  spine against each partition's latest register rather than its mean, so
+  a later tree should take the partition's mean insertion delay instead.
+- The flow's own constraints time scan data and `scan_en` at the link
+  period, which neither sign-off mode does. The top's chain inputs to the
+  lower partitions miss that period by up to 105 ps in the flow, and its ECO
+  judges setup in its first round only.
+- Flat timing counts the top ports' budgets from the mean arrival of every
+  register in the flat netlist, the partitions' included, while sign-off
+  counts them from the top's own registers. The two differ by about 60 ps.
 - The partitions' timing views keep scan arcs, so the top's func mode cuts
   the setup check on scan data (`constraints/mstb_scan_func.sdc`, proved by
   `make scan-paths`).
@@ -124,7 +122,12 @@ It ends with a line that counts the steps that passed and failed.
 - Two transmit lane assertions fire in RTL simulations that start from
   random register values, before the first reset has acted; the top's gate
   simulation, which simulates the partition's RTL, will meet them.
-- The bench's runs take about 50 s, over the 40 s aim, which slows gate
-  simulation and the mutation check.
+- The bench's ten runs take about 53 s, over the 40 s aim, which slows gate
+  simulation and the mutation check. The fec run is sensitive to when the
+  first switch ends: a later end can overfill port 1's poison queue, and
+  the sink then refuses a spilled frame that the specification allows.
 - With `dnP_ready` random at 50%, a port leaves about 0.1% of ready cycles
-  without a word.
+  without a word. The underflow counters are followed to 130, not to their
+  saturation at 255.
+- The lane paths are about twice the planned cells (runs 1). The two receive
+  lane pairs hold 80% of the spine's cells.

@@ -12,28 +12,30 @@ rebuild those streams for four downstream links. The spine is the top level
 
 The routed partition is in `runs/mstb_port_route.png`.
 
-Status: both levels are routed. The partition has its GDS, hand-off views
-and a full sign-off (OPEN). The top is routed with no router violation and
-has been through its ECO; its sign-off is recorded in runs 14. The design
-is not signed off: the items in `signoff/pending` are open.
+Status: both levels are routed to GDS. The partition has its hand-off views
+and a full sign-off (OPEN). The top is routed with no router violation; its
+ECO was stopped (the machine ran out of memory), and its routed database was
+signed off as it stood (runs 14). The design is not signed off: the items in
+`signoff/pending` are open.
 
 ## Targets and results
 
 Figures of the partition come from its second full sign-off (runs 8,
 `runs/signoff.csv`) and a later bench, coverage and mutant run (runs 8);
-the top's from its route and ECO (runs 13 and 14). Figures that rest on the
+the top's from its route and the sign-off of its routed database (runs 13
+and 14). Figures that rest on the
 SRAMs' typical-only views are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +16.7 ps (SS), hold +12.1 ps (FF), both modes | runs 8, commit 419ff1a |
-| link clock, top, routed | as above | TOP_TIMING | runs 14 |
-| flat timing, both levels | as above | FLAT_TIMING | runs 14 |
+| link clock, top, routed | as above | sign-off on the routed database before its ECO: setup -13.8 ps at SS in func on the four lane ready inputs (the ECO that moves them to about +40 ps was stopped), +35.8 ps in shift; hold +8.5 ps (FF); 14 slew violations (open) | runs 14 |
+| flat timing, both levels | as above | same database: func SS setup +10.5 ps, hold -6.4 ps on a scan input (budget reference, open); func FF hold +5.7 ps; payload (review B5) setup +432.9 ps (SS), hold +73.1 to +84.1 ps (FF) in all four partitions | runs 14 |
 | throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | `signoff --only bench` |
 | payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL; top placed netlist with the routed partition) | `make latency-rtl`, `make latency-netlist` |
 | RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and netlist | `make latency-rtl`, `make latency-netlist` |
 | static IR drop, partition | 1% a rail | 0.67% (estimate: typical-only SRAM power) | runs 8 |
-| static IR drop, top | 2% a rail | TOP_IR | runs 14 |
+| static IR drop, top | 2% a rail | 1.31% VDD, 1.49% VSS at placement (estimate); sign-off IR on the routed top still running when this landed | runs 14 |
 | partition utilization | 54% | 54.2% routed | runs 8 |
 | outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | runs 8, 13 |
 | SLVT share | at most 32% of cells per level | 0.1% (both levels, routed) | runs 8, 13 |
@@ -41,9 +43,9 @@ SRAMs' typical-only views are estimates.
 | coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% (RTL) | runs 8, CI |
 | mutants, top | 26 of 30 and 14 of 20 caught | 27 and 14 | runs 6 |
 | mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor changes no output) | commit 2aa0ed4 |
-| DRC, LVS | no error class beyond a stock block's | partition: 0 violations on 40 of 200 windows, LVS pass; top: TOP_DRC | runs 8, 14 |
-| scan shift | every chain of the final netlists | partition: 4 chains pass; top: SCAN_TOP | runs 8, 14 |
-| bus plan | routed layers and flops as planned | BUS_PLAN | runs 14 |
+| DRC, LVS | no error class beyond a stock block's | partition: 0 violations on 40 of 200 windows, LVS pass; top: DRC and LVS runs of the routed top: LVS pass (metal traced to pins); DRC still running when this landed | runs 8, 14 |
+| scan shift | every chain of the final netlists | partition: 4 chains pass; top: 21 chains pass on the routed top before its ECO (trial netlist of run 13) | runs 8, 14 |
+| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | runs 14 |
 
 ## RTL freeze
 

@@ -54,6 +54,17 @@ final database (``finish.tcl`` on the route stage's checkpoint, GDS by
      - failed on 3,943 unlisted crossings (no ``[[crossing]]`` entry yet);
        with the entries of commit 0e99e09 a later ``--only crossings`` run
        passed 8 of 8
+   * - slack
+     - 47 of 48 items pass. Setup at SS in func misses by 13.8 ps on the
+       four lane ready inputs (42.9 ps in all), which the ECO mends; shift
+       +35.8 ps at SS. Hold +22.7 ps at SS and +8.5 ps at FF (an SRAM
+       input) in both modes
+   * - electrical
+     - 14 pins over the 320 ps slew limit at SS (worst 480 ps at a
+       placement buffer), one at TT and FF; the ECO's first round repairs
+       them
+   * - corners, parasitics
+     - pass
    * - bench, coverage, mutants (RTL, run beside)
      - pass: ten bench runs, 99.7% of lines and 99.5% of branches, 27 of 30
        and 15 of 20 mutants

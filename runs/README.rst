@@ -148,3 +148,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 7,679
      - :doc:`13_top_route`
+   * - 14
+     - ``mstb``
+     - ECO stopped; sign-off of the routed database
+     - -13.8
+     - -42.9
+     - +8.5
+     - 0
+     - 0
+     - 7,679
+     - :doc:`14_top_signoff`

@@ -192,7 +192,9 @@ budget by 25 to 27 ps at global routing. The stage puts one ``BUFx4`` at a
 time beside each partition's clock pin until that port's ready path meets
 its budget with 15 ps to spare, three at most. One buffer adds about 60 ps
 at SS and takes about 30 ps of hold from the ``pl_`` inputs at FF, which kept
-about 90 ps (trial on the global route of the top).
+about 90 ps (trial on the global route of the top). On the routed top each
+pin took two buffers, and the ready inputs then read +38.3 to +44.5 ps
+(run 14). A top ECO needs about 25 GB and the machine to itself.
 
 Final database and stream
 -------------------------

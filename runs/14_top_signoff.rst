@@ -63,8 +63,21 @@ final database (``finish.tcl`` on the route stage's checkpoint, GDS by
      - 14 pins over the 320 ps slew limit at SS (worst 480 ps at a
        placement buffer), one at TT and FF; the ECO's first round repairs
        them
-   * - corners, parasitics
+   * - corners, parasitics, routing
      - pass
+   * - macros
+     - the partition's master in the top's database differs from the routed
+       partition's LEF in 12 places (obstructions on the threshold layers, M1
+       and more): the top's floorplan reads the placed partition's abstract
+       and the back end keeps it
+   * - gatesim
+     - 0 of 20: every run fails from the seed-3 and all-ones starts on the
+       beat buffer assertion (``tx_beat_buffer.sv:99``) in ``u_port2``'s
+       lane 0, which the random start reaches before the reset acts
+   * - rtl
+     - 336 of 7,687 registers and 2 SRAM read enables differ, from the
+       response FIFO's entries on: the top's netlist predates the synthesis
+       change of run 12
    * - bench, coverage, mutants (RTL, run beside)
      - pass: ten bench runs, 99.7% of lines and 99.5% of branches, 27 of 30
        and 15 of 20 mutants
@@ -87,6 +100,13 @@ The project's own checks on the same final netlist, with the routed partition:
        gate); hold -6.4 ps on ``scan_in[17]`` to a slot mapper flop's SI,
        whose budget counts from the mean arrival of both levels' registers
        (567.4 ps) where the top's own counts from the spine's (626 ps)
+   * - scan shift (``make scan-shift-top``)
+     - pass: 21 chains shifted 1,992 cycles
+   * - latencies (``make latency-netlist``)
+     - pass: payload 2 cycles in all four partitions, corrections at most
+       19 cycles after a frame's last word
+   * - flat timing, FF and shift
+     - func FF hold +5.7 ps; shift SS setup +35.8 ps and hold +3.1 ps
    * - payload paths, flat, SS
      - setup +432.9 to +452.4 ps from each branch register to its
        partition's capture registers

@@ -121,9 +121,12 @@ It ends with a line that counts the steps that passed and failed.
   clear switch busy for a request made right after the reset (a scratch
   bench run read STATUS 0x19F8). The message model leaves out fabric
   resets, and the specification does not cover the case.
-- Two transmit lane assertions fire in RTL simulations that start from
-  random register values, before the first reset has acted; the top's gate
-  simulation, which simulates the partition's RTL, will meet them.
+- The transmit lane's beat buffer assertion fires in the top's gate
+  simulation from the seed-3 and all-ones starts, before the reset has
+  acted, so the top's `gatesim` fails every run (runs 14).
+- The top's database keeps the placed partition's abstract as its master,
+  which differs from the routed partition's LEF in 12 places (`macros`,
+  runs 14). The back end must read the routed abstract into the database.
 - The bench's ten runs take about 53 s, over the 40 s aim, which slows gate
   simulation and the mutation check. The fec run is sensitive to when the
   first switch ends: a later end can overfill port 1's poison queue, and

@@ -82,6 +82,21 @@ final database (``finish.tcl`` on the route stage's checkpoint, GDS by
      - pass: ten bench runs, 99.7% of lines and 99.5% of branches, 27 of 30
        and 15 of 20 mutants
 
+Further items of the same run: sdc, constrained and exceptions pass.
+clocks fails on the clock pin slew at TT (60.8 ps against 60 ps on two of
+7,965 pins). power and ir were not computed: the locked limits give
+``power.macro_mw`` for the 256x32 SRAM at the top, where it lies only inside
+the partitions, and the check needs every listed macro in the top's layout.
+levels, goals and record fail on the split of the run (no partition run in
+the second checkout's build folder, the bench in a run of its own, no
+``--record``). The ``drc`` run had not ended when this was written. The
+verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mstb (not signed off): 12 passed; failed: gatesim, rtl, structure,
+   crossings, macros, power, ir, slack, clocks, electrical, levels, goals, record
+
 The project's own checks on the same final netlist, with the routed partition:
 
 .. list-table::

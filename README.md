@@ -35,7 +35,7 @@ SRAMs' typical-only views are estimates.
 | payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL; top placed netlist with the routed partition) | `make latency-rtl`, `make latency-netlist` |
 | RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and netlist | `make latency-rtl`, `make latency-netlist` |
 | static IR drop, partition | 1% a rail | 0.67% (estimate: typical-only SRAM power) | runs 8 |
-| static IR drop, top | 2% a rail | 1.31% VDD, 1.49% VSS at placement (estimate); sign-off IR on the routed top still running when this landed | runs 14 |
+| static IR drop, top | 2% a rail | 1.31% VDD, 1.49% VSS at placement (estimate); sign-off's IR of the routed top not computed (a locked SRAM power entry names a macro that lies only inside the partitions, pending) | runs 14 |
 | partition utilization | 54% | 54.2% routed | runs 8 |
 | outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | runs 8, 13 |
 | SLVT share | at most 32% of cells per level | 0.1% (both levels, routed) | runs 8, 13 |

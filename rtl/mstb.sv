@@ -40,6 +40,7 @@ module mstb (
   logic         link_reset_n;
 
   logic [3:0]   lane_locked;
+  logic [3:0]   locked_status;
   logic [3:0]   store_overrun;
   logic [3:0]   frame_ready;
   logic [23:0]  frame_slot;
@@ -119,6 +120,7 @@ module mstb (
     .up_data(up_data[79:0]),
     .up_valid(up_valid[1:0]),
     .lane_locked(lane_locked[1:0]),
+    .locked_status(locked_status[1:0]),
     .store_overrun(store_overrun[1:0]),
     .frame_ready(frame_ready[1:0]),
     .frame_slot(frame_slot[11:0]),
@@ -144,6 +146,7 @@ module mstb (
     .up_data(up_data[159:80]),
     .up_valid(up_valid[3:2]),
     .lane_locked(lane_locked[3:2]),
+    .locked_status(locked_status[3:2]),
     .store_overrun(store_overrun[3:2]),
     .frame_ready(frame_ready[3:2]),
     .frame_slot(frame_slot[23:12]),
@@ -264,7 +267,7 @@ module mstb (
     .link_in_reset(link_in_reset),
     .switch_done_toggle(switch_done_toggle),
     .link_up(link_up),
-    .lane_locked(lane_locked),
+    .lane_locked(locked_status),
     .spine_pending(switch_pending),
     .port_pending(port_pending)
   );

@@ -1004,6 +1004,7 @@ module mstb_tb;
     link_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     wait_cycles(12);
+    $asserton;
     #0.31;
     link_rst_n = 1'b1;
     @(posedge fabric_clk);
@@ -2448,6 +2449,10 @@ module mstb_tb;
     init_format();
     init_state();
     clear_tables();
+    // The design's assertions hold from the first reset on: a run that starts
+    // from random register values can break them before the reset reaches
+    // every register, so power_up turns them on once the resets have acted
+    $assertoff;
     link_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     if (!$value$plusargs("test=%s", run_name)) begin

@@ -10,6 +10,7 @@ module lane_rx #(
   input  logic        up_valid,
   input  logic [7:0]  read_pointer,
   output logic        lane_locked,
+  output logic        locked_status,
   output logic        store_overrun,
   output logic        word_valid,
   output logic [39:0] word_data,
@@ -243,6 +244,16 @@ module lane_rx #(
   end
 
   assign lane_locked = state == LOCKED;
+
+  // The same decode from a register, for the STATUS register's synchronizer
+  // in the fabric domain, so that only a flop's output crosses the clocks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked_status <= 1'b0;
+    end else begin
+      locked_status <= state == LOCKED;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (mark_word) begin

@@ -17,6 +17,15 @@ stage reruns when the content of one of its inputs changes, as in the rest of
 the flow. Settings for the back end of a level are in
 ``flow/settings/backend_<level>.tcl``.
 
+The top's floorplan reads the placed partition's abstract. Each back-end
+stage of the top gives the database the routed partition's abstract as it
+opens it: where the shapes differ, it reads the routed LEF as a library of
+its own (named after its content), moves the four partition instances to
+that master and deletes the placed one. It stops if the size or a pin
+differs, since only the obstructions may change between the two. Routing and
+the final database therefore see the routed partition's obstructions, and
+the final database holds the same abstract as the partition's hand-off LEF.
+
 .. list-table::
    :header-rows: 1
 
@@ -126,6 +135,10 @@ registers and the spine's flops see the same edge. The branch registers
 (``u_fanout0`` to ``u_fanout3``) are ordinary sinks of that tree, clustered
 at their partition's pin window.
 
+At the top, the tree stage holds the clock pins' slew to 65 ps at SS
+(``cts_clock_slew``), for margin to the 60 ps limit at TT, which the routed
+top of run 14 broke by 0.8 ps on two spine capture registers.
+
 A trunk of fixed buffers with the branch registers on tap buffers of their
 own was tried first (run 9). The tree builder does not balance the gated
 branches behind a listed root, so the slot mapper's two clock gates were
@@ -182,8 +195,8 @@ globally and in detail, and fills again. The router can stop on a pin of an
 untouched net that its old wires leave without access (DRT-1231). The stage
 then destroys that net's wires too and routes again, up to five times.
 
-At the top, the first ECO round first delays each partition's clock pin.
-The tree builder balances the spine's registers against the latest register
+At the top, the clock tree stage and then the first ECO round delay each
+partition's clock pin. The tree builder balances the spine's registers against the latest register
 of the partition's view (``max_clock_tree_path``, 403 ps at SS), while the
 partition's mean register clocks about 90 ps earlier, and the top's
 ``dn*_ready`` budget counts from the spine's mean arrival. ``dn_ready`` loads
@@ -194,7 +207,10 @@ its budget with 15 ps to spare, three at most. One buffer adds about 60 ps
 at SS and takes about 30 ps of hold from the ``pl_`` inputs at FF, which kept
 about 90 ps (trial on the global route of the top). On the routed top each
 pin took two buffers, and the ready inputs then read +38.3 to +44.5 ps
-(run 14). A top ECO needs about 25 GB and the machine to itself.
+(run 14). The clock tree stage now places these buffers on estimated wires,
+after the tree and ahead of its timing repair, so that routing starts from
+the delayed pins; the ECO adds to them on the extracted wires, up to the
+same three in all. A top ECO needs about 25 GB and the machine to itself.
 
 Final database and stream
 -------------------------

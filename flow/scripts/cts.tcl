@@ -11,6 +11,7 @@ foreach lib [concat $ff_libs $macro_libs $block_ff_libs] {
   read_liberty -corner ff $lib
 }
 read_db $out/5_1_scan.odb
+use_block_abstracts
 read_sdc $sdc_file
 source $rc_script
 set_dont_use $dont_use_cells
@@ -37,6 +38,13 @@ puts "cts: [llength $sram_pins] SRAM clock pins held off the tree"
 
 # Cost clock wires as the layer they mostly use
 set_wire_rc -clock -layer $cts_wire_layer
+
+# A level may hold its clock pins' slew below the library's limit at the
+# slow corner, for margin to the limit at the typical one
+if {[info exists cts_clock_slew]} {
+  set_max_transition $cts_clock_slew -clock_path [all_clocks]
+  puts "cts: clock slew held to $cts_clock_slew ps at the slow corner"
+}
 
 set db [ord::get_db]
 
@@ -144,6 +152,12 @@ foreach clock [all_clocks] {
   foreach corner {ss ff} {
     puts [format "cts: %s mean latency %.1f ps at %s" $name [mean_clock_arrival $name $corner] $corner]
   }
+}
+
+# Delay the partitions' clock pins where a lane ready input misses its budget
+if {[info exists block_clock_skew] && [llength $block_clock_skew] > 0} {
+  delay_block_clocks cts
+  estimate_parasitics -placement
 }
 
 # Repair setup at the slow corner and hold at the fast one

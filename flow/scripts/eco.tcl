@@ -11,6 +11,7 @@ foreach lib [concat $ff_libs $macro_libs $block_ff_libs] {
   read_liberty -corner ff $lib
 }
 read_db $out/5_3_route.odb
+use_block_abstracts
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script
@@ -30,43 +31,6 @@ proc count_violations {round} {
     set left [expr {$left || $setup < 0}]
   }
   return $left
-}
-
-# Delay each partition's clock pin by buffers beside it until the port that
-# it captures directly meets its budget. The tree builder balances the
-# spine's registers against the partition's latest register (its view's
-# max_clock_tree_path), so the partition's registers clock ahead of the
-# spine's mean arrival, from which the lane ready budget counts
-proc delay_block_clocks {} {
-  global block_clock_skew block_clock_pin block_clock_buffer block_clock_margin block_clock_max_buffers
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $block_clock_buffer]
-  set centre [expr {[[$block getDieArea] xMax] / 2}]
-  foreach {instance port} $block_clock_skew {
-    set iterm [[$block findInst $instance] findITerm $block_clock_pin]
-    set box [$iterm getBBox]
-    set x [expr {[$box xMin] + ($centre > [$box xMin] ? 3000 : -3000)}]
-    for {set count 0} {1} {incr count} {
-      set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
-      set slack [get_property $path slack]
-      if {$slack >= $block_clock_margin || $count >= $block_clock_max_buffers} {
-        break
-      }
-      set name "${instance}_clock_delay_$count"
-      set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation $x [$box yMin]
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
-      $net setSigType CLOCK
-      set source [$iterm getNet]
-      $iterm disconnect
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
-    }
-    puts [format "eco: %s clock pin behind %d buffers, %s slack %.1f ps" $instance $count $port $slack]
-  }
-  global_connect
 }
 
 # One round: repair on the extracted wires, legalize and reroute what
@@ -91,7 +55,7 @@ proc eco_round {round} {
   remove_fillers
   global_route -start_incremental
   if {$round == 1 && [llength $block_clock_skew] > 0} {
-    delay_block_clocks
+    delay_block_clocks eco
   }
   repair_design -slew_margin 15 -cap_margin 15 -verbose
   if {$round == 1} {

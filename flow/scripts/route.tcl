@@ -11,6 +11,7 @@ foreach lib [concat $ff_libs $macro_libs $block_ff_libs] {
   read_liberty -corner ff $lib
 }
 read_db $out/5_2_cts.odb
+use_block_abstracts
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script

@@ -44,8 +44,84 @@ proc open_checkpoint {name} {
   }
   read_libraries
   read_db $path
+  use_block_abstracts
   read_sdc $sdc_file
   source $rc_script
+}
+
+# Give the database the hardened blocks' abstracts that this stage names.
+# The top's floorplan reads the placed partition's abstract; from the back
+# end on, each stage swaps in the routed one when its shapes differ, so
+# that routing and the final database see the routed block's obstructions.
+# The new master lives in a library named after its LEF's content
+proc use_block_abstracts {} {
+  global block_lefs tech_lef
+  if {[llength $block_lefs] == 0} {
+    return
+  }
+  set db [ord::get_db]
+  set scratch [odb::dbDatabase_create]
+  odb::read_lef $scratch $tech_lef
+  foreach lef $block_lefs {
+    if {![file exists $lef]} {
+      odb::dbDatabase_destroy $scratch
+      error "use_block_abstracts: missing LEF $lef"
+    }
+    set given_lib [odb::read_lef $scratch $lef]
+    foreach given [$given_lib getMasters] {
+      set name [$given getName]
+      set placed [$db findMaster $name]
+      if {$placed eq "NULL"} {
+        error "use_block_abstracts: the database has no master $name of $lef"
+      }
+      if {[$placed getWidth] != [$given getWidth] || [$placed getHeight] != [$given getHeight]} {
+        error "use_block_abstracts: $name in $lef differs in size from the database's"
+      }
+      if {[block_pin_shapes $placed] ne [block_pin_shapes $given]} {
+        error "use_block_abstracts: $name in $lef differs in its pins from the database's"
+      }
+      if {[block_shapes [$placed getObstructions]] eq [block_shapes [$given getObstructions]]} {
+        puts "use_block_abstracts: $name already as in $lef"
+        continue
+      }
+      # Read the LEF again into this database as a library of its own
+      set digest [string range [lindex [exec sha256sum $lef] 0] 0 11]
+      set copy [file join $::env(FLOW_OUT) ${name}_$digest.lef]
+      file copy -force $lef $copy
+      set lib [odb::read_lef $db $copy]
+      set master [$lib findMaster $name]
+      if {$master eq "NULL"} {
+        error "use_block_abstracts: no master $name read from $copy"
+      }
+      set count 0
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getMaster] eq $placed} {
+          if {![$inst swapMaster $master]} {
+            error "use_block_abstracts: cannot swap [$inst getName] to $copy"
+          }
+          incr count
+        }
+      }
+      odb::dbMaster_destroy $placed
+      file delete $copy
+      puts "use_block_abstracts: $count instances of $name now use $lef"
+    }
+  }
+  odb::dbDatabase_destroy $scratch
+}
+
+# Shapes of boxes as layer and corners, and of a master's pins
+proc block_shapes {boxes} {
+  lsort -unique [lmap box $boxes {
+    list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+}
+
+proc block_pin_shapes {master} {
+  lmap term [lsort [lmap t [$master getMTerms] {$t getName}]] {
+    set mterm [$master findMTerm $term]
+    list $term [block_shapes [concat {*}[lmap pin [$mterm getMPins] {$pin getGeometry}]]]
+  }
 }
 
 # Report worst slack, cells and utilization of the current stage
@@ -228,4 +304,47 @@ proc fence_instances {name pattern box} {
     error "fence_instances: no instance matches $pattern"
   }
   puts [format "fence_instances: %d cells of %s in %.1f %.1f %.1f %.1f" $count $pattern $x0 $y0 $x1 $y1]
+}
+
+# Delay each partition's clock pin by buffers beside it until the port that
+# it captures directly meets its budget. The tree builder balances the
+# spine's registers against the partition's latest register (its view's
+# max_clock_tree_path), so the partition's registers clock ahead of the
+# spine's mean arrival, from which the lane ready budget counts. The clock
+# tree stage places the buffers on estimated wires; the ECO adds to them on
+# extracted ones, up to the same count in all
+proc delay_block_clocks {stage} {
+  global block_clock_skew block_clock_pin block_clock_buffer block_clock_margin block_clock_max_buffers
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $block_clock_buffer]
+  set centre [expr {[[$block getDieArea] xMax] / 2}]
+  foreach {instance port} $block_clock_skew {
+    set iterm [[$block findInst $instance] findITerm $block_clock_pin]
+    set box [$iterm getBBox]
+    set x [expr {[$box xMin] + ($centre > [$box xMin] ? 3000 : -3000)}]
+    set count 0
+    while {[$block findInst "${instance}_clock_delay_$count"] ne "NULL"} {
+      incr count
+    }
+    for {} {1} {incr count} {
+      set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+      set slack [get_property $path slack]
+      if {$slack >= $block_clock_margin || $count >= $block_clock_max_buffers} {
+        break
+      }
+      set name "${instance}_clock_delay_$count"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      set source [$iterm getNet]
+      $iterm disconnect
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+    }
+    puts [format "%s: %s clock pin behind %d buffers, %s slack %.1f ps" $stage $instance $count $port $slack]
+  }
+  global_connect
 }

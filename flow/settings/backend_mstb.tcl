@@ -31,6 +31,9 @@ set cts_wire_layer M5
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set sram_clock_pins {rclk wclk clk}
+# Clock pin slew at SS, for margin to the 60 ps limit at TT: the routed top
+# of an earlier run read 60.8 ps at TT on two spine capture registers
+set cts_clock_slew 65
 
 # Timing repair
 set setup_margin 10
@@ -60,8 +63,8 @@ foreach tag $vt_tags {
 set block_gds [lmap lef $block_lefs {file join [file dirname $lef] 6_final.gds}]
 set gds_allow_empty {fake.*}
 
-# ECO: delay each partition's clock pin, one buffer at a time, until its lane
-# ready input meets the top's budget with this margin (ps)
+# Clock tree and ECO: delay each partition's clock pin, one buffer at a
+# time, until its lane ready input meets the top's budget with this margin (ps)
 set block_clock_skew {u_port0 dn0_ready u_port1 dn1_ready u_port2 dn2_ready u_port3 dn3_ready}
 set block_clock_pin link_clk
 set block_clock_buffer BUFx4_ASAP7_75t_R

@@ -25,3 +25,7 @@ set place_routability 0
 # of the end caps
 set channel_ports {dn*}
 set channel_inset_sites 8
+
+# Fixed fill of the outer channels during placement, widest first
+set channel_fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -141,7 +141,12 @@ if {$mode eq "func"} {
 set_propagated_clock [all_clocks]
 puts "flat_timing: constraints read"
 
-# Report the mean clock arrival that the port budgets count from
+# Report the mean clock arrival that the port budgets count from. Here it
+# is the mean over both levels' registers; the top's own sign-off counts its
+# port budgets from the spine's registers alone, since it sees each
+# partition as one cell, so port paths here are shifted by the difference.
+# The pass counts paths between registers and macros, which no budget
+# shifts; port paths are reported beside it, and the top's sign-off judges them
 foreach clock {link_clk fabric_clk} {
   puts [format "flat_timing: %s mean arrival %.1f ps over both levels' registers" $clock [mean_clock_arrival $clock]]
 }
@@ -150,15 +155,36 @@ foreach clock {link_clk fabric_clk} {
 report_checks -path_delay max -group_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
 report_tns -digits 1
+set top_ports [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]
 set worst {}
+set worst_port {}
+set search [setting FLAT_PATH_SEARCH 5000]
 foreach check {max min} {
-  set paths [find_timing_paths -path_delay $check -sort_by_slack -group_path_count 1]
+  set paths [find_timing_paths -path_delay $check -sort_by_slack -group_path_count $search]
   if {[llength $paths] == 0} {
     fail "no constrained $check path"
   }
-  set path [lindex $paths 0]
-  dict set worst $check [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]]]
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set entry [list [get_property $path slack] $start $end]
+    if {$start in $top_ports || $end in $top_ports} {
+      if {![dict exists $worst_port $check]} {
+        dict set worst_port $check $entry
+      }
+    } elseif {![dict exists $worst $check]} {
+      dict set worst $check $entry
+      break
+    }
+  }
+  if {![dict exists $worst $check]} {
+    fail "the $search worst $check paths all start or end at a port; raise FLAT_PATH_SEARCH"
+  }
+  if {[dict exists $worst_port $check]} {
+    lassign [dict get $worst_port $check] slack start end
+    puts [format "flat_timing: note: worst port %s path %.1f ps, %s -> %s (budget from both levels' mean arrival)" \
+      [expr {$check eq "max" ? "setup" : "hold"}] $slack $start $end]
+  }
 }
 lassign [dict get $worst max] setup setup_start setup_end
 lassign [dict get $worst min] hold hold_start hold_end

@@ -66,6 +66,7 @@ flat-timing:
 	    FLAT_PORT_SPEF=$(VERIFY_PORT_SPEF) FLAT_MACRO_LIBS="$(VERIFY_MACRO_LIBS)" \
 	      timeout $(VERIFY_TIME_LIMIT) sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	    code=$$?; \
+	    grep -q '^flat_timing: PASS' $$log || [ $$code -ne 0 ] || code=1; \
 	    grep -E '^(flat_timing:|partition |u_port[0-3] )' $$log; \
 	    if [ $$code -ne 0 ]; then \
 	      grep -q '^flat_timing: FAIL' $$log || tail -n 3 $$log; \

@@ -128,12 +128,7 @@ proc eco_round {round} {
     global_route -start_incremental
     global_route -end_incremental -congestion_report_file $out/reports/5_4_congestion.rpt
   }
-  set markers 0
-  if {[file exists $out/reports/5_4_eco_drc.rpt]} {
-    set handle [open $out/reports/5_4_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-  }
+  set markers [repair_router_violations eco $out/reports/5_4_eco_drc.rpt 3]
   puts "eco: round $round, $markers router violations"
   if {$markers > 0} {
     write_db $out/5_4_eco_failed.odb

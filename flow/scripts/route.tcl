@@ -70,12 +70,9 @@ write_db $out/5_3_global_route.odb
 
 # Route in detail
 detailed_route -output_drc $out/reports/5_3_route_drc.rpt -verbose 1
-set markers 0
-if {[file exists $out/reports/5_3_route_drc.rpt]} {
-  set handle [open $out/reports/5_3_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
+
+# Route the nets at any violation left again, three times at most
+set markers [repair_router_violations route $out/reports/5_3_route_drc.rpt 3]
 set antennas [check_antennas -report_file $out/reports/5_3_antennas.rpt]
 
 # Count signal wires on the free tracks, which must stay empty

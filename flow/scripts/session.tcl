@@ -348,3 +348,78 @@ proc delay_block_clocks {stage} {
   }
   global_connect
 }
+
+# Count the violations in a detailed router's report; a missing report counts none
+proc router_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Mend the violations that detailed routing leaves: destroy the wires of the
+# nets that the report names and of every net on a cell under a marker, and
+# route them again in detail on the guides they keep. Returns the violations
+# left after the last attempt
+proc repair_router_violations {stage report attempts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    if {[router_violations $report] == 0} {
+      return 0
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    set boxes 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source [split [string trim $sources] " "] {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets $name $net
+            }
+          }
+        }
+      } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+        incr boxes
+        set x0 [expr {round($x0 * $dbu)}]
+        set y0 [expr {round($y0 * $dbu)}]
+        set x1 [expr {round($x1 * $dbu)}]
+        set y1 [expr {round($y1 * $dbu)}]
+        foreach inst [$block getInsts] {
+          set box [$inst getBBox]
+          if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+            continue
+          }
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+    if {[dict size $nets] == 0} {
+      error "$stage: no net found at the $boxes router violations of $report"
+    }
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "$stage: repair $attempt, [router_violations $report] router violations, [dict size $nets] nets routed again"
+    detailed_route -output_drc $report -verbose 1
+  }
+  return [router_violations $report]
+}

@@ -180,8 +180,15 @@ row before detailed routing, so that no fill cell lands beside a wire.
 M1 carries only cell pins. On M6 the floorplan defines two track patterns
 of three times the pitch, which leaves every third track (at 0.144 um plus
 a multiple of 0.192 um) free for chip buses. After detailed routing the
-stage counts the router's violations and every wire on a free track. It
-stops on either, and writes ``5_3_route_failed.odb`` for a look.
+stage counts the router's violations and every wire on a free track. Where
+violations are left, it destroys the wires of each net that the router's
+report names and of every net on a cell under a marker, and routes them
+again on the guides they keep, three times at most. The ECO stage does the
+same after its incremental route. The partition's detailed routing ends
+after the router's tenth iteration (``route_end_iteration``), because on the
+netlist of commit e12e45b 7 to 9 violations held from its fourth iteration
+through its 21st, about 6 minutes a round. The stage stops on any violation
+or free-track wire left, and writes ``5_3_route_failed.odb`` for a look.
 
 ECO
 ---

@@ -192,9 +192,14 @@ outside the partitions. The partitions fill the die's height in two rows, and
 the spine column holds the rest at 58% of its free area before placement,
 with the placer's one-site padding. The outer channels hold only the lane
 ports' buffers. Placement puts each beside its pin and holds it there through
-global placement, and since no other cell connects to a channel, the placer
-leaves the channels empty. Placement fails if any other cell lands there,
-because its nets to the spine would cross a partition.
+global placement. No other cell connects to a channel, but the placer's
+spreading still put 381 cells of ``u_rx_pair0`` into the east channel on
+the netlist of commit e12e45b (runs 15). The stage therefore fills the rest
+of both channels with fixed decap cells through global placement and repair,
+and deletes them before legalization, which the port buffers need room for.
+A cell left overlapping a partition's edge is moved to the spine column's
+nearer edge before legalization. Placement fails if any other cell lands in a
+channel, because its nets to the spine would cross a partition.
 
 .. list-table::
    :header-rows: 1

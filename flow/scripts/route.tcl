@@ -69,7 +69,13 @@ report_stage 5_3_global_route
 write_db $out/5_3_global_route.odb
 
 # Route in detail
-detailed_route -output_drc $out/reports/5_3_route_drc.rpt -verbose 1
+# A level may end the router's own iterations early where a few violations
+# hold through its stubborn-tile rounds, and leave them to the repair below
+set route_iterations {}
+if {[info exists route_end_iteration]} {
+  set route_iterations [list -droute_end_iter $route_end_iteration]
+}
+detailed_route -output_drc $out/reports/5_3_route_drc.rpt -verbose 1 {*}$route_iterations
 
 # Route the nets at any violation left again, three times at most
 set markers [repair_router_violations route $out/reports/5_3_route_drc.rpt 3]

@@ -54,3 +54,8 @@ set gds_allow_empty {fake.*}
 
 # No hardened block below the partition, so no clock pin to delay
 set block_clock_skew {}
+
+# Detailed routing ends after its tenth iteration: on the netlist of commit
+# e12e45b, 7 to 9 violations held from the 4th iteration through the 21st,
+# about 6 minutes a stubborn-tile round; the route stage's repair takes them
+set route_end_iteration 10

@@ -247,3 +247,36 @@ alone, because with several corners loaded every view would take the slow
 corner's clock to output. The constraints are read without a driving cell
 on ``link_clk``, since ``write_timing_model`` would add that cell's delay
 into every arc. ``scan_en`` is left free, so the views keep its arcs.
+
+Early partition views
+---------------------
+
+The top's scan, clock tree and route may start before the partition is
+routed, from views of the partition's clock tree checkpoint. This shortens a
+session; a clean build (``make signoff``) never takes this path.
+``flow/scripts/cts_views.tcl`` writes the partition's ``5_2_cts.odb`` with
+its constraints as ``6_final.odb`` of another folder (``EARLY_OUT``), beside
+a SPEF estimated from placement. ``make views-port`` with that folder's
+parent as ``FLOW_BUILD`` then writes the early views, one corner a session,
+and the top's stages run against them with ``build/<early>/mstb`` a link to
+the top's folder. Make's ``-o`` holds the early ``6_final.odb`` as given,
+and the top's placement as it stands, since the stamps name their inputs'
+paths::
+
+   mkdir -p build/early/mstb_port
+   ln -s ../mstb build/early/mstb
+   ln -s ../../mstb_port/place_views build/early/mstb_port/place_views
+   FLOW_SETTINGS="flow/settings/mstb_port.tcl flow/settings/floorplan_mstb_port.tcl \
+     flow/settings/backend_mstb_port.tcl" FLOW_OUT=build/mstb_port FLOW_THREADS=8 \
+     EARLY_OUT=build/early/mstb_port openroad -no_splash -no_init -exit flow/scripts/cts_views.tcl
+   make FLOW_BUILD=build/early -o build/early/mstb_port/6_final.odb views-port
+   make FLOW_BUILD=build/early -o build/early/mstb_port/6_final.odb \
+     -o build/early/mstb/synth.inputs -o build/early/mstb/floorplan.inputs \
+     -o build/early/mstb/pdn.inputs -o build/early/mstb/place.inputs route-top
+
+The early abstract has the obstructions of the unrouted partition, and its
+timing views estimated wires, so the tree balances the top against an
+insertion delay that routing changes. The top's ECO then runs in the main
+folder with ``-o`` on the top's scan, tree and route inputs: it opens the
+routed partition's abstract in place of the early one (see Stages), repairs
+against the routed views, and continues the partitions' clock pin delays.

@@ -177,17 +177,32 @@ row before detailed routing, so that no fill cell lands beside a wire.
      - M4 to M7
      - M8, M9
 
+Over the partition's SRAMs the supply grid puts an M6 strap on every track
+but the free ones, so the route and ECO stages take the global router's M6
+capacity off each macro's area there (``macro_blocked_layers``): the router
+had counted capacity over the SRAM store and guided two clock gate root nets
+across it on M6, where detailed routing found no legal track and left 7,
+then 11 spacing violations to the straps (runs 16).
+
 M1 carries only cell pins. On M6 the floorplan defines two track patterns
 of three times the pitch, which leaves every third track (at 0.144 um plus
 a multiple of 0.192 um) free for chip buses. After detailed routing the
 stage counts the router's violations and every wire on a free track. Where
 violations are left, it destroys the wires of each net that the router's
 report names and of every net on a cell under a marker, and routes them
-again on the guides they keep, three times at most. The ECO stage does the
-same after its incremental route. The partition's detailed routing ends
-after the router's tenth iteration (``route_end_iteration``), because on the
-netlist of commit e12e45b 7 to 9 violations held from its fourth iteration
-through its 21st, about 6 minutes a round. The stage stops on any violation
+again on the guides they keep, three times at most. A named net that
+carries a non-default rule (the clock tree's root nets, at double spacing)
+loses the rule before it is routed again: on the partition, seven M6
+spacing violations between two clock gate root nets and the supply straps
+held through all ten of the router's iterations, and a repair pass that
+kept the rule still had 23 violations at 80% of its first iteration, when
+it was stopped (runs 16). The ECO stage does the same after
+its incremental route. The partition's detailed routing ends after the
+router's tenth iteration (``route_end_iteration``), and so does each repair
+pass, because on the netlist of commit e12e45b 7 to 9 violations held from
+its fourth iteration through its 21st, about 6 minutes a round; each repair
+pass runs the router's first iteration over the whole block again (about 15
+minutes on the partition). The stage stops on any violation
 or free-track wire left, and writes ``5_3_route_failed.odb`` for a look.
 
 ECO

@@ -52,6 +52,7 @@ proc eco_round {round} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  block_macro_layers
   remove_fillers
   global_route -start_incremental
   if {$round == 1 && [llength $block_clock_skew] > 0} {

@@ -22,6 +22,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+block_macro_layers
 
 # Stop on any overflow, keeping the database for a look at the congestion
 proc global_route_or_stop {args} {

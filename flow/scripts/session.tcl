@@ -360,9 +360,38 @@ proc router_violations {report} {
   return $count
 }
 
+# Take the global router's capacity off the layers that a level's supply
+# grid fills over its macros (macro_blocked_layers), so that no guide
+# crosses a macro there. The partition's M6 holds a strap on every track
+# over its SRAMs but the reserved ones, which the global router still
+# counted, while detailed routing found no legal track
+proc block_macro_layers {} {
+  global macro_blocked_layers
+  if {![info exists macro_blocked_layers] || [llength $macro_blocked_layers] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    foreach layer $macro_blocked_layers {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+    incr count
+  }
+  puts "session: no global routing on $macro_blocked_layers over $count macros"
+}
+
 # Mend the violations that detailed routing leaves: destroy the wires of the
 # nets that the report names and of every net on a cell under a marker, and
-# route them again in detail on the guides they keep. Returns the violations
+# route them again in detail on the guides they keep, without any
+# non-default rule, as many router iterations as the level's first route.
+# Returns the violations
 # left after the last attempt
 proc repair_router_violations {stage report attempts} {
   set block [ord::get_db_block]
@@ -412,14 +441,26 @@ proc repair_router_violations {stage report attempts} {
     if {[dict size $nets] == 0} {
       error "$stage: no net found at the $boxes router violations of $report"
     }
+    # A clock net's non-default rule (double spacing) can leave it no legal
+    # track beside a supply strap: such a net that the report names routes
+    # again with the default rule
+    set relaxed 0
     foreach net [dict values $nets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr relaxed
+      }
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    puts "$stage: repair $attempt, [router_violations $report] router violations, [dict size $nets] nets routed again"
-    detailed_route -output_drc $report -verbose 1
+    puts "$stage: repair $attempt, [router_violations $report] router violations, [dict size $nets] nets routed again, $relaxed of them without their non-default rule"
+    set iterations {}
+    if {[info exists ::route_end_iteration]} {
+      set iterations [list -droute_end_iter $::route_end_iteration]
+    }
+    detailed_route -output_drc $report -verbose 1 {*}$iterations
   }
   return [router_violations $report]
 }

@@ -37,6 +37,8 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 set free_track_layer M6
+# The grid's M6 straps fill every track over the SRAMs but the free ones
+set macro_blocked_layers {M6}
 set free_track_offset 0.144
 set free_track_pitch 0.192
 

@@ -158,3 +158,33 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 7,679
      - :doc:`14_top_signoff`
+   * - 15
+     - ``mstb``
+     - placement, three trials
+     - +35.2
+     - 0
+     -
+     -
+     -
+     - 7,411
+     - :doc:`15_top_placement_channel_fill`
+   * - 16
+     - ``mstb_port``
+     - detailed route, two trials stopped on M6 spacing violations
+     - 0.0 (global route)
+     - 0
+     -
+     - 0
+     - 7, then 11
+     - 6,756
+     - :doc:`16_partition_backend`
+   * - 17
+     - ``mstb``
+     - detailed route against early partition views
+     - -184.6 (``scan_out``, flow constraints only)
+     - -856
+     - +0.6
+     - 0
+     - 0
+     - 7,749
+     - :doc:`17_top_route_early_views`

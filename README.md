@@ -12,11 +12,15 @@ rebuild those streams for four downstream links. The spine is the top level
 
 The routed partition is in `runs/mstb_port_route.png`.
 
-Status: both levels are routed to GDS. The partition has its hand-off views
-and a full sign-off (OPEN). The top is routed with no router violation; its
-ECO was stopped (the machine ran out of memory), and its routed database was
-signed off as it stood (runs 14). The design is not signed off: the items in
-`signoff/pending` are open.
+Status: both levels are being rebuilt from the synthesis that keeps each
+flop matched to its RTL register (commit 6adee5f). In the rebuild, the top
+is routed with no router violation against early views of the partition
+(runs 17), and the partition is being routed again after a fix for guides
+over its SRAMs (runs 16); the top's ECO, final database and both levels'
+sign-off of the rebuild have not run. The figures below are from the
+earlier netlists (runs 8, 13, 14), whose partition was signed off (OPEN)
+and whose top's routed database was signed off before its ECO. The design
+is not signed off: the items in `signoff/pending` are open.
 
 ## Targets and results
 
@@ -39,7 +43,7 @@ SRAMs' typical-only views are estimates.
 | partition utilization | 54% | 54.2% routed | runs 8 |
 | outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | runs 8, 13 |
 | SLVT share | at most 32% of cells per level | 0.1% (both levels, routed) | runs 8, 13 |
-| cells | about 24,000 a partition, 18,000 spine | 43,714 and 53,801 at synthesis | runs 1 |
+| cells | about 24,000 a partition, 18,000 spine | 43,714 and 53,801 at synthesis (runs 1); rebuild: 43,768 and 53,092 at synthesis, 49,601 and 55,838 routed (the top's count holds its own cells only) | runs 1, 16, 17 |
 | coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% (RTL) | runs 8, CI |
 | mutants, top | 26 of 30 and 14 of 20 caught | 27 and 14 | runs 6 |
 | mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor changes no output) | commit 2aa0ed4 |
@@ -98,11 +102,21 @@ It ends with a line that counts the steps that passed and failed.
 
 ## Open problems
 
-- The top's routed database predates the synthesis change of commit
-  6adee5f, which keeps each flop matched to its RTL register. Until both
-  levels are synthesized again (`make signoff` from a clean checkout), the
-  `rtl` items of both levels report registers unmatched to the RTL
-  (runs 12, `signoff/pending`).
+- The signed-off databases predate the synthesis change of commit 6adee5f,
+  which keeps each flop matched to its RTL register, so the `rtl` items of
+  both levels report registers unmatched to the RTL (runs 12,
+  `signoff/pending`). The rebuild on that synthesis (runs 16, 17) has not
+  reached sign-off.
+- The partition's first two detailed routes of the rebuild left 7 and 11 M6
+  spacing violations over the SDP store's SRAM, where the global router had
+  guided two clock gate root nets across the supply straps. The route
+  stage now takes M6 capacity off the SRAMs; the route with that fix was
+  running when this landed (runs 16).
+- The rebuilt top was routed against views of the partition's clock tree
+  checkpoint (runs 17). Its ECO against the routed partition's views, which
+  also swaps in the routed abstract, has not run; an OpenSTA look at the
+  routed top on the early views read -7.3 ps on the slot mapper's clock
+  gate enable in func at SS (an estimate).
 - The top's ECO delays each partition's clock pin by two buffers, so that
   the lane ready inputs meet their budget. The tree builder balances the
   spine against each partition's latest register rather than its mean, so
@@ -111,9 +125,10 @@ It ends with a line that counts the steps that passed and failed.
   period, which neither sign-off mode does. The top's chain inputs to the
   lower partitions miss that period by up to 105 ps in the flow, and its ECO
   judges setup in its first round only.
-- Flat timing counts the top ports' budgets from the mean arrival of every
-  register in the flat netlist, the partitions' included, while sign-off
-  counts them from the top's own registers. The two differ by about 60 ps.
+- Flat timing judges only paths between registers and macros (commit
+  d2f5606); paths from and to the top's ports are printed as notes, since
+  their budgets count from a mean arrival that differs between flat and
+  sign-off timing by about 60 ps. It has not run on the rebuild.
 - The partitions' timing views keep scan arcs, so the top's func mode cuts
   the setup check on scan data (`constraints/mstb_scan_func.sdc`, proved by
   `make scan-paths`).
@@ -121,12 +136,14 @@ It ends with a line that counts the steps that passed and failed.
   clear switch busy for a request made right after the reset (a scratch
   bench run read STATUS 0x19F8). The message model leaves out fabric
   resets, and the specification does not cover the case.
-- The transmit lane's beat buffer assertion fires in the top's gate
-  simulation from the seed-3 and all-ones starts, before the reset has
-  acted, so the top's `gatesim` fails every run (runs 14).
-- The top's database keeps the placed partition's abstract as its master,
-  which differs from the routed partition's LEF in 12 places (`macros`,
-  runs 14). The back end must read the routed abstract into the database.
+- The transmit lane's beat buffer assertion fired in the top's gate
+  simulation from the seed-3 and all-ones starts, before the reset had
+  acted (runs 14). The top bench now checks assertions from the first reset
+  on (commit e12e45b); the top's gate simulation has not run since.
+- The top's database kept the placed partition's abstract as its master,
+  which differed from the routed partition's LEF in 12 places (`macros`,
+  runs 14). Each back-end stage now gives the database the abstract that
+  it names (commit d01f912); no final top has been signed off with it.
 - The bench's ten runs take about 53 s, over the 40 s aim, which slows gate
   simulation and the mutation check. The fec run is sensitive to when the
   first switch ends: a later end can overfill port 1's poison queue, and

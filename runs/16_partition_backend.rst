@@ -74,16 +74,41 @@ first iteration (18.8 GB, 23 violations at 80% of it after 12 minutes), and
 with no iteration limit it could have run the router's 64 iterations on
 the same seven markers. It was stopped.
 
+Second trial: the rule taken off
+--------------------------------
+
+The first reading was that the double-spacing rule left the nets no legal
+track beside a strap. The repair was changed to take the non-default rule
+off each net that the report names and to end each pass at the level's
+router iteration, and the stage was run again from its global route
+checkpoint (``5_3_global_route.odb``) with that repair, at 8 threads beside
+the top's route. The first route repeated the first trial's iterations and
+ended with the same seven markers. The repair pass then routed the two nets
+again without the rule:
+
+.. code-block:: text
+
+   route: repair 1, 7 router violations, 2 nets routed again, 2 of them without their non-default rule
+   route: repair 2, 11 router violations, 2 nets routed again, 0 of them without their non-default rule
+
+Between the two lines the router's counts were 22, 15, 19, 19, and then 11
+four times. All eleven markers were again M6 spacing between the same two nets and the
+supply straps. The pass took 46 minutes, because the router sweeps the
+whole block again in its first three iterations. The trial was stopped.
+
 Diagnosis and fix
 -----------------
 
-The seven markers stood through iterations 6 to 10 unchanged, on the same
-two nets, and every one is a spacing to a strap that the double-spacing
-rule widens: the router finds no M6 track near the gate whose spacing
-to the strap satisfies the rule. The repair now takes the non-default rule
-off each net that the report names before it routes the net again, and
-each repair pass ends at the same iteration as the first route
-(``flow/scripts/session.tcl``). The stage was run again from its own
-global route checkpoint (``5_3_global_route.odb``, which a clean run
-reproduces) with that repair, so that the route is the one the committed
-flow makes.
+Every marker of both trials lies inside ``u_sdp_replacer/u_sdp_store.u_ram``
+(x 32.184 to 40.544 um, y 74.112 to 116.112 um). Over the partition's
+macros the power grid script draws an M6 strap on every track between the
+free tracks, so no M6 track there is open to a signal; the global router
+still counted capacity there and guided the two root nets, which connect
+clock gates on both sides of the SRAM, across it on M6. Dropping the rule
+kept the guides, so the nets came back to the same place.
+
+The route and ECO stages now take the global router's M6 capacity off each
+macro's area (``block_macro_layers``, ``macro_blocked_layers = {M6}`` in
+the partition's back-end settings), so that no guide crosses a macro on M6.
+The route stage was run again from the clock tree checkpoint at 14 threads
+(``make route-port``), alone on the machine but for short jobs.

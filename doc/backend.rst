@@ -190,14 +190,10 @@ a multiple of 0.192 um) free for chip buses. After detailed routing the
 stage counts the router's violations and every wire on a free track. Where
 violations are left, it destroys the wires of each net that the router's
 report names and of every net on a cell under a marker, and routes them
-again on the guides they keep, three times at most. A named net that
-carries a non-default rule (the clock tree's root nets, at double spacing)
-loses the rule before it is routed again: on the partition, seven M6
-spacing violations between two clock gate root nets and the supply straps
-held through all ten of the router's iterations, and a repair pass that
-kept the rule still had 23 violations at 80% of its first iteration, when
-it was stopped (runs 16). The ECO stage does the same after
-its incremental route. The partition's detailed routing ends after the
+again on the guides they keep, three times at most. Since the guides stay,
+a repair cannot move a net off a layer that the global router chose badly
+(runs 16, where taking the clock nets' non-default rule off did not help
+either). The ECO stage does the same after its incremental route. The partition's detailed routing ends after the
 router's tenth iteration (``route_end_iteration``), and so does each repair
 pass, because on the netlist of commit e12e45b 7 to 9 violations held from
 its fourth iteration through its 21st, about 6 minutes a round; each repair

@@ -389,8 +389,8 @@ proc block_macro_layers {} {
 
 # Mend the violations that detailed routing leaves: destroy the wires of the
 # nets that the report names and of every net on a cell under a marker, and
-# route them again in detail on the guides they keep, without any
-# non-default rule, as many router iterations as the level's first route.
+# route them again in detail on the guides they keep, ending at the same
+# router iteration as the level's first route.
 # Returns the violations
 # left after the last attempt
 proc repair_router_violations {stage report attempts} {
@@ -441,21 +441,13 @@ proc repair_router_violations {stage report attempts} {
     if {[dict size $nets] == 0} {
       error "$stage: no net found at the $boxes router violations of $report"
     }
-    # A clock net's non-default rule (double spacing) can leave it no legal
-    # track beside a supply strap: such a net that the report names routes
-    # again with the default rule
-    set relaxed 0
     foreach net [dict values $nets] {
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr relaxed
-      }
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    puts "$stage: repair $attempt, [router_violations $report] router violations, [dict size $nets] nets routed again, $relaxed of them without their non-default rule"
+    puts "$stage: repair $attempt, [router_violations $report] router violations, [dict size $nets] nets routed again"
     set iterations {}
     if {[info exists ::route_end_iteration]} {
       set iterations [list -droute_end_iter $::route_end_iteration]

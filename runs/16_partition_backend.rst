@@ -112,3 +112,26 @@ macro's area (``block_macro_layers``, ``macro_blocked_layers = {M6}`` in
 the partition's back-end settings), so that no guide crosses a macro on M6.
 The route stage was run again from the clock tree checkpoint at 14 threads
 (``make route-port``), alone on the machine but for short jobs.
+
+Third trial: no M6 guides over the macros
+-----------------------------------------
+
+.. code-block:: text
+
+   session: no global routing on M6 over 9 macros
+   [INFO RSZ-0032] Inserted 1532 hold buffers.
+   router violations 0
+   antenna violations 0
+   wires on free M6 tracks 0
+   stage 5_3_route
+   cells 49519 (SLVT 0.2%)
+   cell area 6752 um2, macro area 2598 um2, core 17454 um2
+   utilization 53.6%, of the area outside the macros 45.4%
+   worst setup slack 7.9 ps, total negative slack 0 ps
+   worst slack min -3.1
+
+Global routing left no overflow. Detailed routing took 32 minutes at 14
+threads (6 h 28 min of CPU time, peak 21.4 GB); its violations fell from
+12,082 to 1,118, 547, 1 and 0 in five iterations, so the repair did not run.
+The flow's own setup figure includes the ``scan_en`` paths that the flow's
+constraints time at the link period.

@@ -170,13 +170,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      - :doc:`15_top_placement_channel_fill`
    * - 16
      - ``mstb_port``
-     - detailed route, two trials stopped on M6 spacing violations
-     - 0.0 (global route)
+     - detailed route, third trial clean after two stopped on M6 spacing
+     - +7.9
      - 0
-     -
+     - -3.1
      - 0
-     - 7, then 11
-     - 6,756
+     - 7, then 11, then 0
+     - 6,752
      - :doc:`16_partition_backend`
    * - 17
      - ``mstb``

@@ -15,8 +15,8 @@ The routed partition is in `runs/mstb_port_route.png`.
 Status: both levels are being rebuilt from the synthesis that keeps each
 flop matched to its RTL register (commit 6adee5f). In the rebuild, the top
 is routed with no router violation against early views of the partition
-(runs 17), and the partition is being routed again after a fix for guides
-over its SRAMs (runs 16); the top's ECO, final database and both levels'
+(runs 17), and the partition is routed with no router violation after a
+fix for guides over its SRAMs (runs 16); the top's ECO, final database and both levels'
 sign-off of the rebuild have not run. The figures below are from the
 earlier netlists (runs 8, 13, 14), whose partition was signed off (OPEN)
 and whose top's routed database was signed off before its ECO. The design
@@ -109,9 +109,10 @@ It ends with a line that counts the steps that passed and failed.
   reached sign-off.
 - The partition's first two detailed routes of the rebuild left 7 and 11 M6
   spacing violations over the SDP store's SRAM, where the global router had
-  guided two clock gate root nets across the supply straps. The route
-  stage now takes M6 capacity off the SRAMs; the route with that fix was
-  running when this landed (runs 16).
+  guided two clock gate root nets across the supply straps. With M6
+  capacity taken off the SRAMs, the third routed with no violation (runs
+  16); its ECO, final database, views and sign-off were running when this
+  landed.
 - The rebuilt top was routed against views of the partition's clock tree
   checkpoint (runs 17). Its ECO against the routed partition's views, which
   also swaps in the routed abstract, has not run; an OpenSTA look at the

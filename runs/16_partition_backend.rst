@@ -135,3 +135,40 @@ threads (6 h 28 min of CPU time, peak 21.4 GB); its violations fell from
 12,082 to 1,118, 547, 1 and 0 in five iterations, so the repair did not run.
 The flow's own setup figure includes the ``scan_en`` paths that the flow's
 constraints time at the link period.
+
+ECO, stopped
+------------
+
+.. code-block:: text
+
+   eco: setup 5.9 ps, hold -1.7 ps, 0 slew and 0 capacitance violations
+   [INFO RSZ-0038] Inserted 66 buffers in 37 nets.
+   [INFO RSZ-0032] Inserted 469 hold buffers.
+   eco: round 1, 536 new or resized cells
+   eco: round 1, 1033 nets to reroute
+   [INFO DRT-0199]   Number of violations = 1564.
+   [INFO DRT-0199]   Number of violations = 229.
+   eco: u_sdp_replacer/g_spare\[4\].word\[7\]$_DFF_P_/SI has no access point, rerouting net15954 too
+   [INFO DRT-0199]   Number of violations = 12188.
+   eco: repair 1, 227 router violations, 333 nets routed again, 41 of them without their non-default rule
+
+The incremental route stopped on a pin without an access point (DRT-1231)
+on a scan input that the repair had not touched. The stage destroyed that
+net's wires and routed again, as it is written to do. That second route
+started over the whole block: 12,188 violations after its first iteration,
+about as many as the first route's, then 1,430, 837, 244, and 227 in each
+of the router's 61 later iterations. The 227 markers were 155 metal
+spacing, 49 shorts and 23 cut and end-of-line rules, mostly on M1 and M2
+(206 of them), among the new hold buffers' nets and their neighbours. The
+repair's first pass, which would sweep the block again, was stopped, since
+the session had no time left for it. The ECO process had read the flow of
+commit 139289c, whose repair still took the non-default rule off the nets
+that it named.
+
+Final database without the ECO
+------------------------------
+
+As in run 14 for the top, the clean routed database was taken as the ECO's
+output unchanged (``5_3_route.odb`` and its SPEF as ``5_4_eco.odb`` and
+``5_4_eco.spef``), and ``make final-port views-port`` wrote the final
+database, the GDS and the views from it, at 14 threads.

@@ -172,3 +172,17 @@ As in run 14 for the top, the clean routed database was taken as the ECO's
 output unchanged (``5_3_route.odb`` and its SPEF as ``5_4_eco.odb`` and
 ``5_4_eco.spef``), and ``make final-port views-port`` wrote the final
 database, the GDS and the views from it, at 14 threads.
+
+.. code-block:: text
+
+   stage 6_final
+   worst setup slack 5.9 ps, total negative slack 0 ps
+   worst slack min -1.7
+
+These are the flow's own figures, with the ``scan_en`` paths at the link
+period and hold at FF with both corners loaded. ``make scan-shift-port`` on
+the final netlist passed:
+
+.. code-block:: text
+
+   scan_shift: PASS (4 chains of the port level shifted 1994 cycles)

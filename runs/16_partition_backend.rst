@@ -186,3 +186,41 @@ the final netlist passed:
 .. code-block:: text
 
    scan_shift: PASS (4 chains of the port level shifted 1994 cycles)
+
+Sign-off
+--------
+
+``signoff run signoff/mstb_port.toml --record -j 12`` on that final
+database (flow of commit ab3e051), both modes, SS, TT and FF:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mstb_port (not signed off): 25 passed; failed: rtl, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - rtl
+     - every register of the final netlist matched to the RTL; the item
+       failed only because the pending row for the earlier netlist's
+       unmatched registers was still listed, and that row was then removed
+   * - clocks
+     - clock pin slew 77.5 ps at TT (limit 60 ps) on one of 7,720 pins,
+       ``u_mtp_builder/mux_template[45]``, in both modes; latency 321 ps,
+       skew 52 ps
+   * - slack
+     - 36 of 36: setup +11.8 ps, hold +2.0 ps (worst over modes and corners)
+   * - electrical, lvs, equiv, macros, drc (40 of 200 windows), routing
+     - pass
+   * - bench, coverage, gatesim, mutants
+     - pass: throughput 58.64, lines 100%, branches 99.6%, 20 of 20 gate
+       simulation runs
+   * - ir, power
+     - 0.47% (3.3 mV) against 1%, 93.2 mW; both estimates, since the SRAMs'
+       views are typical only
+
+Hold passed at sign-off without the ECO's hold buffers, although the
+flow's own view read -1.7 ps at FF with both corners loaded. The clock pin
+slew is the one item left besides the pending list.

@@ -170,13 +170,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      - :doc:`15_top_placement_channel_fill`
    * - 16
      - ``mstb_port``
-     - detailed route, third trial clean after two stopped on M6 spacing
-     - +7.9
+     - final database without ECO, sign-off (FAIL: one clock pin slew)
+     - +11.8 (sign-off)
      - 0
-     - -3.1
+     - +2.0 (sign-off)
      - 0
      - 7, then 11, then 0
-     - 6,752
+     - 6,775
      - :doc:`16_partition_backend`
    * - 17
      - ``mstb``

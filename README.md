@@ -15,11 +15,13 @@ The routed partition is in `runs/mstb_port_route.png`.
 Status: both levels are being rebuilt from the synthesis that keeps each
 flop matched to its RTL register (commit 6adee5f). In the rebuild, the top
 is routed with no router violation against early views of the partition
-(runs 17), and the partition is routed with no router violation after a
-fix for guides over its SRAMs (runs 16); the top's ECO, final database and both levels'
-sign-off of the rebuild have not run. The figures below are from the
-earlier netlists (runs 8, 13, 14), whose partition was signed off (OPEN)
-and whose top's routed database was signed off before its ECO. The design
+(runs 17). The partition is routed with no router violation after a fix
+for guides over its SRAMs; its ECO was stopped, and its final database
+without the ECO was signed off (FAIL on one clock pin's slew, now pending;
+runs 16). The top's ECO, final database and sign-off of the rebuild have
+not run. Figures marked "rebuild" come from runs 16 and 17; the others
+from the earlier netlists (runs 8, 13, 14), whose partition was signed off
+(OPEN) and whose top's routed database was signed off before its ECO. The design
 is not signed off: the items in `signoff/pending` are open.
 
 ## Targets and results
@@ -32,23 +34,23 @@ SRAMs' typical-only views are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +16.7 ps (SS), hold +12.1 ps (FF), both modes | runs 8, commit 419ff1a |
+| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | rebuild: setup +11.8 ps, hold +2.0 ps, both modes, final database without ECO; one clock pin at 77.5 ps slew at TT (limit 60, pending). Earlier netlist: setup +16.7 ps (SS), hold +12.1 ps (FF) | runs 16 (commit ab3e051), runs 8 |
 | link clock, top, routed | as above | sign-off on the routed database before its ECO: setup -13.8 ps at SS in func on the four lane ready inputs (the ECO that moves them to about +40 ps was stopped), +35.8 ps in shift; hold +8.5 ps (FF); 14 slew violations (open) | runs 14 |
 | flat timing, both levels | as above | same database: func SS setup +10.5 ps, hold -6.4 ps on a scan input (budget reference, open); func FF hold +5.7 ps; payload (review B5) setup +432.9 ps (SS), hold +73.1 to +84.1 ps (FF) in all four partitions | runs 14 |
 | throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | `signoff --only bench` |
 | payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL; top placed netlist with the routed partition) | `make latency-rtl`, `make latency-netlist` |
 | RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and netlist | `make latency-rtl`, `make latency-netlist` |
-| static IR drop, partition | 1% a rail | 0.67% (estimate: typical-only SRAM power) | runs 8 |
+| static IR drop, partition | 1% a rail | 0.47% (estimate: typical-only SRAM power); 0.67% on the earlier netlist | runs 16, 8 |
 | static IR drop, top | 2% a rail | 1.31% VDD, 1.49% VSS at placement (estimate); sign-off's IR of the routed top not computed (a locked SRAM power entry names a macro that lies only inside the partitions, pending) | runs 14 |
-| partition utilization | 54% | 54.2% routed | runs 8 |
+| partition utilization | 54% | 53.6% routed (rebuild), 54.2% (earlier netlist) | runs 16, 8 |
 | outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | runs 8, 13 |
 | SLVT share | at most 32% of cells per level | 0.1% (both levels, routed) | runs 8, 13 |
 | cells | about 24,000 a partition, 18,000 spine | 43,714 and 53,801 at synthesis (runs 1); rebuild: 43,768 and 53,092 at synthesis, 49,601 and 55,838 routed (the top's count holds its own cells only) | runs 1, 16, 17 |
-| coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% (RTL) | runs 8, CI |
+| coverage | 90% of lines and branches | partition 100% and 99.6% (rebuild sign-off); top 99.7% and 99.5% (RTL) | runs 16, CI |
 | mutants, top | 26 of 30 and 14 of 20 caught | 27 and 14 | runs 6 |
 | mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor changes no output) | commit 2aa0ed4 |
-| DRC, LVS | no error class beyond a stock block's | partition: 0 violations on 40 of 200 windows, LVS pass; top: DRC and LVS runs of the routed top: LVS pass (metal traced to pins); DRC still running when this landed | runs 8, 14 |
-| scan shift | every chain of the final netlists | partition: 4 chains pass; top: 21 chains pass on the routed top before its ECO (trial netlist of run 13) | runs 8, 14 |
+| DRC, LVS | no error class beyond a stock block's | partition (rebuild): 0 violations on 40 of 200 windows, LVS pass; top: DRC and LVS runs of the routed top: LVS pass (metal traced to pins); DRC still running when this landed | runs 8, 14 |
+| scan shift | every chain of the final netlists | partition: 4 chains pass on the rebuild's final netlist (runs 16); top: 21 chains pass on the routed top before its ECO (trial netlist of run 13) | runs 8, 14 |
 | bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | runs 14 |
 
 ## RTL freeze
@@ -111,8 +113,9 @@ It ends with a line that counts the steps that passed and failed.
   spacing violations over the SDP store's SRAM, where the global router had
   guided two clock gate root nets across the supply straps. With M6
   capacity taken off the SRAMs, the third routed with no violation (runs
-  16); its ECO, final database, views and sign-off were running when this
-  landed.
+  16). Its ECO's incremental route then stopped on DRT-1231, and the
+  stage's retry routed the whole block again and held 227 violations; the
+  final database was written without the ECO.
 - The rebuilt top was routed against views of the partition's clock tree
   checkpoint (runs 17). Its ECO against the routed partition's views, which
   also swaps in the routed abstract, has not run; an OpenSTA look at the

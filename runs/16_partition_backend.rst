@@ -224,3 +224,9 @@ database (flow of commit ab3e051), both modes, SS, TT and FF:
 Hold passed at sign-off without the ECO's hold buffers, although the
 flow's own view read -1.7 ps at FF with both corners loaded. The clock pin
 slew is the one item left besides the pending list.
+
+With the pending list updated, ``signoff run signoff/mstb_port.toml --only
+clocks,rtl`` on the same database read rtl passed and clocks open on that
+row (``SIGNOFF PARTIAL``, 1 passed, open: clocks). Every other check had
+passed in the full run, so the full run would now end OPEN; it was not
+repeated.

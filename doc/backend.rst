@@ -263,8 +263,9 @@ Early partition views
 ---------------------
 
 The top's scan, clock tree and route may start before the partition is
-routed, from views of the partition's clock tree checkpoint. This shortens a
-session; a clean build (``make signoff``) never takes this path.
+routed, from views of the partition's clock tree checkpoint. This shortens
+the time to a routed top; a clean build (``make signoff``) never takes this
+path.
 ``flow/scripts/cts_views.tcl`` writes the partition's ``5_2_cts.odb`` with
 its constraints as ``6_final.odb`` of another folder (``EARLY_OUT``), beside
 a SPEF estimated from placement. ``make views-port`` with that folder's

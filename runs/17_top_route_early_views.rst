@@ -4,7 +4,7 @@ Top scan, clock tree and route against the partition's early views
 The top of run 15 (placement reproduced in an empty build folder at
 commit 7c7a001: 52,192 cells, +35.2 ps) taken through scan, clock tree and
 route while the partition routed, against views of the partition's clock
-tree checkpoint (``flow/scripts/cts_views.tcl``, doc/backend.rst "Early
+tree checkpoint (``flow/scripts/cts_views.tcl``; Back end, "Early
 partition views"): the abstract of the unrouted partition and timing views
 with wires estimated from placement, one corner a session. Scan and clock
 tree ran at 7 threads, the route at 8, beside the partition's route.

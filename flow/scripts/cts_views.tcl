@@ -3,7 +3,7 @@
 # of another folder (EARLY_OUT), with parasitics estimated from placement.
 # The views that make writes from that folder let the top's scan, clock tree
 # and route start while the partition routes; the top's ECO then reads the
-# routed partition's views (doc/backend.rst, "Early partition views").
+# routed partition's views (Back end, "Early partition views").
 source flow/scripts/session.tcl
 
 set early $::env(EARLY_OUT)

@@ -108,10 +108,17 @@ proc eco_round {round} {
 
   # Route in detail. On a routed block the router can stop on a pin that its
   # old wires left without access (DRT-1231), on a net the repair did not
-  # touch: destroy that net's wires as well and route again
+  # touch: destroy that net's wires as well and route again. Each route ends
+  # at the level's router iteration (10 where the level sets none): without
+  # an end, a retry on the partition ran 64 iterations on the same 227
+  # violations, which the repair below then handles
+  set iterations [list -droute_end_iter 10]
+  if {[info exists ::route_end_iteration]} {
+    set iterations [list -droute_end_iter $::route_end_iteration]
+  }
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/reports/5_4_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $out/reports/5_4_eco_drc.rpt -verbose 1 {*}$iterations} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break

@@ -20,6 +20,18 @@ source $rc_script
 global_connect
 check_placement -verbose
 
+# Rename each net that shares an instance's name, such as a partition's
+# clock delay buffer and its output, because a SPEF reader takes the net's
+# inner nodes (NAME:12) for that instance's pins and drops their parasitics
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && [$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "finish: net $name renamed ${name}_net"
+  }
+}
+
 # Write the layout and the netlist without physical cells
 write_db $out/6_final.odb
 write_def $out/6_final.def

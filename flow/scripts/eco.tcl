@@ -19,8 +19,30 @@ set_dont_use $dont_use_cells
 read_spef -corner ss $out/5_3_route.spef
 read_spef -corner ff $out/5_3_route.spef
 
+# A level may take only the clock sink moves, without timing repair
+if {![info exists eco_timing_repair]} {
+  set eco_timing_repair 1
+}
+
 # Count what is left to mend
 proc count_violations {round} {
+  global eco_timing_repair clock_sink_slew
+  if {!$eco_timing_repair} {
+    if {$round > 1 || ![info exists clock_sink_slew]} {
+      return 0
+    }
+    set over 0
+    set block [ord::get_db_block]
+    foreach pin [all_registers -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]
+          && [get_property $pin slew_max] > $clock_sink_slew} {
+        incr over
+      }
+    }
+    puts "eco: $over clock pins over $clock_sink_slew ps"
+    return [expr {$over > 0}]
+  }
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slews [sta::max_slew_violation_count]
@@ -33,11 +55,80 @@ proc count_violations {round} {
   return $left
 }
 
+# Move each register clock pin whose routed slew at the slow corner is over
+# clock_sink_slew to the nearest leaf buffer of the same tree. The tree
+# builder clusters sinks up to its diameter apart, and a sink at the far end
+# of a crowded leaf can get a long, resistive route. Returns the nets whose
+# pins changed
+proc move_clock_sinks {} {
+  global clock_sink_slew
+  if {![info exists clock_sink_slew]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        lappend leaves [list $inst $net]
+      }
+    }
+  }
+  set moved {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_sink_slew} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} {
+      puts [format "eco: %s at %.1f ps is on %s, not a leaf of the tree" $name $slew [$net getName]]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf buffer leaf_net
+      if {$leaf_net eq $net || ![string match "clknet_leaf_*_$tree" [$leaf_net getName]]} {
+        continue
+      }
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $best_distance >= $distance} {
+      puts [format "eco: %s at %.1f ps has no nearer leaf than %s" $name $slew [$net getName]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set moved [$net getName] $net
+    dict set moved [$best getName] $best
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "eco: %s at %.1f ps moved from %s (%.1f um) to %s (%.1f um)" $name $slew \
+      [$net getName] [expr {double($distance) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
+  }
+  return [dict values $moved]
+}
+
 # One round: repair on the extracted wires, legalize and reroute what
 # changed, then extract again
 proc eco_round {round} {
   global out signal_layers clock_layers layer_adjustments setup_margin hold_margin
-  global hold_buffer_percent fill_cells platform_dir block_clock_skew
+  global hold_buffer_percent fill_cells platform_dir block_clock_skew eco_timing_repair
   set block [ord::get_db_block]
 
   # Note each cell's master, to find what the repair changes
@@ -55,14 +146,20 @@ proc eco_round {round} {
   block_macro_layers
   remove_fillers
   global_route -start_incremental
-  if {$round == 1 && [llength $block_clock_skew] > 0} {
-    delay_block_clocks eco
-  }
-  repair_design -slew_margin 15 -cap_margin 15 -verbose
+  set sink_nets {}
   if {$round == 1} {
-    repair_timing -setup -setup_margin $setup_margin -verbose
+    set sink_nets [move_clock_sinks]
   }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  if {$eco_timing_repair} {
+    if {$round == 1 && [llength $block_clock_skew] > 0} {
+      delay_block_clocks eco
+    }
+    repair_design -slew_margin 15 -cap_margin 15 -verbose
+    if {$round == 1} {
+      repair_timing -setup -setup_margin $setup_margin -verbose
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  }
 
   # Legalize only new and resized cells
   set changed {}
@@ -84,8 +181,11 @@ proc eco_round {round} {
   }
   puts "eco: round $round, [llength $changed] new or resized cells"
 
-  # Reroute every net on a changed cell
+  # Reroute every net on a changed cell, and the leaves that moved sinks
   set touched {}
+  foreach net $sink_nets {
+    dict set touched [$net getName] $net
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

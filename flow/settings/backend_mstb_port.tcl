@@ -61,3 +61,11 @@ set block_clock_skew {}
 # e12e45b, 7 to 9 violations held from the 4th iteration through the 21st,
 # about 6 minutes a stubborn-tile round; the route stage's repair takes them
 set route_end_iteration 10
+
+# ECO: move each register clock pin over 70 ps at SS (about 59 ps at TT on
+# the routed block) to the nearest leaf of its tree, and repair no timing.
+# The routed block meets sign-off's setup and hold, and a repair round that
+# chased the flow's 15 ps hold margin with 469 buffers left 227 router
+# violations
+set clock_sink_slew 70
+set eco_timing_repair 0

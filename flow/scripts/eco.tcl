@@ -23,6 +23,14 @@ read_spef -corner ff $out/5_3_route.spef
 if {![info exists eco_timing_repair]} {
   set eco_timing_repair 1
 }
+if {![info exists eco_route_attempts]} {
+  set eco_route_attempts 5
+}
+if {![info exists eco_keep_route_on_failure]} {
+  set eco_keep_route_on_failure 0
+}
+set eco_rounds_done 0
+file delete -force $out/reports/5_4_eco.status
 
 # Count what is left to mend
 proc count_violations {round} {
@@ -129,6 +137,7 @@ proc move_clock_sinks {} {
 proc eco_round {round} {
   global out signal_layers clock_layers layer_adjustments setup_margin hold_margin
   global hold_buffer_percent fill_cells platform_dir block_clock_skew eco_timing_repair
+  global eco_route_attempts
   set block [ord::get_db_block]
 
   # Note each cell's master, to find what the repair changes
@@ -223,9 +232,10 @@ proc eco_round {round} {
     if {!$failed} {
       break
     }
-    if {$attempt >= 5 || ![regexp {Pin (\S+)/(\w+) does not have access point} $log -> inst_name pin_name]} {
+    if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+)/(\w+) does not have access point} $log -> inst_name pin_name]} {
       write_db $out/5_4_eco_failed.odb
-      error "eco: detailed routing stopped: $message"
+      eco_stopped "detailed routing stopped: $message"
+      return 0
     }
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     puts "eco: $inst_name/$pin_name has no access point, rerouting [$net getName] too"
@@ -240,7 +250,8 @@ proc eco_round {round} {
   puts "eco: round $round, $markers router violations"
   if {$markers > 0} {
     write_db $out/5_4_eco_failed.odb
-    error "eco: $markers router violations after the incremental route"
+    eco_stopped "$markers router violations after the incremental route"
+    return 0
   }
 
   # Write the routed block before extraction, which drops the router's
@@ -252,6 +263,29 @@ proc eco_round {round} {
   write_spef $out/5_4_eco.spef
   read_spef -corner ss $out/5_4_eco.spef
   read_spef -corner ff $out/5_4_eco.spef
+  set ::eco_rounds_done $round
+  return 1
+}
+
+# A level may keep its last clean route when the ECO's route cannot finish
+# clean: the stage then ends with that database and says so in its log and
+# in reports/5_4_eco.status, and sign-off judges what the ECO left
+proc eco_stopped {reason} {
+  global out eco_keep_route_on_failure
+  if {!$eco_keep_route_on_failure} {
+    error "eco: $reason"
+  }
+  if {$::eco_rounds_done == 0} {
+    file copy -force $out/5_3_route.odb $out/5_4_eco.odb
+    file copy -force $out/5_3_route.spef $out/5_4_eco.spef
+    set kept "the routed database without the ECO"
+  } else {
+    set kept "the database of ECO round $::eco_rounds_done"
+  }
+  set handle [open $out/reports/5_4_eco.status w]
+  puts $handle "ECO STOPPED: $reason; kept $kept"
+  close $handle
+  puts "eco: ECO STOPPED: $reason; kept $kept"
 }
 
 # Repeat rounds while anything is left, three at most. Only the first
@@ -259,13 +293,19 @@ proc eco_round {round} {
 # which neither sign-off mode does, and chasing those paths in later rounds
 # only moves them (and once crashed the setup repair)
 define_process_corner -ext_model_index 0 X
+set finished 1
 for {set round 1} {$round <= 3 && [count_violations $round]} {incr round} {
-  eco_round $round
+  if {![eco_round $round]} {
+    set finished 0
+    break
+  }
 }
-if {$round == 1} {
+if {$finished && $round == 1} {
   puts "eco: nothing to repair"
   file copy -force $out/5_3_route.spef $out/5_4_eco.spef
   write_db $out/5_4_eco.odb
 }
-report_stage 5_4_eco
-report_worst_slack -min -digits 1
+if {$finished} {
+  report_stage 5_4_eco
+  report_worst_slack -min -digits 1
+}

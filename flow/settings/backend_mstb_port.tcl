@@ -69,3 +69,10 @@ set route_end_iteration 10
 # violations
 set clock_sink_slew 70
 set eco_timing_repair 0
+
+# On this block the ECO's incremental route stopped twice on DRT-1231 at the
+# same spare flop's scan input, and each retry from the router's state
+# spread to over 2,000 violations: try once, and keep the clean route if
+# that fails
+set eco_route_attempts 1
+set eco_keep_route_on_failure 1

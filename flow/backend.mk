@@ -29,12 +29,12 @@ endef
 
 # Stages of a level: scan, tree, route, ECO, final checkpoint and stream
 # $(1) folder, $(2) design, $(3) settings files, $(4) constraints, $(5) block views,
-# $(6) block streams
+# $(6) block streams, $(7) further constraints of the ECO
 define backend_level
 $(call backend_stage,$(1),$(3),$(4),scan,4_place.odb,5_1_scan.odb,scan_stitch.tcl,$(5))
 $(call backend_stage,$(1),$(3),$(4),cts,5_1_scan.odb,5_2_cts.odb,cts.tcl,$(5))
 $(call backend_stage,$(1),$(3),$(4),route,5_2_cts.odb,5_3_route.odb,route.tcl,$(5))
-$(call backend_stage,$(1),$(3),$(4),eco,5_3_route.odb,5_4_eco.odb,eco.tcl,$(1)/5_3_route.spef $(5))
+$(call backend_stage,$(1),$(3),$(4),eco,5_3_route.odb,5_4_eco.odb,eco.tcl,$(1)/5_3_route.spef $(5) $(7))
 $(call backend_stage,$(1),$(3),$(4),finish,5_4_eco.odb,6_final.odb,finish.tcl,$(5))
 
 $(1)/5_3_route.spef: $(1)/5_3_route.odb
@@ -48,7 +48,7 @@ $(1)/6_final.gds: $(1)/gds.inputs
 endef
 
 $(eval $(call backend_level,$(PORT_DIR),mstb_port,$(PORT_BACKEND),constraints/mstb_port.sdc,,))
-$(eval $(call backend_level,$(TOP_DIR),mstb,$(TOP_BACKEND),constraints/mstb.sdc,$(TOP_BLOCK_INPUTS),$(PORT_DIR)/6_final.gds))
+$(eval $(call backend_level,$(TOP_DIR),mstb,$(TOP_BACKEND),constraints/mstb.sdc,$(TOP_BLOCK_INPUTS),$(PORT_DIR)/6_final.gds,constraints/mstb_scan_func.sdc))
 
 scan-port: $(PORT_DIR)/5_1_scan.odb
 cts-port: $(PORT_DIR)/5_2_cts.odb

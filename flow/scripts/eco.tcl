@@ -14,6 +14,16 @@ read_db $out/5_3_route.odb
 use_block_abstracts
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# A level may add the sign-off modes' own cuts that the flow's constraints
+# leave out. The top's scan_out ports, timed at the link period in the flow,
+# otherwise hold the worst setup slack, so that setup repair never reached
+# the lane inputs and hold repair buffered them into a setup miss
+if {[info exists eco_sdc_files]} {
+  foreach file $eco_sdc_files {
+    read_sdc $file
+  }
+}
 source $rc_script
 set_dont_use $dont_use_cells
 read_spef -corner ss $out/5_3_route.spef

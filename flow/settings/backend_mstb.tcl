@@ -70,3 +70,7 @@ set block_clock_pin link_clk
 set block_clock_buffer BUFx4_ASAP7_75t_R
 set block_clock_margin 15
 set block_clock_max_buffers 3
+
+# ECO: the func mode's setup cuts on the scan ports, so that setup repair
+# and hold repair judge the lane inputs rather than scan_out
+set eco_sdc_files {constraints/mstb_scan_func.sdc}

@@ -177,7 +177,11 @@ proc eco_round {round} {
     if {$round == 1} {
       repair_timing -setup -setup_margin $setup_margin -verbose
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+    set hold_args {}
+    if {[info exists ::hold_setup_margin]} {
+      set hold_args [list -setup_margin $::hold_setup_margin]
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_args -verbose
   }
 
   # Legalize only new and resized cells

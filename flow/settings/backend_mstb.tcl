@@ -74,3 +74,9 @@ set block_clock_max_buffers 3
 # ECO: the func mode's setup cuts on the scan ports, so that setup repair
 # and hold repair judge the lane inputs rather than scan_out
 set eco_sdc_files {constraints/mstb_scan_func.sdc}
+
+# ECO hold repair buffers only paths with this much setup slack left (ps).
+# The repair times a new buffer's net without its wire (EST-0027): a BUFx2
+# that it put on up_valid[2], driving the port's long net, cost 90 ps of
+# setup where it judged the path to have 14 ps to spare
+set hold_setup_margin 100

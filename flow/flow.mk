@@ -57,7 +57,7 @@ $(1)/reports/4_place.png: $(1)/image.inputs
 endef
 
 .PHONY: synth-port floorplan-port pdn-port place-port abstract-port \
-  synth-top floorplan-top pdn-top place-top drop-top FORCE
+  synth-top floorplan-top pdn-top place-top drop-top drop-top-final FORCE
 
 FORCE:
 
@@ -163,3 +163,15 @@ $(TOP_DIR)/drop.inputs: $(TOP_DIR)/4_place.odb FORCE
 
 $(TOP_DIR)/reports/drop.rpt: $(TOP_DIR)/drop.inputs
 	$(call flow_run,$(TOP_DIR),4_drop,$(TOP_PDN),$(OPENROAD_RUN) flow/scripts/pdn_drop.tcl)
+
+# The same on the final database, with the partitions' power from their
+# placement
+drop-top-final: $(TOP_DIR)/reports/drop_6_final.rpt
+
+$(TOP_DIR)/drop_final.inputs: $(TOP_DIR)/6_final.odb FORCE
+	@flow/scripts/stamp.sh $@ $< $(PORT_DIR)/place_views/mstb_port_ss.lib \
+	  $(PORT_DIR)/place_views/mstb_port_power.tcl $(FLOW_COMMON) $(FLOW_SESSION) $(TOP_PDN) \
+	  flow/scripts/pdn_drop.tcl constraints/mstb.sdc
+
+$(TOP_DIR)/reports/drop_6_final.rpt: $(TOP_DIR)/drop_final.inputs
+	$(call flow_run,$(TOP_DIR),6_drop,$(TOP_PDN),env DROP_CHECKPOINT=6_final.odb $(OPENROAD_RUN) flow/scripts/pdn_drop.tcl)

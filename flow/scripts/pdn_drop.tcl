@@ -1,6 +1,15 @@
-# Static drop of the placed top at the slow corner
+# Static drop of the top at the slow corner
 source flow/scripts/session.tcl
-open_checkpoint 4_place.odb
+
+# The placed checkpoint, or another that DROP_CHECKPOINT names, such as the
+# final database; its report takes the checkpoint's name
+set checkpoint 4_place.odb
+set report_name drop
+if {[info exists ::env(DROP_CHECKPOINT)]} {
+  set checkpoint $::env(DROP_CHECKPOINT)
+  set report_name drop_[file rootname $checkpoint]
+}
+open_checkpoint $checkpoint
 
 # Connect the supply pins of the cells that placement added, the scan flops
 # and repair buffers. Left unconnected, they would draw no current here
@@ -95,7 +104,7 @@ foreach net {VDD VSS} {
   set rows [lsort -real -unique $rows]
 
   # Write one source for each crossing under a pad of the net
-  set vsrc_file $out/reports/drop_$net.vsrc
+  set vsrc_file $out/reports/${report_name}_$net.vsrc
   set handle [open $vsrc_file w]
   set voltage [expr {$net eq "VDD" ? $supply_voltage : 0.0}]
   set pads 0
@@ -134,9 +143,9 @@ foreach net {VDD VSS} {
 
   # Solve, then read the worst node from the voltage file
   set_pdnsim_net_voltage -net $net -voltage $voltage
-  set voltage_file $out/reports/drop_$net.csv
+  set voltage_file $out/reports/${report_name}_$net.csv
   analyze_power_grid -net $net -vsrc $vsrc_file -voltage_file $voltage_file \
-    -error_file $out/reports/drop_$net.err
+    -error_file $out/reports/${report_name}_$net.err
   set handle [open $voltage_file]
   set worst 0.0
   while {[gets $handle line] >= 0} {
@@ -152,7 +161,7 @@ foreach net {VDD VSS} {
 }
 
 # Compare each rail with the top's share of the budget
-set handle [open $out/reports/drop.rpt w]
+set handle [open $out/reports/$report_name.rpt w]
 set over {}
 dict for {net drop} $results {
   set percent [expr {100 * $drop / $supply_voltage}]
@@ -163,7 +172,7 @@ dict for {net drop} $results {
   }
 }
 close $handle
-puts [exec cat $out/reports/drop.rpt]
+puts [exec cat $out/reports/$report_name.rpt]
 if {[llength $over]} {
   error "pdn_drop: drop over the budget on $over"
 }

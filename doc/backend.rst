@@ -211,7 +211,33 @@ repairs design and timing, legalizes only the new and resized cells,
 destroys the wires of every net on a changed cell, reroutes those nets
 globally and in detail, and fills again. The router can stop on a pin of an
 untouched net that its old wires leave without access (DRT-1231). The stage
-then destroys that net's wires too and routes again, up to five times.
+then destroys that net's wires too and routes again, up to five times
+(``eco_route_attempts``), each route ending at the level's router iteration
+or the tenth. A level that sets ``eco_keep_route_on_failure`` keeps its clean
+route when the ECO's route cannot finish clean: the stage then writes the
+routed database unchanged, prints ``ECO STOPPED`` with the reason and writes
+it to ``reports/5_4_eco.status``, and sign-off judges what is left. The
+partition takes this path after one attempt, because on its block each
+retry started from the router's state and spread to over 2,000 violations
+(runs 16 and 19).
+
+Before repair, the first round moves each register clock pin whose routed
+slew at SS is over ``clock_sink_slew`` to the nearest leaf buffer of the
+same tree, and reroutes the leaves it changes. The partition sets 70 ps
+(about 59 ps at TT) and repairs no timing (``eco_timing_repair 0``), since
+its routed block meets sign-off's setup and hold.
+
+The top's ECO reads the func mode's setup cuts on the scan ports
+(``eco_sdc_files``) on top of the flow's constraints. Without them,
+``scan_out`` at the link period held the worst setup slack (-177 ps), and
+setup repair never reached the functional paths. The hold repair at the top
+also asks for 100 ps of setup slack on the paths it buffers
+(``hold_setup_margin``), because it times a new buffer's net without its
+wire. In run 18 a ``BUFx2`` that it put on ``up_valid[2]``, driving the
+port's long net, cost about 90 ps of setup, where the repair had judged the
+path to have 14 ps to spare. A trial with that margin inserted 209 hold
+buffers against 205 and was stopped before routing (run 18), so whether the
+setting spares that port is not yet known.
 
 At the top, the clock tree stage and then the first ECO round delay each
 partition's clock pin. The tree builder balances the spine's registers against the latest register

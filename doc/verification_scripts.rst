@@ -268,3 +268,16 @@ top reads (``sts_flags[3:1]``) are printed as notes.
 
    make bus-plan
    openroad -python -no_splash -exit scripts/bus_plan.py --db build/mstb/6_final.odb
+
+Static drop of the top
+----------------------
+
+``signoff`` does not compute power or IR drop at the top (see
+``signoff/pending``), so ``make drop-top-final`` stands in for it. It runs
+``flow/scripts/pdn_drop.tcl``, the placement stage's drop analysis, on the
+top's final database: cells draw the power that OpenSTA estimates at SS with
+its default activity, each SRAM the required figure, and each partition its
+cells' power from its placement plus its SRAMs. Sources sit where the supply bumps meet
+the M9 and M8 straps. The target writes ``reports/drop_6_final.rpt`` with
+the worst drop of each rail and fails when either is over the top's 2%
+share. It is part of ``make verify``.

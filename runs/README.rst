@@ -188,3 +188,23 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 7,749
      - :doc:`17_top_route_early_views`
+   * - 18
+     - ``mstb``
+     - ECO, final database and sign-off against the routed partition
+     - -77.9 (sign-off, ``up_valid[2]`` input)
+     - -2,758
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 7,781
+     - :doc:`18_top_eco_final`
+   * - 19
+     - ``mstb_port``
+     - clock pin ECO, stopped in detailed routing
+     - +11.8 (sign-off, unchanged)
+     - 0
+     - +2.0
+     - 0
+     - 148 when stopped
+     - 6,775
+     - :doc:`19_partition_clock_sink_eco`

@@ -18,7 +18,7 @@ VERIFY_NETLISTS := --netlist $(VERIFY_TOP_NETLIST) --netlist $(VERIFY_PORT_NETLI
 .PHONY: verify xcheck xcheck-rtl xcheck-netlist latency latency-rtl latency-netlist \
   scan-shift scan-shift-port scan-shift-top scan-paths flat-timing bus-plan
 
-verify: xcheck latency scan-shift scan-paths flat-timing bus-plan
+verify: xcheck latency scan-shift scan-paths flat-timing bus-plan drop-top-final
 
 # Four-state reset check
 xcheck: xcheck-rtl xcheck-netlist

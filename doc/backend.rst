@@ -234,10 +234,8 @@ setup repair never reached the functional paths. The hold repair at the top
 also asks for 100 ps of setup slack on the paths it buffers
 (``hold_setup_margin``), because it times a new buffer's net without its
 wire. In run 18 a ``BUFx2`` that it put on ``up_valid[2]``, driving the
-port's long net, cost about 90 ps of setup, where the repair had judged the
-path to have 14 ps to spare. A trial with that margin inserted 209 hold
-buffers against 205 and was stopped before routing (run 18), so whether the
-setting spares that port is not yet known.
+port's long net, took about 120 ps of setup from a path that had 43 ps. A probe of the repairs with that margin left
+the port's net alone and read +53.8 ps on the path before routing (run 18).
 
 At the top, the clock tree stage and then the first ECO round delay each
 partition's clock pin. The tree builder balances the spine's registers against the latest register

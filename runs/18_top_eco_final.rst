@@ -125,6 +125,24 @@ reached a routed database, and the trial in the build folder overwrote the
 first ECO's log. The figures above come from the final database of commit
 754a72b.
 
+A probe in OpenROAD on the routed database of run 17, with both changes,
+ran the ECO round's repairs (repair_design, setup repair, hold repair with
+100 ps of setup margin) and read the port's net before and after:
+
+.. code-block:: text
+
+   probe before: up_valid[2] drives hold17490
+   u_rx_pair1/g_lane[0].u_lane_rx.pin_data[32]$_SDFFE_PN0P_/D  1561.77 1519.01   42.76 (MET)
+   [INFO RSZ-0032] Inserted 209 hold buffers.
+   probe after: up_valid[2] drives hold17490
+   u_rx_pair1/g_lane[0].u_lane_rx.pin_data[32]$_SDFFE_PN0P_/D  1561.77 1507.94   53.83 (MET)
+
+With the changes, the hold repair leaves the port's net alone and mends the
+port's hold at the lane registers (worst from ``up_valid[2]`` +15.2 ps at FF
+in the flow's constraints). The path had +42.8 ps before the first ECO,
+which its port buffer took to -79.6 ps, 122 ps in all. No routed database
+has these changes yet.
+
 The project's own checks
 ------------------------
 

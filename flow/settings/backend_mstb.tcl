@@ -77,6 +77,6 @@ set eco_sdc_files {constraints/mstb_scan_func.sdc}
 
 # ECO hold repair buffers only paths with this much setup slack left (ps).
 # The repair times a new buffer's net without its wire (EST-0027): a BUFx2
-# that it put on up_valid[2], driving the port's long net, cost 90 ps of
-# setup where it judged the path to have 14 ps to spare
+# that it put on up_valid[2], driving the port's long net, took about
+# 120 ps of setup from a path that had 43 ps
 set hold_setup_margin 100

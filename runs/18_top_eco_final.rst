@@ -201,3 +201,34 @@ from those four sites the worst node reads 8.7 mV on VDD (1.38%, an SRAM in
 placed top had read 1.31% and 1.49% (runs 14), before any clock buffer stood there.
 The buffers should stand further inside the spine, under its straps; that
 needs the clock tree stage again and has not run.
+
+The ECO with the new settings, in a scratch folder
+--------------------------------------------------
+
+The ECO and final stages of commit f7d7058 ran on a copy of the routed
+database of run 17 in a scratch folder (12 threads), outside the build
+folder, so that the signed-off database above stays in place:
+
+.. code-block:: text
+
+   eco: round 1, 222 new or resized cells
+   eco: round 1, 444 nets to reroute
+   eco: round 1, 0 router violations
+   eco: setup -9.8 ps, hold 4.2 ps, 0 slew and 0 capacitance violations
+
+Detailed routing went from 897 violations after its first iteration to 84,
+76, 5 and 0, in 68 minutes. The setup figure is the flow's, with the func
+mode's scan cuts; the path behind it was not read. Flat timing in func at SS
+on that final database, with the partition of run 16, passed:
+
+.. code-block:: text
+
+   flat_timing: note: worst port setup path 3.7 ps, up_valid[2] -> u_rx_pair1/g_lane[0].u_lane_rx.previous_data[11]$_SDFFE_PN0P_/D
+   flat_timing: worst setup 5.2 ps (func, ss), u_rx_pair0/g_lane[0].u_lane_rx.state[1]$_SDFFE_PP0P_/QN -> u_slot_mapper/u_active_gate.u_icg/ENA
+   flat_timing: worst hold 24.2 ps (func, ss)
+
+The port note, which counts the budget from both levels' mean arrival, went
+from -67.7 ps to +3.7 ps. This database has not been signed off, its other
+flat timing sessions and GDS have not run, and its drop hotspots at the
+partitions' clock delay buffers are unchanged, since the buffers did not
+move.

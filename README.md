@@ -111,9 +111,10 @@ It ends with a line that counts the steps that passed and failed.
   put a `BUFx2` at the port, which then drives the port's long net, and
   timed that net without its wire (EST-0027). The top's ECO now reads the
   func mode's setup cuts on the scan ports and asks its hold repair for
-  100 ps of setup slack (commits da10cd1 and a6a8bb3). A probe of its
-  repairs then left the port's net alone (+53.8 ps on that path before
-  routing), but no top has been routed and signed off with them (runs 18).
+  100 ps of setup slack (commits da10cd1 and a6a8bb3). A run of that ECO
+  in a scratch folder routed clean, and flat timing's port note on it reads
+  +3.7 ps where it read -67.7 ps, but that database has not been signed
+  off (runs 18).
 - The `rtl` check matches 22 of the top's registers to no RTL register or
   to one that differs, all in the slot mapper's tables (`active_table`,
   `lookup_group`, `launch`), whose RTL declares unpacked arrays. The cause

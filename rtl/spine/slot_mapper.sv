@@ -26,11 +26,11 @@ module slot_mapper
 );
 
   logic [3:0]       shadow_table [64];
-  logic [3:0]       active_table [64];
+  logic [63:0][3:0] active_table;
   logic             shadow_clk;
   logic             active_clk;
   logic             table_swap;
-  logic [3:0]       lookup_group [8];
+  logic [7:0][3:0]  lookup_group;
   logic             lookup_epoch;
   logic [3:0]       slot_tag;
 

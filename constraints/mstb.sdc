@@ -89,6 +89,16 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$fabric -max [expr {$fabric_period / 2}] [get_ports {scan_out[20]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[20]}]
 
+# The flow times scan data as the shift mode does: the tester's half of the
+# 10 ns shift period, not half a link cycle, bounds each chain's ends. The
+# func mode cuts these setup checks (mstb_scan_func.sdc), so the shift
+# mode's bound is the tighter of the two; hold stays as above
+if {$mode eq "flow"} {
+  set shift_budget 5000
+  set_max_delay $shift_budget -from [get_ports scan_in*]
+  set_max_delay $shift_budget -to [get_ports scan_out*]
+}
+
 # The link reset is asynchronous: bound its way to the synchronizer (and to
 # every register through the test bypass) to one link cycle, with no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports link_rst_n]

@@ -48,7 +48,7 @@ $(1)/6_final.gds: $(1)/gds.inputs
 endef
 
 $(eval $(call backend_level,$(PORT_DIR),mstb_port,$(PORT_BACKEND),constraints/mstb_port.sdc,,))
-$(eval $(call backend_level,$(TOP_DIR),mstb,$(TOP_BACKEND),constraints/mstb.sdc,$(TOP_BLOCK_INPUTS),$(PORT_DIR)/6_final.gds,constraints/mstb_scan_func.sdc))
+$(eval $(call backend_level,$(TOP_DIR),mstb,$(TOP_BACKEND),constraints/mstb.sdc,$(TOP_BLOCK_INPUTS),$(PORT_DIR)/6_final.gds,))
 
 scan-port: $(PORT_DIR)/5_1_scan.odb
 cts-port: $(PORT_DIR)/5_2_cts.odb

@@ -69,11 +69,11 @@ set block_clock_skew {u_port0 dn0_ready u_port1 dn1_ready u_port2 dn2_ready u_po
 set block_clock_pin link_clk
 set block_clock_buffer BUFx4_ASAP7_75t_R
 set block_clock_margin 15
-set block_clock_max_buffers 3
 
-# ECO: the func mode's setup cuts on the scan ports, so that setup repair
-# and hold repair judge the lane inputs rather than scan_out
-set eco_sdc_files {constraints/mstb_scan_func.sdc}
+# Two buffers at most: the clock tree stage's estimate reads these inputs
+# about 35 ps short of extraction, and with three buffers the routed top
+# read 55 to 59 ps of setup slack on them
+set block_clock_max_buffers 2
 
 # ECO hold repair buffers only paths with this much setup slack left (ps).
 # The repair times a new buffer's net without its wire (EST-0027): a BUFx2

@@ -312,16 +312,39 @@ proc fence_instances {name pattern box} {
 # max_clock_tree_path), so the partition's registers clock ahead of the
 # spine's mean arrival, from which the lane ready budget counts. The clock
 # tree stage places the buffers on estimated wires; the ECO adds to them on
-# extracted ones, up to the same count in all
+# extracted ones, up to the same count in all. Each buffer sits under the
+# spine's VDD strap nearest the pin, one supply rail apart, so that its own
+# via stack feeds it
 proc delay_block_clocks {stage} {
   global block_clock_skew block_clock_pin block_clock_buffer block_clock_margin block_clock_max_buffers
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $block_clock_buffer]
-  set centre [expr {[[$block getDieArea] xMax] / 2}]
+  set straps [supply_straps VDD M5]
+  set core [$block getCoreArea]
+  set row_pitch [expr {2 * [$master getHeight]}]
   foreach {instance port} $block_clock_skew {
+    set partition [[$block findInst $instance] getBBox]
     set iterm [[$block findInst $instance] findITerm $block_clock_pin]
     set box [$iterm getBBox]
-    set x [expr {[$box xMin] + ($centre > [$box xMin] ? 3000 : -3000)}]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set strap_x ""
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2}]
+      if {$y0 > $pin_y || $y1 < $pin_y || ($x > [$partition xMin] - 1000 && $x < [$partition xMax] + 1000)} {
+        continue
+      }
+      if {$strap_x eq "" || abs($x - $pin_x) < abs($strap_x - $pin_x)} {
+        set strap_x $x
+      }
+    }
+    if {$strap_x eq ""} {
+      error "delay_block_clocks: no VDD strap beside $instance"
+    }
+    set x [expr {$strap_x - [$master getWidth] / 2}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / 54) * 54}]
+    set base_y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_pitch) * $row_pitch}]
     set count 0
     while {[$block findInst "${instance}_clock_delay_$count"] ne "NULL"} {
       incr count
@@ -334,7 +357,8 @@ proc delay_block_clocks {stage} {
       }
       set name "${instance}_clock_delay_$count"
       set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation $x [$box yMin]
+      set offset [expr {($count % 2 == 0 ? 1 : -1) * (($count + 1) / 2) * $row_pitch}]
+      $buffer setLocation $x [expr {$base_y + $offset}]
       $buffer setPlacementStatus PLACED
       set net [odb::dbNet_create $block $name]
       $net setSigType CLOCK
@@ -344,9 +368,26 @@ proc delay_block_clocks {stage} {
       [$buffer findITerm Y] connect $net
       $iterm connect $net
     }
-    puts [format "%s: %s clock pin behind %d buffers, %s slack %.1f ps" $stage $instance $count $port $slack]
+    puts [format "%s: %s clock pin behind %d buffers under the VDD strap at x %.3f, %s slack %.1f ps" \
+      $stage $instance $count [expr {$strap_x / 1000.0}] $port $slack]
   }
   global_connect
+}
+
+# Boxes of a supply net's straps on one layer
+proc supply_straps {net layer} {
+  set boxes {}
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  if {[llength $boxes] == 0} {
+    error "supply_straps: no $layer strap on $net"
+  }
+  return $boxes
 }
 
 # Count the violations in a detailed router's report; a missing report counts none

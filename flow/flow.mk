@@ -164,14 +164,16 @@ $(TOP_DIR)/drop.inputs: $(TOP_DIR)/4_place.odb FORCE
 $(TOP_DIR)/reports/drop.rpt: $(TOP_DIR)/drop.inputs
 	$(call flow_run,$(TOP_DIR),4_drop,$(TOP_PDN),$(OPENROAD_RUN) flow/scripts/pdn_drop.tcl)
 
-# The same on the final database, with the partitions' power from their
-# placement
+# The same on the final database, with the routed partition's views, whose
+# clock pin carries its built tree's input and not the placed block's whole
+# clock net; the partitions' power still comes from their placement
+TOP_DROP_FINAL := $(TOP_FLOORPLAN) flow/settings/backend_mstb.tcl flow/settings/pdn_mstb.tcl
 drop-top-final: $(TOP_DIR)/reports/drop_6_final.rpt
 
 $(TOP_DIR)/drop_final.inputs: $(TOP_DIR)/6_final.odb FORCE
-	@flow/scripts/stamp.sh $@ $< $(PORT_DIR)/place_views/mstb_port_ss.lib \
-	  $(PORT_DIR)/place_views/mstb_port_power.tcl $(FLOW_COMMON) $(FLOW_SESSION) $(TOP_PDN) \
+	@flow/scripts/stamp.sh $@ $< $(PORT_DIR)/mstb_port.lef $(PORT_DIR)/mstb_port_ss.lib \
+	  $(PORT_DIR)/place_views/mstb_port_power.tcl $(FLOW_COMMON) $(FLOW_SESSION) $(TOP_DROP_FINAL) \
 	  flow/scripts/pdn_drop.tcl constraints/mstb.sdc
 
 $(TOP_DIR)/reports/drop_6_final.rpt: $(TOP_DIR)/drop_final.inputs
-	$(call flow_run,$(TOP_DIR),6_drop,$(TOP_PDN),env DROP_CHECKPOINT=6_final.odb $(OPENROAD_RUN) flow/scripts/pdn_drop.tcl)
+	$(call flow_run,$(TOP_DIR),6_drop,$(TOP_DROP_FINAL),env DROP_CHECKPOINT=6_final.odb $(OPENROAD_RUN) flow/scripts/pdn_drop.tcl)

@@ -425,11 +425,11 @@ def main():
 
         # Payload bus
         payload = payload_latency(samples, columns, min(words.values()))
-        say(NAME, "payload bus, launch register to each partition's capture register:")
-        print(f"  {'partition':10} {'branch':>7} {'capture':>8} {'inverted':>9} {'cycles':>7}")
         for port, figures in enumerate(payload):
             branch, capture = figures[f"branch{port}"], figures[f"capture{port}"]
-            print(f"  u_port{port:<4} {branch[0]:>7} {capture[0]:>8} {capture[1]:>9} {capture[2]:>7}")
+            say(NAME, f"u_port{port} payload latency {capture[0]} cycles from the launch register to the capture "
+                      f"register (branch register {branch[0]}), {capture[2]} cycles compared, "
+                      f"{capture[1]} bits inverted, bound {args.payload_bound}")
         counts = sorted({figures[f"capture{port}"][0] for port, figures in enumerate(payload)})
         for port, figures in enumerate(payload):
             delay = figures[f"capture{port}"][0]
@@ -440,9 +440,6 @@ def main():
 
         # RS corrections
         corrections = correction_latency(samples, columns, words, args.correction_bound)
-        say(NAME, "RS corrections, cycles from a frame's last word at the pin register:")
-        print(f"  {'lane':5} {'frames':>6} {'ready flag':>11} {'last result':>12} {'corrections ready':>18} "
-              f"{'codewords solved':>17}")
         worst = 0
         notes = []
         for lane, frames in corrections.items():
@@ -481,8 +478,10 @@ def main():
             if measured_from > 2:
                 failures.append(f"lane {lane}: the first decoded frame is frame {measured_from}")
             worst = max(worst, max(latencies))
-            print(f"  {lane:<5} {len(latencies):>6} {min(flags):>5} to {max(flags):<3} "
-                  f"{max(results) if results else '-':>12} {max(latencies):>18} {solved_count:>17}")
+            say(NAME, f"lane {lane} RS correction latency {max(latencies)} cycles from a frame's last word at the "
+                      f"pin register, ready flag {min(flags)} to {max(flags)}, last result "
+                      f"{max(results) if results else 'none'}, {len(latencies)} frames, {solved_count} codewords "
+                      f"solved, bound {args.correction_bound}")
         for note in notes:
             say(NAME, f"note: {note}")
     except CheckError as error:

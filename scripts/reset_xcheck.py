@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # Four-state reset check of mstb in Icarus
 import argparse
+import datetime
+import hashlib
 import os
 import re
 import shutil
@@ -146,12 +148,24 @@ def cell_models(name, build, netlists):
     return models
 
 
+def describe_file(name, label, path):
+    """Print a file the check reads with its size, modification time and sha256."""
+    path = need_file(path)
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    stat = path.stat()
+    written = datetime.datetime.fromtimestamp(stat.st_mtime, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+    say(name, f"{label} {path}, {stat.st_size:,} bytes, modified {written}, sha256 {digest.hexdigest()[:16]}")
+
+
 def design_sources(name, build, netlists, timeout):
     """Return the design files and the models that Icarus needs, RTL or netlists."""
     sram_models = [need_file(ROOT / "sim" / "fakeram7_256x32.sv"), need_file(ROOT / "sim" / "fakeregfile_128x64.sv")]
     if netlists:
         for netlist in netlists:
-            need_file(netlist)
+            describe_file(name, "netlist", netlist)
         return [Path(netlist) for netlist in netlists] + cell_models(name, build, netlists) + sram_models
     clock_gate = sorted((platform_dir() / "verilog" / "stdcell").glob("asap7sc7p5t_SEQ_RVT_TT_*.v"))
     if not clock_gate:

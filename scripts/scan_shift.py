@@ -6,8 +6,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from reset_xcheck import (ROOT, CheckError, compile_bench, design_sources, need_file, need_tool,  # noqa: E402
-                          say, simulate)
+from reset_xcheck import (ROOT, CheckError, compile_bench, describe_file, design_sources, need_file,  # noqa: E402
+                          need_tool, say, simulate)
 
 NAME = "scan_shift"
 PORTS = 4
@@ -55,6 +55,15 @@ def expected_chains(level, chains_file, port_chains_file):
         for chain, figures in port.items():
             chains[PORT_CHAINS * instance + chain] = figures
     return chains, TOP_CHAINS
+
+
+def chain_owner(level, chain):
+    """Name the instance and its own chain number behind a scan port."""
+    if level == "port":
+        return f"mstb_port chain {chain}"
+    if chain < PORTS * PORT_CHAINS:
+        return f"u_port{chain // PORT_CHAINS} chain {chain % PORT_CHAINS}"
+    return f"spine chain {chain}"
 
 
 def fit_chain(inputs, outputs, chain, longest):
@@ -108,6 +117,9 @@ def main():
     failures = []
     try:
         need_tool("vvp")
+        describe_file(NAME, "chain table", ROOT / args.chains)
+        if args.port_chains:
+            describe_file(NAME, "partition chain table", ROOT / args.port_chains)
         chains, width = expected_chains(args.level, ROOT / args.chains,
                                         ROOT / args.port_chains if args.port_chains else None)
         longest = max(length for length, _ in chains.values())
@@ -146,7 +158,7 @@ def main():
         outputs = read_trace(trace, width, cycles)
 
         # Check every chain against its table entry
-        print(f"  {'chain':>5} {'length':>7} {'inversions':>11} {'measured':>9} {'polarity':>9}  result")
+        print(f"  {'chain':>5} {'instance':22} {'length':>7} {'inversions':>11} {'measured':>9} {'polarity':>9}  result")
         for chain in sorted(chains):
             length, inversions = chains[chain]
             fits = fit_chain(inputs, outputs, chain, cycles - EXTRA_CYCLES // 2)
@@ -156,12 +168,14 @@ def main():
                 good = measured == length and inverted == inversions % 2
                 result = "ok" if good else "differs from the table"
                 if not good:
-                    failures.append(f"chain {chain}: {measured} flops {polarity}, table {length} and {inversions}")
+                    failures.append(f"chain {chain} ({chain_owner(args.level, chain)}): {measured} flops {polarity}, "
+                                    f"table {length} and {inversions}")
             else:
                 measured, polarity = "-", "-"
                 result = "no shift seen" if not fits else f"{len(fits)} fits"
-                failures.append(f"chain {chain}: {result}")
-            print(f"  {chain:>5} {length:>7} {inversions:>11} {measured:>9} {polarity:>9}  {result}")
+                failures.append(f"chain {chain} ({chain_owner(args.level, chain)}): {result}")
+            print(f"  {chain:>5} {chain_owner(args.level, chain):22} {length:>7} {inversions:>11} {measured:>9} "
+                  f"{polarity:>9}  {result}")
     except CheckError as error:
         say(NAME, f"error: {error}")
         print(f"{NAME}: FAIL", flush=True)

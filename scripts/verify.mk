@@ -16,9 +16,9 @@ VERIFY_NETLIST_FRAMES ?= 8
 VERIFY_NETLISTS := --netlist $(VERIFY_TOP_NETLIST) --netlist $(VERIFY_PORT_NETLIST)
 
 .PHONY: verify xcheck xcheck-rtl xcheck-netlist latency latency-rtl latency-netlist \
-  scan-shift scan-shift-port scan-shift-top scan-paths flat-timing bus-plan
+  scan-shift scan-shift-port scan-shift-top scan-paths flat-timing bus-plan bus-plan-test
 
-verify: xcheck latency scan-shift scan-paths flat-timing bus-plan drop-top-final
+verify: xcheck latency scan-shift scan-paths flat-timing bus-plan bus-plan-test drop-top-final
 
 # Four-state reset check
 xcheck: xcheck-rtl xcheck-netlist
@@ -78,9 +78,15 @@ flat-timing:
 	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; \
 	exit $$status
 
-# Routed buses against the bus plan
+# Routed buses against the bus plan, written into the specification when they match
+VERIFY_RUN ?=
+
 bus-plan:
-	timeout $(VERIFY_TIME_LIMIT) openroad -python -no_splash -exit scripts/bus_plan.py --db $(VERIFY_TOP_DB)
+	timeout $(VERIFY_TIME_LIMIT) openroad -python -no_splash -exit scripts/bus_plan.py --db $(VERIFY_TOP_DB) \
+	  --spec doc/specification.rst --run "$(VERIFY_RUN)"
+
+bus-plan-test:
+	timeout $(VERIFY_TIME_LIMIT) bash tests/bus_plan/bad_plan.sh $(VERIFY_TOP_DB) $(VERIFY_BUILD)/bus_plan_test
 
 # Scan data reach only scan inputs that scan_en selects, which the func
 # mode's setup exception on scan ports rests on

@@ -271,6 +271,65 @@ warning. It stops if a via cell is empty. The fake SRAMs have no layout and
 stay empty cells. At the top, each partition's own GDS takes the place of
 its abstract.
 
+Static drop
+-----------
+
+The static drop budget of 3% a rail covers both levels, 2% for the top and
+1% for each partition. The top feeds a partition only where its M7 straps
+cross the partition's M6 straps, through one via array at each crossing.
+``make drop-port-final`` solves the partition's final database with a source
+at each of those crossings and nowhere else. It reads the M7 straps from the
+top's grid database (``build/mstb/3_pdn.odb``) and maps them into each
+copy's own coordinates. It stops unless every crossing carries the top's M6
+to M7 vias and every such via lies on a crossing. The straps fall 32 nm
+apart on the mirrored (MY) and the unmirrored copies, so both patterns are
+solved. Cells draw the power that OpenSTA gives at SS with its default
+activity, each fakeregfile_128x64 3.5 mW and the fakeram7_256x32 2.0 mW.
+``reports/drop_port_6_final.rpt`` gives the worst drop of each copy and rail
+with its node, and the target fails above 1%.
+
+``make drop-sum`` adds, for each copy and rail, the top's worst drop at or
+over the copy (from ``make drop-top-final``) to the copy's own worst drop,
+and fails above 3%. The sum is conservative, because it adds two worst cases
+wherever they lie. Note that the top's voltage file holds instance pins only.
+Over a copy it holds just the copy's supply pin, which the top's solver ties
+to all of the copy's M6 pins, so the top's figure is the drop at that pin and
+not at the worst M7 node over the copy. The report also adds the top's worst
+node anywhere to the partition's worst, as a bound.
+
+.. list-table:: Static drop at SS (0.63 V), the routed top of run 18 and the partition of run 16 (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+   * - Partition, fed at its 3,714 VDD and 3,883 VSS crossings
+     - 7.82 mV (1.24%)
+     - 7.85 mV (1.25%)
+   * - Partition, fed along all of its M6 pins, for comparison
+     - 5.21 mV (0.83%)
+     - 5.38 mV (0.85%)
+   * - Top, at the partitions' supply pins
+     - 3.10 to 4.01 mV
+     - 2.71 to 3.92 mV
+   * - Both levels, worst copy
+     - 11.83 mV (1.88%, ``u_port3``)
+     - 11.77 mV (1.87%, ``u_port0``)
+   * - Bound, the top's worst node anywhere plus the partition
+     - 16.47 mV (2.62%)
+     - 17.54 mV (2.78%)
+
+Fed only at the crossings, the partition misses its 1% share by about
+0.25%, and ``make drop-port-final`` fails. Both levels together stay within
+3% on every copy, with 1.1% to spare. The worst partition nodes are a cell of
+``u_lane_tx2`` at (78.1, 90.5) um on VDD and one of ``u_lane_tx3`` at (93.3,
+28.1) um on VSS, near the east edge of the core. The figures are estimates,
+since the SRAMs draw their required power and the top takes each
+partition's power from its placement. The partition's sign-off reads 0.47%
+(3.28 mV at TT, 0.7 V) because ``signoff/mstb_port.toml`` states no
+``[power]`` sources, so it feeds the partition along all of its M6 pin
+shapes, and it takes the power of a simulated workload.
+
 Partition views
 ---------------
 

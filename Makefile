@@ -1,6 +1,7 @@
 # smew-mstb build
 
 SHELL := /bin/bash
+.DELETE_ON_ERROR:
 export TMPDIR ?= /tmp
 BUILD := build
 THREADS ?= 8
@@ -11,6 +12,8 @@ all: place-port place-top
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/views.mk
+-include flow/drop.mk
 -include model/model.mk
 -include scripts/verify.mk
 
@@ -47,7 +50,7 @@ build/lib/%.lib: scripts/macro_liberty.py
 # level, then the project's own checks. Every step runs, and the target
 # fails at the end if any did
 SIGNOFF_OUT := $(BUILD)/signoff/full
-signoff: backend-port views-port backend-top
+signoff: backend-port views-port backend-top views
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	for level in mstb_port mstb; do \

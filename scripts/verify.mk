@@ -18,7 +18,7 @@ VERIFY_NETLISTS := --netlist $(VERIFY_TOP_NETLIST) --netlist $(VERIFY_PORT_NETLI
 .PHONY: verify xcheck xcheck-rtl xcheck-netlist latency latency-rtl latency-netlist \
   scan-shift scan-shift-port scan-shift-top scan-paths flat-timing bus-plan bus-plan-test
 
-verify: xcheck latency scan-shift scan-paths flat-timing bus-plan bus-plan-test drop-top-final
+verify: xcheck latency scan-shift scan-paths flat-timing bus-plan bus-plan-test drop-top-final drop-sum
 
 # Four-state reset check
 xcheck: xcheck-rtl xcheck-netlist

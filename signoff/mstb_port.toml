@@ -1,5 +1,5 @@
 # smew-mstb port partition, as implemented
-include = "signoff/mstb_port.limits.toml"
+include = ["signoff/mstb_port.limits.toml", "signoff/mstb_port_sources.toml"]
 design = "designs/mstb_port.json"
 
 [files]

@@ -47,17 +47,31 @@ build/lib/%.lib: scripts/macro_liberty.py
 	python3 scripts/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
 # Full sign-off: both levels to GDS with their ECOs, the command on each
-# level, then the project's own checks. Every step runs, and the target
-# fails at the end if any did
-SIGNOFF_OUT := $(BUILD)/signoff/full
-signoff: backend-port views-port backend-top views
+# level as soon as its layout is done, the hand-off views, then the
+# project's own checks. Every step runs, and the target fails at the end if
+# any did. With make -j2 the partition's sign-off runs beside the top's back
+# end. Each level's report stays in the command's own folder, where the top's
+# levels check reads the partition's
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff signoff-port signoff-top
+
+define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: $(1)"
+	@signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) \
+	  > $(SIGNOFF_OUT)/$(1).log 2>&1; tail -n 40 $(SIGNOFF_OUT)/$(1).log
+endef
+
+signoff-port: backend-port views-port
+	$(call signoff_level,mstb_port)
+
+signoff-top: backend-top
+	$(call signoff_level,mstb)
+
+signoff: signoff-port signoff-top views
 	@status=0; \
 	for level in mstb_port mstb; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level \
-	    2>&1 | tee $(SIGNOFF_OUT)/$$level.log | tail -n 40; \
-	  grep -q 'SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.log || status=1; \
+	  grep -q 'SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.log || { echo "signoff: $$level not signed off"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory verify || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: every level and check passed"; \

@@ -14,6 +14,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include flow/views.mk
 -include flow/drop.mk
+-include flow/modes.mk
 -include model/model.mk
 -include scripts/verify.mk
 

@@ -361,3 +361,150 @@ at its foot.
 
 The partition's views for the top are written in a session with the slow
 corner alone, from the SDC without a driving cell on the clock.
+
+Timing by sign-off mode
+-----------------------
+
+The stage reports give the worst setup slack in the flow's own mode, in
+which ``scan_en`` and ``test_mode`` are free. Sign-off times the ``func``
+and ``shift`` modes instead, setup at SS and hold at FF, with the SDC's 5%
+OCV. The mode report times a checkpoint the same way, so you can follow
+each mode through the back end:
+
+.. code-block:: sh
+
+   make modes-port
+   make modes-top
+
+Each target reports every checkpoint that its level has of ``4_place``,
+``5_2_cts``, ``5_3_route``, ``5_4_eco`` and ``6_final``, and writes
+``build/LEVEL/reports/STAGE_modes.rpt``. A report is remade when its
+checkpoint, SPEF, block views, settings or constraints change. Each report
+depends on its checkpoint, so make first brings that stage up to date, unless
+you hold the checkpoint as it stands with ``-o``. To report one checkpoint
+without make, run the script from the project's root with the stage's
+settings (the placement settings for ``4_place``):
+
+.. code-block:: sh
+
+   FLOW_SETTINGS="flow/settings/mstb.tcl flow/settings/floorplan_mstb.tcl flow/settings/backend_mstb.tcl" \
+     FLOW_OUT=build/mstb FLOW_THREADS=2 MODE_CHECKPOINT=6_final.odb \
+     openroad -no_splash -no_init -exit flow/scripts/mode_report.tcl
+
+The script starts an OpenROAD session for each mode, because the port
+budgets of a built tree cannot be read twice in one session. With
+``MODE_NAME`` set (``func``, ``shift`` or ``flow``) it times that mode alone
+and writes ``STAGE_MODE.rpt``. The top's ``func`` mode also reads
+``constraints/mstb_scan_func.sdc``, as sign-off does. A report holds three
+lines for each mode:
+
+.. code-block:: text
+
+   func parasitics SPEF 6_final.spef at ss and ff, clocks propagated, 0 drivers partially annotated
+   func setup ss wns -79.6 ps tns -2864.8 ps failing 65
+   func hold ff wns 4.2 ps tns 0.0 ps failing 0
+
+WNS is the worst slack, positive where every path passes. TNS and the
+failing count take each endpoint once, at its worst slack over the path
+groups. A missing checkpoint, Liberty file, SDC or SPEF stops the script
+with an error, and so does a driver with loads but no parasitics, as a SPEF
+cut short or written for another database leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checkpoint
+     - Parasitics
+     - Clocks
+   * - ``4_place``
+     - placement estimate (``estimate_parasitics -placement``)
+     - ideal
+   * - ``5_2_cts``
+     - placement estimate, clock wires costed as M5, as the clock tree stage
+       costs them
+     - propagated
+   * - ``5_3_route``, ``5_4_eco``, ``6_final``
+     - the stage's own extracted SPEF at both corners
+     - propagated
+
+The route stage times with a global-route estimate, which cannot be made
+again from a checkpoint, so the routed stages read their SPEF. At
+``5_3_route`` and ``5_4_eco`` of the top, the nets of the partitions' clock
+delay buffers carry their buffers' names, and OpenSTA drops part of their
+parasitics (STA-1652). The report counts them as 12 partially annotated
+drivers. The final stage renames these nets, so ``6_final`` reads them whole.
+
+The placed partition's views have only the slow corner. At the top's
+``4_place`` the slow view stands in for the partitions at FF as well, and a
+note in the report says so, so those hold figures are estimates. The SRAMs
+have only a typical view, and the top reads each partition through its
+timing model, so every figure through them is an estimate too.
+
+The table gives the mode report on the databases of run 18 (the top,
+final database of commit 754a72b) and run 16 (the partition), with the
+constraints of commit f680d78. Each cell gives WNS, TNS and the failing
+endpoints. The last column is the flow mode's worst setup slack from the
+stage's own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checkpoint
+     - func setup, SS
+     - func hold, FF
+     - shift setup, SS
+     - shift hold, FF
+     - Stage report
+   * - ``mstb`` ``4_place``
+     - +36.1 ps, 0, 0
+     - -9.2 ps, -205.6 ps, 65 (estimate)
+     - +78.0 ps, 0, 0
+     - -9.2 ps, -205.6 ps, 65 (estimate)
+     - +35.2 ps
+   * - ``mstb`` ``5_2_cts``
+     - +9.8 ps, 0, 0
+     - +15.1 ps, 0, 0
+     - +62.8 ps, 0, 0
+     - +15.1 ps, 0, 0
+     - -148.7 ps
+   * - ``mstb`` ``5_3_route``
+     - -7.3 ps, -7.3 ps, 1
+     - +0.6 ps, 0, 0
+     - +19.1 ps, 0, 0
+     - +0.6 ps, 0, 0
+     - -184.6 ps
+   * - ``mstb`` ``5_4_eco``
+     - -79.6 ps, -2,864.8 ps, 65
+     - +4.2 ps, 0, 0
+     - +18.9 ps, 0, 0
+     - +4.2 ps, 0, 0
+     - -177.5 ps
+   * - ``mstb`` ``6_final``
+     - -79.6 ps, -2,864.8 ps, 65
+     - +4.2 ps, 0, 0
+     - +18.9 ps, 0, 0
+     - +4.2 ps, 0, 0
+     - -175.1 ps
+   * - ``mstb_port`` ``6_final``
+     - +5.9 ps, 0, 0
+     - +2.0 ps, 0, 0
+     - +4,690.2 ps, 0, 0
+     - +10.6 ps, 0, 0
+     - +5.9 ps
+
+The stage reports of run 18 are worse than either mode from the clock tree
+on, because the flow's constraints of that run timed the scan data ports
+against half a link cycle, which neither mode does. With the constraints as they stand,
+the flow mode on the top's ``6_final`` reads what ``func`` reads. The
+setup miss is on ``up_valid[2]`` into lane 2's pin registers in both modes.
+The top's 5_2_cts and 5_3_route checkpoints were built against early
+partition views, and the report times them against the routed ones. The 65
+hold failures at ``4_place`` come before any hold repair, with ideal clocks.
+
+Sign-off of run 18 read -77.9 ps over 64 endpoints (-2,758 ps) in ``func``,
++18.9 ps in ``shift`` and +4.2 ps of hold, against -79.6 ps over 65 here.
+Sign-off times each corner in a session of its own and extracts the layout
+again. With the slow corner alone, the partition's port budgets count from
+another register, and its worst setup slack reads +7.4 ps in place of
++5.9 ps. The rest of the difference to the partition's sign-off (+11.8 ps,
+run 16) has not been traced.

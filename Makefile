@@ -17,6 +17,7 @@ include flow/flow.mk
 -include flow/modes.mk
 -include model/model.mk
 -include scripts/verify.mk
+-include scripts/budgets.mk
 
 # RTL lint
 rtl-lint:

@@ -46,34 +46,56 @@ set_load 2 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival link_clk]
 
+# Read the budgets derived from the routed top (make port-budgets). In the
+# sign-off modes each bus takes the tighter of its planned budget and the
+# derived one, so that the partition covers the top it sits in. The budget
+# script names its own file, or none, in ::port_budget_file
+set budget_file constraints/mstb_port_budgets.tcl
+if {[info exists ::port_budget_file]} {
+  set budget_file $::port_budget_file
+}
+if {$mode ne "flow" && $budget_file ne ""} {
+  source $budget_file
+}
+proc bus_budget {bus side planned} {
+  global mode port_budget
+  if {![info exists port_budget($mode,$bus,$side)]} {
+    return $planned
+  }
+  set derived $port_budget($mode,$bus,$side)
+  return [expr {$side eq "max" ? max($planned, $derived) : min($planned, $derived)}]
+}
+
 # Registered inputs: the top's wire takes 650 ps
-set registered_inputs [get_ports {link_rst_n cfg_* pl_*}]
-set_input_delay {*}$outside -max 650 $registered_inputs
-set_input_delay {*}$outside -min 0 [get_ports {link_rst_n cfg_*}]
+set_input_delay {*}$outside -max [bus_budget pl max 650] [get_ports pl_*]
+set_input_delay {*}$outside -max [bus_budget cfg max 650] [get_ports cfg_*]
+set_input_delay {*}$outside -max [bus_budget link_rst_n max 650] [get_ports link_rst_n]
+set_input_delay {*}$outside -min [bus_budget cfg min 0] [get_ports cfg_*]
+set_input_delay {*}$outside -min [bus_budget link_rst_n min 0] [get_ports link_rst_n]
 
 # Payload inputs may change 30 ps before the edge, which keeps 30 ps of hold
 # margin inside the partition against a balance error at the top
-set_input_delay {*}$outside -min -30 [get_ports pl_*]
+set_input_delay {*}$outside -min [bus_budget pl min -30] [get_ports pl_*]
 
 # Registered outputs: the top's wire takes 650 ps
-set_output_delay {*}$outside -max 650 [get_ports sts_*]
-set_output_delay {*}$outside -min 0 [get_ports sts_*]
+set_output_delay {*}$outside -max [bus_budget sts max 650] [get_ports sts_*]
+set_output_delay {*}$outside -min [bus_budget sts min 0] [get_ports sts_*]
 
 # Lane outputs: 400 ps at the die edge and 50 ps for the top's buffer
-set_output_delay {*}$outside -max 450 [get_ports {dn_data* dn_valid}]
-set_output_delay {*}$outside -min 0 [get_ports {dn_data* dn_valid}]
+set_output_delay {*}$outside -max [bus_budget dn_lane max 450] [get_ports {dn_data* dn_valid}]
+set_output_delay {*}$outside -min [bus_budget dn_lane min 0] [get_ports {dn_data* dn_valid}]
 
 # Lane ready loads the output stage directly: 400 ps outside and 50 ps at the top
-set_input_delay {*}$outside -max 450 [get_ports dn_ready]
-set_input_delay {*}$outside -min 0 [get_ports dn_ready]
+set_input_delay {*}$outside -max [bus_budget dn_ready max 450] [get_ports dn_ready]
+set_input_delay {*}$outside -min [bus_budget dn_ready min 0] [get_ports dn_ready]
 
 # Scan enable: 400 ps for the tester and the top's tree
-set_input_delay {*}$outside -max 400 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max [bus_budget scan_en max 400] [get_ports scan_en]
+set_input_delay {*}$outside -min [bus_budget scan_en min 0] [get_ports scan_en]
 
 # Scan data: half the period each side for the tester and the top
 set scan_budget [expr {$period / 2}]
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max [bus_budget scan_in max $scan_budget] [get_ports scan_in*]
+set_input_delay {*}$outside -min [bus_budget scan_in min 0] [get_ports scan_in*]
+set_output_delay {*}$outside -max [bus_budget scan_out max $scan_budget] [get_ports scan_out*]
+set_output_delay {*}$outside -min [bus_budget scan_out min 0] [get_ports scan_out*]

@@ -100,8 +100,11 @@ if {$mode eq "flow"} {
 }
 
 # The link reset is asynchronous: bound its way to the synchronizer (and to
-# every register through the test bypass) to one link cycle, with no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_ports link_rst_n]
+# every register through the test bypass) to one link cycle, with no hold
+# check. In the shift mode the tester drives it through the bypass like scan
+# data, so it gets the tester's half of the shift period
+set link_reset_bound [expr {$mode eq "shift" ? $link_period / 2 : 1000}]
+set_max_delay $link_reset_bound -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
 
 # HRESETn enters the link domain only through the crossing's reset

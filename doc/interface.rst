@@ -349,32 +349,6 @@ any stream's counter is not zero, that is until a link reset. A configuration
 read is answered on the status bus exactly three cycles after the command is
 at the partition's pins.
 
-Concurrent requests
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Requests that meet
-     - Outcome
-   * - configuration write and template reload on the SDP store
-     - the write wins the port; the reload waits a cycle
-   * - shadow table write and switch request
-     - the write is refused with ERROR once the switch request has been
-       accepted; a write accepted before it is part of the switch
-   * - second switch request while the switch is busy
-     - ERROR; the first switch goes on
-   * - AHB read of a link-side register while the link domain is in reset
-     - ERROR
-   * - link reset while an AHB read of a link-side register is in flight
-     - the read ends with ERROR
-   * - read and write of one entry of a two-port SRAM in one cycle
-     - never issued by the design; the simulation model gives X and fails
-       an assertion
-   * - bank select change for a stream while its SDP is being sent
-     - the SDP finishes with the old template; the new one applies from the
-       next SDP that starts after the copy
-
 Resets
 ------
 
@@ -392,3 +366,298 @@ slave is live in the first cycle after it is released. A fabric reset alone
 clears the fabric registers (link reset seen included) and the switch busy
 flag, and empties both crossing FIFOs; link-side tables and traffic go on.
 Both sides of each crossing FIFO are held in reset while either domain is.
+
+Concurrent requests
+-------------------
+
+The AHB port serves one transfer at a time and in order. The link side of
+the crossing issues one command at a time, at most one every four link
+cycles and none while a read waits for its reply, and a partition answers a
+read three cycles after the command is at its pins. A register read and a
+write to the same address therefore never meet in one cycle, neither at the
+AHB port, nor on the ``cfg_`` bus, nor inside a partition. The tables below
+give the outcome wherever requests can still meet on one resource, or say
+that the order is free and what you must do. In the check column a run
+(``+test=...``) or task names a check of ``tb/mstb_tb.sv``, and "none"
+means that no test covers the row.
+
+AHB port and fabric registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ID and STATUS are answered at once, and STATUS is sampled in the read's
+address phase. Link-side writes are posted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Register or signal
+     - Check
+   * - write, then read of the same link-side register in the next transfer
+     - The read returns the written value, because it is queued behind the
+       write and answered after it.
+     - ALLOC, SELECT, OUT_TABLE, SDP_CTRL, SDP_STORE
+     - ``+test=ahb``, read and write registers (not back to back)
+   * - read, then write of the same register in the next transfer
+     - The read returns the old value. The write's address phase is taken
+       only in the cycle in which the read ends.
+     - any RW register
+     - none
+   * - two writes to the same register
+     - Both land in order, so the later write wins.
+     - any RW register
+     - none
+   * - link-side write, then a read of ID or STATUS
+     - The read does not wait for the write to land. To know that a write
+       has landed, read back a link-side register.
+     - ID, STATUS
+     - none
+   * - SWITCH, then STATUS read in the next transfer
+     - The read still shows switch busy 0, because its address phase is the
+       SWITCH data phase and busy is set at the end of it. Poll busy from
+       the second transfer after SWITCH on.
+     - STATUS bit 2
+     - none
+   * - CLEAR, then STATUS read in the next transfer
+     - The read still shows link reset seen as it was before the CLEAR.
+     - STATUS bit 1
+     - none
+   * - CLEAR while the link domain is in reset
+     - Link reset seen stays set, since the reset wins.
+     - STATUS bits 0 and 1
+     - none
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The command FIFO holds four commands and the response FIFO two replies.
+Their full and empty flags come from Gray pointers through two-stage
+synchronizers, so each side sees the other's progress two of its own cycles
+late. One read is outstanding at most, so the response FIFO never fills.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Register or signal
+     - Check
+   * - posted write while the command FIFO is full
+     - Wait states (``ahb_hreadyout`` low) until an entry is free, then
+       OKAY. A full FIFO never gives ERROR and never drops a write. A burst
+       can see wait states even though the link side drains one command a
+       fabric cycle, because the full flag lags.
+     - ``ahb_hreadyout``
+     - ``+test=switch``, shadow table bursts end OKAY
+   * - link-side read behind queued writes
+     - Wait states until the reply is back. The read is served after every
+       command queued ahead of it.
+     - ``ahb_hreadyout``
+     - ``+test=ahb``, read and write registers
+   * - link-side access in the first cycles after a fabric reset
+     - Wait states until the fabric side of the crossing leaves reset, on
+       the second ``fabric_clk`` edge after the release, then served.
+     - ``fabric_rst_n``
+     - ``+test=resets``, link-side read in the first cycle after release
+
+Shadow tables and the table switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Switch busy (STATUS bit 2) is set at the end of the SWITCH write's data
+phase and clears once the spine and every partition have swapped. Reads of
+ALLOC, SELECT and OUT_TABLE are served while a switch runs and return the
+shadow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Register or signal
+     - Check
+   * - shadow write accepted before SWITCH
+     - The write lands before the SWITCH command reaches the partitions and
+       before the spine arms, so it takes effect at that switch.
+     - ALLOC, SELECT, OUT_TABLE
+     - ``+test=switch``, the timed switch with SELECT writes in one burst
+       with SWITCH; messages model (:doc:`model_check`)
+   * - shadow write while switch busy, from any master
+     - ERROR, and the shadow is unchanged. Write it again after busy
+       clears, and it takes effect at the next switch.
+     - ALLOC, SELECT, OUT_TABLE, STATUS bit 2
+     - ``+test=switch`` and ``+test=ahb``, ``busy_refusals`` and
+       ``check_refused_entries``; messages model
+   * - second SWITCH while switch busy
+     - ERROR, whatever its bit 0. The first switch goes on.
+     - SWITCH
+     - as above
+   * - SWITCH while the link domain is in reset
+     - ERROR, and busy stays clear.
+     - SWITCH, STATUS bit 0
+     - none
+   * - other writes while switch busy
+     - Accepted, and they land at once.
+     - SDP_CTRL, SDP_STORE, CLEAR
+     - ``+test=ahb``, SDP_CTRL and SDP_STORE written while busy
+   * - shadow write while traffic flows and no switch runs
+     - Only the shadow changes. Beats follow the active tables until the
+       next switch.
+     - ALLOC, SELECT, OUT_TABLE
+     - ``+test=switch``, every switch is written under traffic and each
+       delivered beat is checked
+   * - shadow write and a swap in one cycle (spine copy at slot 0, select
+       swap on the epoch-change beat, output swap at slot 0)
+     - Never issued. Besides the ERROR at the AHB port, the link side holds
+       shadow writes and SWITCH at the head of the command FIFO from the
+       SWITCH command until every pending bit is clear.
+     - ``u_reg_bridge.command_pop``
+     - none beyond ``busy_refusals``
+   * - read-back of a table entry in the cycle of its write
+     - The read-back registers (``shadow_read_tag`` in the spine,
+       ``reply_table`` in a partition) take the old entry in the write
+       cycle, but no read is answered in that cycle. A read after the write
+       returns the new entry.
+     - ALLOC, SELECT, OUT_TABLE
+     - ``+test=ahb``, read and write registers
+   * - spine pending bit set at the edge at which the slot counter moves
+       to 0
+     - The swap waits for the next MTP start, one MTP later.
+     - STATUS bit 8, LINK_STATUS bit 5
+     - none
+   * - SWITCH while the link is down
+     - The switch stays pending, with busy set and shadow writes refused,
+       until the link is up and the slot counter reaches 0. A beat lost
+       to the link going down does not swap.
+     - STATUS bits 2, 3 and 8
+     - ``+test=ahb``, requests while the switch is busy
+   * - link reset while a switch is pending
+     - The switch is lost. Every table is empty, busy and every pending
+       bit clear, and link reset seen is set. Busy never reads clear with
+       link reset seen clear after a lost switch. When busy clears, check
+       link reset seen, and if it is set, write CLEAR, write the tables
+       again and request the switch again.
+     - STATUS bits 1, 2, 8 and 12:9
+     - ``+test=switch``, link reset while a switch is pending;
+       ``+test=resets``, ``done_against_reset``; messages model
+   * - fabric reset while a switch is pending
+     - The switch goes on at the link side, but busy reads 0. A shadow
+       write is then accepted with OKAY and held until the switch ends, and
+       every access behind it waits as long, without end while the link is
+       down. A new SWITCH is held the same way, and the end of the old
+       switch clears its busy. After a fabric reset, wait four
+       ``fabric_clk`` cycles, then poll STATUS until bits 8 and 12:9 read
+       0 before you write a shadow table or SWITCH.
+     - STATUS bits 2, 8 and 12:9
+     - none
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``pl_`` and ``cfg_`` inputs of a partition are independent, so
+configuration writes can arrive while payload flows. SELECT and OUT_TABLE
+writes change only the shadow, as given above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Register or signal
+     - Check
+   * - replacement enable change while an SDP of that stream is sent
+     - The SDP is replaced or passed whole, as decided at its header beat.
+       The change applies from the next header beat read.
+     - SDP_CTRL bits 3:0
+     - none
+   * - bank change while an SDP of that stream is sent
+     - The SDP finishes with the old template. The new one applies from the
+       next SDP that starts after the copy.
+     - SDP_CTRL bits 11:8
+     - ``+test=sdp``, bank change in mid-SDP
+   * - bank change during that stream's reload
+     - Another reload is queued, which takes the bank bit as it is when it
+       starts. Reload busy stays set until both are done.
+     - SDP_CTRL bits 11:8, PORT_STATUS bit 3
+     - none
+   * - configuration access to the SDP store and a reload read in one cycle
+     - The configuration access wins the port, and the reload waits a
+       cycle.
+     - SDP_STORE
+     - ``+test=sdp``, store writes during a reload
+   * - SDP_STORE write to the bank that a reload is reading
+     - The order is free. Each of the 12 words is loaded old or new,
+       depending on whether the reload has read it yet. Write only the bank
+       that SDP_CTRL does not select for the stream, and change SDP_CTRL
+       again only once reload busy has cleared.
+     - SDP_STORE, PORT_STATUS bit 3
+     - none
+   * - PORT_STATUS, STREAM_STATUS, FEC_COUNT or LINK_DOWN_COUNT read while
+       the values change
+     - Every field of one reply comes from the same cycle. PORT_STATUS bits
+       and the STREAM_STATUS fill level lag their events by one cycle. An
+       increment in that cycle shows in the next read.
+     - ``sts_flags``, ``sts_rdata``
+     - ``+test=ahb``, underflow seen against the stream's count
+   * - STATUS read while link-side levels change
+     - Each bit crosses through its own synchronizer, so bits that change
+       together may show one fabric cycle apart. When busy reads clear, the
+       pending bits read 0 in the same read.
+     - STATUS bits 3 to 12
+     - ``+test=switch``, STATUS bits 12:8 after every switch
+
+SRAM ports
+~~~~~~~~~~
+
+The register file model in ``sim/`` (``fakeregfile_128x64``) gives X and
+reports an error when a read and a write meet on one entry. The four-state
+reset check and the latency probe use it and fail on that error
+(:doc:`verification_scripts`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Register or signal
+     - Check
+   * - codeword store write and read-out on one entry
+     - Never issued. A word that would be 128 entries ahead of the read
+       pointer is refused, its frame is dropped and the link goes down, and
+       read-out takes only complete frames.
+     - LINK_DOWN_COUNT
+     - assertion in ``rtl/spine/rx_lane_pair.sv``; model error in the
+       latency probe
+   * - stream buffer write and read on one entry
+     - Never issued. A beat is refused as overflow when the fill level,
+       which lags by a cycle, is 128, or is 127 and a beat was written in
+       the cycle before.
+     - STREAM_STATUS bits 15:8
+     - none
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Register or signal
+     - Check
+   * - link reset while posted writes are in the command FIFO
+     - The writes are lost although they ended OKAY. An access whose last
+       cycle spans the assertion also ends OKAY, and a write among them is
+       lost too. Link reset seen tells you to write the tables again.
+     - STATUS bit 1
+     - ``+test=resets``, link reset with a write and a read in flight
+   * - link reset during an SDP reload
+     - The reload stops, SDP_CTRL reads 0, and no stream replaces SDPs until
+       its bank bit changes again. SDP_STORE keeps its words.
+     - SDP_CTRL, SDP_STORE
+     - none
+   * - fabric reset while commands are in the crossing
+     - A posted write lands or is lost, and a read's reply is dropped.
+       Read back what you wrote. Link-side tables and traffic go on.
+     - any link-side register
+     - ``+test=resets``, SDP store word written across the fabric reset

@@ -16,9 +16,9 @@ VERIFY_NETLIST_FRAMES ?= 8
 VERIFY_NETLISTS := --netlist $(VERIFY_TOP_NETLIST) --netlist $(VERIFY_PORT_NETLIST)
 
 .PHONY: verify xcheck xcheck-rtl xcheck-netlist latency latency-rtl latency-netlist \
-  scan-shift scan-shift-port scan-shift-top scan-paths flat-timing bus-plan bus-plan-test
+  scan-shift scan-shift-port scan-shift-top scan-paths flat-timing flat-timing-test bus-plan bus-plan-test
 
-verify: xcheck latency scan-shift scan-paths flat-timing bus-plan bus-plan-test drop-top-final drop-sum
+verify: xcheck latency scan-shift scan-paths flat-timing flat-timing-test bus-plan bus-plan-test drop-top-final drop-sum
 
 # Four-state reset check
 xcheck: xcheck-rtl xcheck-netlist
@@ -77,6 +77,14 @@ flat-timing:
 	done; \
 	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; \
 	exit $$status
+
+# Flat timing must fail on a tightened port budget
+flat-timing-test:
+	@mkdir -p $(VERIFY_BUILD)/flat_timing
+	FLAT_TOP_NETLIST=$(VERIFY_TOP_NETLIST) FLAT_PORT_NETLIST=$(VERIFY_PORT_NETLIST) FLAT_TOP_SPEF=$(VERIFY_TOP_SPEF) \
+	  FLAT_PORT_SPEF=$(VERIFY_PORT_SPEF) FLAT_MACRO_LIBS="$(VERIFY_MACRO_LIBS)" \
+	  FLAT_TEST_LOG=$(VERIFY_BUILD)/flat_timing/tight_budget.log FLAT_TEST_TIME_LIMIT=$(VERIFY_TIME_LIMIT) \
+	  bash tests/flat_timing/tight_budget.sh
 
 # Routed buses against the bus plan, written into the specification when they match
 VERIFY_RUN ?=

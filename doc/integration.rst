@@ -1,8 +1,23 @@
 Integration notes
 =================
 
-This page is for the chip integration team that takes ``mstb`` into the
-docking hub.
+``mstb`` is the multistream branch data path of the docking hub. It is a
+die of 254.016 x 380.16 um that holds a spine of its own logic and four
+copies of the hardened partition ``mstb_port``. The partitions, 95.04 x
+190.08 um each, fill the die's height in two columns. ``u_port0`` (MY) stands
+bottom left, ``u_port1`` (R0) bottom right, ``u_port2`` (MY) top left and
+``u_port3`` (R0) top right. The spine runs between them from x = 99.36 to
+154.656 um, with the four codeword stores at its foot. Coordinates on this
+page are in um from the die's lower left corner.
+
+This page is for the chip integration team that takes ``mstb`` into the hub.
+Its figures come from the routed top of run 18 (final database of commit
+754a72b, ``runs/18_top_eco_final.rst``) and the routed partition of run 16
+that it was built against, unless another run is named. Sign-off left run 18
+open, and the README lists what is missing. A new top (run 20) is being
+routed without the delay buffers that run 18 put at the partitions' clock
+pins, so the clock figures below are those of run 18 and will be updated
+from run 20.
 
 Hand-off views
 --------------
@@ -95,20 +110,97 @@ the views of an existing build as it stands, mark its final files as old:
    make views -o build/mstb_port/6_final.odb -o build/mstb_port/6_final.gds \
      -o build/mstb_port/views.inputs -o build/mstb/6_final.odb -o build/mstb/6_final.gds
 
-Placement and routing resources
--------------------------------
+Pins
+----
 
-The block uses M1 to M7 for signals and M8 and M9 for power. Inside each
-partition every third M6 track is left free, so that chip buses can cross
-the hub on M6 over the partitions. The top keeps those tracks free too.
+Every signal pin is a 0.024 x 0.24 um rectangle that touches the die edge,
+on M5 at the bottom and top edges and on M4 at the sides. Neighbouring pins
+stand three routing tracks (0.144 um) apart. The rows are centred, to the
+nearest track, on the spine's centre line (x = 127.008 um) at the bottom
+and top, and on the middle of each partition (y = 95.04 and 285.12 um) at
+the sides, so that each port's lanes leave by its partition's outer edge.
+The table gives the position of each pin's centre along its edge, read from
+the final database of run 18. ``flow/scripts/floorplan_top.tcl`` places the
+pins (``place_edge_pins`` in ``flow/scripts/session.tcl``) with the settings
+of ``flow/settings/floorplan_mstb.tcl``.
 
-Power
------
+.. list-table:: Signal pins of run 18
+   :header-rows: 1
 
-The top is fed from the chip's bumps above it. Its grid ends on M9, and the
-chip's bump pads land on the M9 straps. The drop figures below hold for the
-bump array stated here, so place the block on the chip's bump grid as the
-table shows.
+   * - Ports
+     - Edge
+     - Layer
+     - Position along the edge (um)
+   * - ``link_clk``
+     - bottom
+     - M5
+     - x = 138.876
+   * - ``link_rst_n``
+     - bottom
+     - M5
+     - x = 138.732
+   * - ``up_valid[3:0]``
+     - bottom
+     - M5
+     - x = 138.588 (bit 0) to 138.156 (bit 3)
+   * - ``up_data[159:0]``
+     - bottom
+     - M5
+     - x = 138.012 (bit 0) to 115.116 (bit 159)
+   * - ``fabric_clk``
+     - top
+     - M5
+     - x = 136.716
+   * - ``fabric_rst_n``
+     - top
+     - M5
+     - x = 136.572
+   * - ``ahb_*`` (90 pins)
+     - top
+     - M5
+     - x = 136.428 (``ahb_haddr[0]``) to 123.612 (``ahb_hwrite``), in the
+       order ``ahb_haddr``, ``ahb_hrdata``, ``ahb_hready``,
+       ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize``,
+       ``ahb_htrans``, ``ahb_hwdata``, ``ahb_hwrite``, bit 0 first
+   * - ``scan_en``, ``test_mode``
+     - top
+     - M5
+     - x = 123.468 and 123.324
+   * - ``scan_in[20:0]``
+     - top
+     - M5
+     - x = 123.180 (bit 0) to 120.300 (bit 20)
+   * - ``scan_out[20:0]``
+     - top
+     - M5
+     - x = 120.156 (bit 0) to 117.276 (bit 20)
+   * - ``dn0_data[159:0]``, ``dn0_ready``, ``dn0_valid``
+     - left
+     - M4
+     - y = 106.620 (``dn0_data[0]``) to 83.724 (``dn0_data[159]``), then
+       ``dn0_ready`` at 83.580 and ``dn0_valid`` at 83.436
+   * - ``dn1_*``
+     - right
+     - M4
+     - as ``dn0_*``, y = 106.620 to 83.436
+   * - ``dn2_*``
+     - left
+     - M4
+     - as ``dn0_*``, 190.08 um higher, y = 296.700 to 273.516
+   * - ``dn3_*``
+     - right
+     - M4
+     - as ``dn2_*``, y = 296.700 to 273.516
+
+Supplies and feed points
+------------------------
+
+The block's supply pins are its M9 straps, which run from y = 1.071 to
+379.089 um. ``VDD`` has 42 straps from x = 2.196 to 251.476 um and ``VSS``
+has 41 from x = 5.236 to 248.436 um (centres, run 18).
+The chip's bump pads land on these straps. The drop figures on this page
+hold for the bump array stated here, so place the block on the chip's bump
+grid as the table shows.
 
 .. list-table:: Grid above M7
    :header-rows: 1
@@ -147,53 +239,88 @@ net's M8 and M9 straps cross, 306 V8 cuts join them at a 114 nm pitch.
    * - Pad
      - 20 um square
    * - Alignment
-     - a VDD bump at (127.008, 10.08) um in the block's coordinates, so
-       that ten rows of pads fill the block's height
+     - a VDD bump at (127.008, 10.08) um, so that ten rows of pads fill the
+       block's height
    * - Pads over the block
      - 35 VDD and 35 VSS, those of the outer columns in part
    * - Feed points
      - every crossing of a net's M9 and M8 straps under the net's pads,
-       305 on VDD and 314 on VSS
+       367 on VDD and 345 on VSS
    * - Current
-     - about 14 mA for each pad on average
+     - about 15 mA for each pad on average (339 mW at 0.63 V in the drop
+       analysis of run 18)
 
-Sign-off takes the feed points as the top's ``[power]`` sources.
-``scripts/power_sources.py`` prints that table from the flow settings, and
+Sign-off takes these feed points as the ``[power]`` sources of
+``signoff/mstb.toml``. ``scripts/power_sources.py`` prints that table from
+``flow/settings/floorplan_mstb.tcl`` and ``flow/settings/pdn_mstb.tcl``, and
 with ``--check build/mstb/reports`` it holds the table to the points that
-``make drop-top`` used.
+``make drop-top`` used. The drop analysis of run 18's final database fed
+the same 367 and 345 points. If your bump array differs, the drop figures
+no longer hold. Set the array in ``flow/settings/pdn_mstb.tcl``, run ``make
+drop-top-final`` again and replace the ``[power]`` table with the printed
+one.
 
-The static drop budget of 3% a rail is shared out as 2% for the top and 1%
-for each partition, because the drops of the two levels add.
+Inside the block the top feeds each partition copy only where its M7 straps
+(0.288 um wide, a net every 5.12 um, VDD and VSS 2.56 um apart) cross the
+partition's M6 straps, through the top's V6 cuts. The partition's own
+supply pins are those M6 straps, one VDD and one VSS every 1.152 um (696
+VDD and 695 VSS pins on M6, and 25 VDD and 23 VSS on M5 over the macros,
+run 16). Its sign-off takes the crossings as its ``[power]`` sources from
+``signoff/mstb_port_sources.toml``, 3,714 on VDD and 3,883 on VSS, on M6 in
+the partition's own coordinates as they fall in ``u_port1``. The file is
+generated. ``make drop-port-final`` finds the crossings of every copy in
+the top's grid database (``build/mstb/3_pdn.odb``), and
+``scripts/port_power_sources.py`` writes the file from its report:
 
-.. list-table:: Static drop of the placed top, commit 708c98f
+.. code-block:: sh
+
+   make drop-port-final
+   python3 scripts/port_power_sources.py --reports build/mstb_port/reports \
+     --out signoff/mstb_port_sources.toml
+
+Static drop budget
+~~~~~~~~~~~~~~~~~~
+
+The static drop budget of 3% a rail covers both levels, because their drops
+add. The top gets 2% and each partition 1%. ``make drop-sum``
+(``scripts/drop_sum.py``) adds, for each partition copy and rail, the top's
+worst drop at or over the copy to the copy's own worst drop and fails above
+3%. :doc:`backend` (Static drop) gives the figures and what the sum leaves
+out. All of them are estimates at SS (0.63 V), since the SRAMs draw their
+required power and the top takes the partitions' power from their
+placement.
+
+.. list-table:: Static drop of run 18 (top) and run 16 (partition)
    :header-rows: 1
 
-   * - Region
+   * - Level
+     - Share
      - VDD
      - VSS
-   * - Partitions' supply pins
-     - 4.0 mV
-     - 3.9 mV
-   * - Spine cells
-     - 7.3 mV
-     - 6.8 mV
-   * - Outer channels (lane ports' buffers)
-     - 0.4 mV
-     - 0.6 mV
-   * - Codeword stores
-     - 8.3 mV
-     - 9.4 mV
-   * - Worst, as a share of 0.63 V
-     - 1.31%
-     - 1.49%
+     - From
+   * - top, worst node
+     - 2% (12.6 mV)
+     - 8.65 mV (1.37%)
+     - 9.69 mV (1.54%)
+     - ``make drop-top-final``, with the routed partition's abstract
+   * - partition, fed at the crossings
+     - 1% (6.3 mV)
+     - 7.82 mV (1.24%)
+     - 7.85 mV (1.25%)
+     - ``make drop-port-final``
+   * - both levels, worst copy
+     - 3% (18.9 mV)
+     - 11.83 mV (1.88%, ``u_port3``)
+     - 11.77 mV (1.87%, ``u_port0``)
+     - ``make drop-sum``
 
-These figures are an estimate from the placed top at the slow corner
-(0.63 V), from ``make drop-top``. They take the vectorless power of the
-top's cells (40.3 mW) and the required power of the macros and partitions
-(259.8 mW), and the routed design will differ. The worst nodes are the
-codeword stores' supply pins at the foot of the spine. When the placer
-spread spine cells and repair buffers into the outer channels, they dropped
-17.5 mV on VDD and 22.3 mV on VSS there.
+The record of run 18 gives 12.41% for the top, read with the placed
+partition's abstract in place of the routed one. The partition's stand-in
+reads over its 1% share with OpenSTA's default activity. Sign-off's ``ir``
+check of the same partition, fed at the same points, reads 0.49% at TT on
+the power of its simulated workload. Sign-off's ``power`` and ``ir`` checks
+of run 18's top, with the locked limits that give the codeword stores alone,
+read 431.8 mW and a static drop of 1.35% (9.47 mV at TT).
 
 The SRAM macros are counted at 3.5 mW for each fakeregfile_128x64 and
 2.0 mW for each fakeram7_256x32. The kit's SRAM Liberty views carry
@@ -201,13 +328,272 @@ placeholder internal power, so the flow hands sign-off run-time copies
 without it (``scripts/macro_liberty.py``). Use the same copies, or remove
 that power yourself, when you add the macros' power at the chip level.
 
-Clocks and resets
------------------
+Routing layers and free tracks
+------------------------------
 
-``link_clk`` enters at the foot of the spine and ``fabric_clk`` at its head.
-The two clocks are asynchronous. ``link_rst_n`` is asserted asynchronously
-and released by the block's own synchronizer. ``fabric_rst_n`` is an AHB
-reset and must be released on a ``fabric_clk`` edge.
+The top routes signals on M2 to M7, and M8 and M9 carry only its supply
+grid. The partitions route signals on M2 to M6. M1 carries only cell pins. Every third M6 track is left free
+for your chip buses, inside every partition and over the whole top.
+
+M6 runs horizontally. The free tracks lie at y = 0.144 um plus a multiple
+of 0.192 um, 1,980 tracks from y = 0.144 to 380.112 um, 990 in each row of
+partitions. Each level defines its own M6 tracks as two patterns of
+0.192 um pitch at y = 0.016 and 0.080 um (``make_level_tracks`` in
+``flow/scripts/session.tcl``), so its router never uses the third track.
+``free_track_offset`` (0.144 um) and ``free_track_pitch`` (0.192 um) in
+``flow/settings/backend_mstb.tcl`` and ``flow/settings/backend_mstb_port.tcl``
+give the same tracks to the route stage's count. Since no partition copy is
+mirrored about the horizontal axis and each row of copies starts at a
+multiple of 0.192 um, the partitions' free tracks are the top's.
+
+After detailed routing, ``flow/scripts/route.tcl`` counts every signal wire
+on a free track and stops the stage on any. Both levels read 0 (run 16 and
+run 18, ``reports/5_3_route.summary``). The ECO stage does not count again,
+so the same count was run for these notes on both final databases. It found
+no signal or supply wire on a free track at either level, and the
+partition's abstract has no M6 obstruction on one. The LEF abstracts leave
+the free tracks open (see `Views`_).
+
+A chip bus crosses the block on M6 alone, because M5 and M7 over it belong
+to the levels. Draw it at the minimum M6 width (0.032 um), since its
+neighbours 0.064 um away are the levels' own signal wires and one-track
+supply straps.
+
+Clocks
+------
+
+``link_clk`` enters at the bottom edge and runs up the spine to its centre,
+where it splits to the spine's registers, the branch registers and the four
+partitions' clock pins. ``fabric_clk`` enters at the top edge and clocks
+only the spine's upper half. The two clocks are asynchronous. Every path
+between them passes a two-flop synchronizer or an asynchronous FIFO and is
+bounded to 800 ps. The block's trees are inside its timing views, which are
+written with propagated clocks and no source latency. The top's port
+budgets count from the mean clock arrival at the registers (from the
+register nearest it, named by ``-reference_pin`` in the SDC), so that mean
+is the insertion delay to balance your tree against.
+
+The table gives each clock's arrival at the rising edge from its port, at
+SS with the 5% OCV derate (earliest early, latest late) and at FF, in ps.
+The mean is the finish stage's (``finish: link_clk mean latency 656.0 ps at
+ss`` and its like in ``logs/6_final.log``). Partition registers count their
+copy's clock pin arrival plus the partition view's insertion below.
+
+.. list-table:: Clock arrival of run 18 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Mean, SS
+     - Earliest to latest, SS
+     - Mean, FF
+     - Earliest to latest, FF
+   * - ``link_clk``
+     - spine registers (7,699)
+     - 656.0
+     - 589.2 to 760.8
+     - 367.5
+     - 329.8 to 418.2
+   * - ``link_clk``
+     - the four partitions' registers
+     -
+     - 578.9 to 755.8
+     -
+     - 332.3 to 456.4
+   * - ``link_clk``
+     - codeword store clock pins
+     -
+     - 683.4 to 794.2
+     -
+     - 380.7 to 443.3
+   * - ``link_clk``
+     - partition clock pins
+     -
+     - 312.1 to 354.0
+     -
+     - 189.0 to 214.9
+   * - ``fabric_clk``
+     - spine registers (290)
+     - 167.1
+     - 150.4 to 190.0
+     - 89.9
+     - 80.3 to 102.1
+
+The partition's insertion delay, from its clock pin to its registers, is in
+its timing views (``build/mstb_port/mstb_port_ss.lib`` and its TT and FF
+twins) as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+``link_clk``. The mean is the partition's finish stage figure.
+
+.. list-table:: Partition clock pin insertion of run 16, rising edge (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
+     - Mean
+   * - SS
+     - 266.7
+     - 401.8
+     - 321.2
+   * - TT
+     - 188.4
+     - 299.8
+     -
+   * - FF
+     - 143.2
+     - 241.5
+     - 175.2
+
+In run 18 each partition clock pin is driven through three BUFx4 delay
+buffers beside it, which the clock tree stage added so that the lane ready
+inputs meet their budget (:doc:`backend`, ECO). Run 20 removes them, so the
+arrivals at the partitions and the top's tree will change, and every figure
+of this section with them.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Kind
+     - Inside the block
+     - Timing at the port
+   * - ``link_rst_n``
+     - asynchronous, active low
+     - two-stage synchronizer in the spine, released on the second
+       ``link_clk`` rising edge after the pin rises, the partitions one
+       cycle later; ``test_mode`` bypasses the synchronizer
+     - a bound of 1 ns from the pin in ``func`` and 5 ns in ``shift``,
+       through the synchronizer or its bypass, with no hold check
+   * - ``fabric_rst_n``
+     - synchronous AHB reset (HRESETn), active low
+     - sampled on ``fabric_clk`` like the other AHB inputs, and the slave
+       is live in the first cycle after release; its copy into the link
+       domain passes a synchronizer
+     - 1,800 ps input budget, as the AHB inputs
+
+Hold ``link_rst_n`` low for at least three ``link_clk`` cycles and release
+``fabric_rst_n`` on a ``fabric_clk`` edge. Either reset can be asserted
+alone. A link reset alone empties every table, clears the counters, takes
+the link down and sets link reset seen, and while it lasts every access to a
+link-side register ends with ERROR. A fabric reset alone clears the fabric
+registers and both crossing FIFOs, while link-side tables and traffic go on.
+:doc:`interface` (Resets) gives the full rules.
+
+Scan
+----
+
+The block has full scan of SDFH flops with 21 chains, each on one clock, so
+no chain needs a lockup latch. In the ``shift`` mode you drive both clocks
+at 100 MHz and hold ``scan_en`` and ``test_mode`` at 1. In ``func`` both
+are held at 0. ``test_mode`` also bypasses the reset synchronizers, so that
+the tester drives ``link_rst_n`` directly. The scan data ports have half the
+shift period (5 ns) each side for the tester, and ``scan_en`` and
+``test_mode`` have 200 ps.
+
+Chains 0 to 15 are the partitions' own chains, which the top passes from its
+ports to each copy's ``scan_in`` and ``scan_out`` pins through buffers,
+with no flop of the top on them. The chain tables are
+``build/mstb/scan_chains.txt`` and ``build/mstb_port/scan_chains.txt``, and
+``scan_order.txt`` beside each lists the flops in order. Every SDFH flop
+inverts, so a chain with an odd number of flops gives its data back
+inverted.
+
+.. list-table:: Scan chains of run 18 (top) and run 16 (partition)
+   :header-rows: 1
+
+   * - Chains (``scan_in`` to ``scan_out``)
+     - Instance
+     - Clock
+     - Flops
+     - Polarity
+   * - 4P to 4P+3 (P = 0 to 3)
+     - chains 0 to 3 of ``u_portP``
+     - ``link_clk``
+     - 1,930 each
+     - true
+   * - 16 to 18
+     - spine
+     - ``link_clk``
+     - 1,924 each
+     - true
+   * - 19
+     - spine
+     - ``link_clk``
+     - 1,923
+     - inverted
+   * - 20
+     - spine
+     - ``fabric_clk``
+     - 286
+     - true
+
+``make scan-shift`` shifts a random pattern through every chain of both
+final netlists for the longest chain plus 64 cycles and holds each chain's
+length and polarity to its table (:doc:`verification_scripts`, Scan shift).
+On run 18 all 21 chains passed in 1,994 cycles.
+
+When a partition is hardened again
+----------------------------------
+
+Everything that the top took from the partition must be redone. Run steps 1
+to 4 by hand and commit the files that they generate. ``make signoff`` then
+runs steps 5 to 7, and it finds steps 1 and 3 up to date on its way, but it
+writes neither the partition's feed points nor its budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Work
+     - Command
+     - What it renews
+   * - 1
+     - Partition and its views
+     - ``make backend-port``
+     - final database, GDS, LEF, Liberty at SS, TT and FF, netlist and
+       SPEF in ``build/mstb_port``
+   * - 2
+     - Partition feed points
+     - ``make drop-port-final``, then ``scripts/port_power_sources.py`` as
+       under `Supplies and feed points`_
+     - ``signoff/mstb_port_sources.toml`` for the partition's ``ir`` check
+   * - 3
+     - Top's back end
+     - ``make backend-top``
+     - the top from its clock tree stage on, balanced against the new
+       insertion delay, routed around the new abstract and streamed with
+       the new GDS
+   * - 4
+     - Port budgets
+     - ``make port-budgets``
+     - ``constraints/mstb_port_budgets.tcl`` and the tables under
+       `Partition port budgets`_, with the partition timed alone against
+       them
+   * - 5
+     - Both sign-offs
+     - ``make signoff-port signoff-top``
+     - the partition's sign-off against the new budgets and feed points,
+       and the top's, which reads the partition's result
+   * - 6
+     - Drop sum, flat timing, bus plan and netlist checks
+     - ``make verify``
+     - ``drop-top-final`` and ``drop-sum`` on both levels, ``flat-timing``,
+       ``bus-plan`` (set ``VERIFY_RUN`` to name the run in the
+       specification's table), scan shift, latencies and the reset check
+   * - 7
+     - Hand-off views
+     - ``make views``
+     - every view and the manifest (`Views`_)
+
+Each back-end stage of the top names the partition's LEF and its SS and FF
+views among its inputs, so ``make backend-top`` also runs the top's short
+scan stage again before the clock tree stage. If the partition's pins,
+outline or placement change, its placed views change too, and the top is
+rebuilt from its floorplan. Update the clock figures on this page from the
+new finish logs and views.
 
 Partition port budgets
 ----------------------
@@ -279,8 +665,10 @@ they are taken at the pins and not at the view's checks. The reference
 register's arrival and the partition slack come from the partition's
 netlist and SPEF. The top's own slack at the pins, which the script writes
 beside each copy's budget in ``build/verify/budgets/budgets.tsv``, rests on
-the view's checks and arcs. ``constraints/mstb_port.sdc`` does not read the
-generated file, so its budgets are those in the SDC column.
+the view's checks and arcs. In the sign-off modes
+``constraints/mstb_port.sdc`` reads the generated file, and each bus takes
+the tighter of its SDC budget and the derived one. The flow's own mode
+reads the SDC column alone.
 
 .. port budgets begin
 

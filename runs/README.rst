@@ -208,3 +208,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 148 when stopped
      - 6,775
      - :doc:`19_partition_clock_sink_eco`
+   * - 20
+     - ``mstb``
+     - rebuild from synthesis with the flow timed as the sign-off modes; ECO route stopped on DRT-1231, final from the route
+     - -43.6 (flow, lane 1 receiver)
+     - -2,256
+     - +5.5
+     - 0
+     - 0
+     - 7,817
+     - :doc:`20_top_rebuild_mode_timing`

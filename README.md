@@ -12,18 +12,17 @@ rebuild those streams for four downstream links. The spine is the top level
 
 The routed partition is in `runs/mstb_port_route.png`.
 
-Status: both levels are routed to GDS from the synthesis that keeps each
-flop matched to its RTL register (commit 6adee5f) and were signed off with
-`signoff run` in both modes at SS and FF. The partition is OPEN on one clock
-pin's slew at TT (runs 16 and 19). The top's final database, after its ECO
-against the routed partition's views, is OPEN on a setup miss of 77.9 ps at
-one lane's valid input, behind a hold buffer that the ECO added, on 22 slot
-mapper registers that the `rtl` check cannot match, on power and IR drop,
-which the command does not compute for this hierarchy, and on the
-partition's open item (runs 18). Flat timing, latencies, scan shift, the
-four-state reset check and the bus plan check pass on the final netlists
-of both levels. The design is not signed off: the items in
-`signoff/pending` are open.
+Status: the design is not signed off. The partition's final database of
+runs 16 and 19 is signed off OPEN on one clock pin's slew at TT. The top was
+rebuilt from synthesis in run 20 (commit f680d78): packed slot mapper tables
+for the `rtl` check, the flow's scan budgets as the shift mode's, and no
+partition clock delay buffer needed at the tree. It routed clean, but its
+ECO's incremental route stopped on DRT-1231 at an untouched flop and
+spread, so its final database is the routed one without the ECO's repairs,
+and it misses func setup and slew limits (`signoff/pending`). The last top
+signed off in full is that of run 18 (OPEN). Sign-off's `power` and `ir`
+checks now run at the top: 431.8 mW and 1.35% static drop on run 18. The
+items in `signoff/pending` are open.
 
 ## Targets and results
 
@@ -40,8 +39,8 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
 | throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | runs 18 |
 | payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL and final netlists) | runs 18 |
 | RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and final netlists | runs 18 |
-| static IR drop, partition | 1% a rail | 0.47% (estimate: typical-only SRAM power) | runs 16 |
-| static IR drop, top | 2% a rail | sign-off's check does not run at the top (pending); stand-in on the final database: 12.41% VDD and 14.19% VSS at the partitions' clock delay buffers, 1.38% and 1.54% elsewhere (estimate) | runs 18 |
+| static IR drop, partition | 1% a rail | 0.49% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS 1.24% | runs 16, 20 |
+| static IR drop, top | 2% a rail | 1.35% (sign-off, TT, workload power); stand-in 1.37% VDD and 1.54% VSS at SS with the routed partition views (the earlier 12.41% came from the placed view's 2.96 pF clock pin); flat sum of both levels at most 1.88% against 3% (estimates) | runs 18, 20 |
 | partition utilization | 54% | 53.6% routed | runs 16 |
 | outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | runs 16, 18 |
 | SLVT share | at most 32% of cells per level | 0.2% on each level, final databases | runs 16, 18 |
@@ -80,7 +79,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid and placement of each level |
 | `make backend-port`, `make views-port` | the partition's scan, clock tree, routing, ECO, final database, GDS and hand-off views |
 | `make backend-top` | the same for the top, against the partition's views |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make verify` |
+| `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each as soon as it is laid out, the hand-off views, then `make verify` |
 | `make verify` | the project's own checks on the final netlists: reset four-state check, latencies, scan shift, scan data paths, flat timing, bus plan, and the top's static drop on its final database (`make drop-top-final`, which stands in for sign-off's IR check at the top) |
 | `make xcheck-rtl`, `make latency-rtl` | the four-state reset check and the latency probe on the RTL |
 | `make model` | Murphi model checks of the table switch (outside CI) |
@@ -106,65 +105,35 @@ It ends with a line that counts the steps that passed and failed.
 
 ## Open problems
 
-- The top misses setup by 77.9 ps in func at SS from `up_valid[2]` to lane
-  2's pin registers (64 endpoints, 2.758 ns in all). The ECO's hold repair
-  put a `BUFx2` at the port, which then drives the port's long net, and
-  timed that net without its wire (EST-0027). The top's ECO now reads the
-  func mode's setup cuts on the scan ports and asks its hold repair for
-  100 ps of setup slack (commits da10cd1 and a6a8bb3). A run of that ECO
-  in a scratch folder routed clean, and flat timing's port note on it reads
-  +3.7 ps where it read -67.7 ps, but that database has not been signed
-  off (runs 18).
-- The `rtl` check matches 22 of the top's registers to no RTL register or
-  to one that differs, all in the slot mapper's tables (`active_table`,
-  `lookup_group`, `launch`), whose RTL declares unpacked arrays. The cause
-  is not found. The equivalence check with the synthesized netlist and 20
-  of 20 gate simulations of the final netlist pass.
-- `signoff` 1.6d computes neither power nor IR drop at the top: the locked
-  limits give the 256x32 SRAM's power at the top, where it lies only inside
-  the partitions, and the check stops on it. The stand-in, `make
-  drop-top-final` on the final database, fails: 12.41% on VDD and 14.19% on
-  VSS at the partitions' clock delay buffers, which sit on row ends at the
-  spine's edge. Away from those four sites the top reads 1.38% and 1.54%
-  (runs 18). The buffers must move inside the spine, under its straps.
-- One partition clock pin reads 77.5 ps of slew at TT (limit 60). Its flop
-  lies 17.8 um from its leaf buffer, and the routed branch has 2,894 ohm,
-  where the tree builder's estimate gave 29.9 ps. The ECO that moves such
-  pins to a nearer leaf stopped twice on DRT-1231 at a spare flop's scan
-  input that it had not touched, and the partition's ECO now keeps its clean
-  route when that happens (runs 19). A tree with a smaller cluster diameter
-  is untried.
-- The top's clock tree put three delay buffers, the most allowed, on each
-  partition's clock pin against the early views. Against the routed views
-  the lane ready inputs read +55.2 to +58.6 ps, so fewer buffers would do.
-  The tree builder balances the spine against each partition's latest
-  register rather than its mean.
-- The flow's own constraints time scan data and `scan_en` at the link
-  period, which neither sign-off mode does; only the top's ECO reads the
-  func mode's cuts.
-- Flat timing judges only paths between registers and macros (commit
-  d2f5606); paths from and to the top's ports are printed as notes, since
-  their budgets count from a mean arrival that differs between flat and
-  sign-off timing.
-- The partitions' timing views keep scan arcs, so the top's func mode cuts
-  the setup check on scan data (`constraints/mstb_scan_func.sdc`, proved by
-  `make scan-paths`).
-- A fabric reset during a table switch can let the old switch's completion
-  clear switch busy for a request made right after the reset (a scratch
-  bench run read STATUS 0x19F8). The message model leaves out fabric
-  resets, and the specification does not cover the case.
-- Four mutants survive at the top (the mutation check passes its count):
-  the RS solver's silent flag, the MTP builder's SDP replacing flag after a
-  header, the link-down counter's saturation and a lane's skip confirmation.
+- DRT-1231 (a pin without access point, on a flop no repair touched) stops
+  the incremental detailed route of an ECO at both levels, and the retry
+  spreads to thousands of violations (top: 7,224 held, runs 20; partition:
+  runs 19). The partition's case points at M2 pin ends that reach past
+  their last M3 track where a gcell line crosses them. A placement rule
+  that keeps gcell lines off such pin ends is being tried on the partition.
+- The top's final database of run 20 lacks the ECO's repairs: func setup
+  in the flow reads -43.6 ps (32 endpoints, lane receiver 1 of
+  `u_rx_pair1`) and 885 pins exceed the 320 ps slew limit at SS. The ECO
+  had repaired both before its route failed.
+- One partition clock pin reads 77.5 ps of slew at TT (limit 60). Its leaf
+  net went round the SDP store's north end on M2 and M3 (2.9 kohm). A
+  cluster diameter below the store's width (10 um) is being tried.
+- The flow's constraints bound `link_rst_n` through the reset
+  synchronizer's test bypass to one link cycle, tighter than the shift
+  mode's tester budget (commit f73ad7b), so the flow repairs paths that no
+  sign-off mode has.
+- A STATUS read in the transfer right after a SWITCH write still shows
+  switch busy 0 (Interface, Concurrent requests): software must poll from
+  the second transfer on. A fabric reset during a table switch can clear
+  switch busy while the link side goes on, and a fabric reset reaches the
+  link-side register logic at any link clock phase. No test covers these.
+- The partition's port budgets derived from the routed top (make
+  port-budgets) come from run 18's top and must be derived again from the
+  next routed top; its sign-off modes now take the tighter of each planned
+  and derived budget, which has not yet been signed off.
+- Four mutants survive at the top (the mutation check passes its count).
   Each needs a better test.
-- The bench's ten runs take about 58 s, over the 40 s aim, which slows gate
-  simulation and the mutation check. The fec run is sensitive to when the
-  first switch ends: a later end can overfill port 1's poison queue, and
-  the sink then refuses a spilled frame that the specification allows.
-- With `dnP_ready` random at 50%, a port leaves about 0.1% of ready cycles
-  without a word. The underflow counters are followed to 130, not to their
-  saturation at 255.
-- The lane paths are about twice the planned cells (runs 1). The two receive
-  lane pairs hold 80% of the spine's cells.
-- A top ECO needs about 28 GB, and the partition's detailed route about
-  21 GB, so the two cannot run side by side on a 48 GB machine without swap.
+- The bench's ten runs take about 58 s, over the 40 s aim, and CI took
+  52 minutes against its 20-minute aim.
+- A top ECO needs about 28 GB and the partition's detailed route about
+  21 GB, so the two cannot run side by side on a 48 GB machine.

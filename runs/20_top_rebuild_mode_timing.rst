@@ -140,3 +140,24 @@ What is left
   to one link cycle, tighter than the shift mode's tester budget.
 
 Sign-off of this database: see the section below, added when the run ends.
+
+Sign-off
+--------
+
+``signoff run signoff/mstb.toml --record -j 12`` on this final database
+ended FAIL (39 minutes): 25 passed; failed clocks; open slack, electrical
+and levels. The ``clocks`` miss was not yet listed and is now pending.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  clocks       slew/func/TT: 60.34 ps (at most 60), u_reg_bridge/u_command_fifo.entries[2][26]$_DFFE_PP_/CLK; 1 of 7989 pins over
+   OPEN  electrical   slew/func/SS: 859 pins over; worst place12337/A 0.6632 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.043612 ns, lane 1 receiver of u_rx_pair1, word_index[2] to store_data[14]
+
+The ``rtl`` check now matches every register, with the slot mapper's
+tables as packed arrays. Power reads 432.1 mW and the static drop 1.36%
+against 2%. Hold is +5.5 ps. DRC, LVS, equivalence, gate simulation (20 of
+20), coverage, mutants, crossings and routing pass. ``make verify`` was not
+run on this database.

@@ -1,18 +1,19 @@
 name,figure,value
 mstb,bench_cycles,19369
 mstb,bench_throughput_pct,58.64
-mstb,cell_area_um2,7780.47
+mstb,cell_area_um2,7832.62
 mstb,core_area_um2,95201.6
 mstb,die_area_um2,96566.7
 mstb,excepted_endpoints,5362
 mstb,exceptions,11
-mstb,hold_slack_ns,0.004181
-mstb,max_delays_ns,16.4
+mstb,hold_slack_ns,0.005491
+mstb,max_delays_ns,21.4
 mstb,period_ns,1
-mstb,setup_slack_ns,-0.077911
-mstb,synth_cells,53084
+mstb,power_mw,432.065
+mstb,setup_slack_ns,-0.043612
+mstb,synth_cells,53354
 mstb,timed_endpoints,35251
-mstb,wire_length_um,516426
+mstb,wire_length_um,555752
 mstb_port,bench_cycles,19369
 mstb_port,bench_throughput_pct,58.64
 mstb_port,cell_area_um2,6774.71

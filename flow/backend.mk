@@ -17,14 +17,15 @@ TOP_BLOCK_INPUTS := $(PORT_DIR)/mstb_port.lef $(PORT_DIR)/mstb_port_ss.lib $(POR
 
 # One OpenROAD stage of a level
 # $(1) folder, $(2) settings files, $(3) constraints, $(4) stage, $(5) checkpoint in,
-# $(6) checkpoint out, $(7) script, $(8) further inputs
+# $(6) checkpoint out, $(7) script, $(8) further inputs, $(9) command before
+# OpenROAD's
 define backend_stage
 $(1)/$(4).inputs: $(1)/$(5) $(8) FORCE
 	@flow/scripts/stamp.sh $$@ $(1)/$(5) $(8) $(FLOW_COMMON) $(FLOW_SESSION) $(2) \
 	  flow/scripts/$(7) $(3)
 
 $(1)/$(6): $(1)/$(4).inputs
-	$$(call flow_run,$(1),$(basename $(6)),$(2),$(OPENROAD_RUN) flow/scripts/$(7))
+	$$(call flow_run,$(1),$(basename $(6)),$(2),$(9) $(OPENROAD_RUN) flow/scripts/$(7))
 endef
 
 # Stages of a level: scan, tree, route, ECO, final checkpoint and stream
@@ -34,7 +35,7 @@ define backend_level
 $(call backend_stage,$(1),$(3),$(4),scan,4_place.odb,5_1_scan.odb,scan_stitch.tcl,$(5))
 $(call backend_stage,$(1),$(3),$(4),cts,5_1_scan.odb,5_2_cts.odb,cts.tcl,$(5))
 $(call backend_stage,$(1),$(3),$(4),route,5_2_cts.odb,5_3_route.odb,route.tcl,$(5))
-$(call backend_stage,$(1),$(3),$(4),eco,5_3_route.odb,5_4_eco.odb,eco.tcl,$(1)/5_3_route.spef $(5) $(7))
+$(call backend_stage,$(1),$(3),$(4),eco,5_3_route.odb,5_4_eco.odb,eco.tcl,$(1)/5_3_route.spef flow/scripts/eco_run.sh $(5) $(7),flow/scripts/eco_run.sh)
 $(call backend_stage,$(1),$(3),$(4),finish,5_4_eco.odb,6_final.odb,finish.tcl,$(5))
 
 $(1)/5_3_route.spef: $(1)/5_3_route.odb

@@ -33,12 +33,37 @@ read_spef -corner ff $out/5_3_route.spef
 if {![info exists eco_timing_repair]} {
   set eco_timing_repair 1
 }
+# Attempts of the whole stage: the stage runs again in a fresh session
+# (flow/scripts/eco_run.sh) when the router stops on a pin without an
+# access point, with that pin's net rerouted as well
 if {![info exists eco_route_attempts]} {
-  set eco_route_attempts 5
+  set eco_route_attempts 3
 }
 if {![info exists eco_keep_route_on_failure]} {
   set eco_keep_route_on_failure 0
 }
+set eco_attempt 1
+if {[info exists ::env(ECO_ATTEMPT)]} {
+  set eco_attempt $::env(ECO_ATTEMPT)
+}
+
+# Pins that stopped an earlier attempt's router, one "instance pin" a line
+set eco_extra_pins_file $out/reports/5_4_eco_extra_pins.txt
+set eco_extra_pins {}
+if {$eco_attempt > 1 && [file exists $eco_extra_pins_file]} {
+  set handle [open $eco_extra_pins_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 2} {
+      lappend eco_extra_pins $line
+    } elseif {[string trim $line] ne ""} {
+      error "eco: cannot read line '$line' of $eco_extra_pins_file"
+    }
+  }
+  close $handle
+} else {
+  file delete -force $eco_extra_pins_file
+}
+puts "eco: attempt $eco_attempt of $eco_route_attempts, [llength $eco_extra_pins] pins' nets rerouted besides the repair's"
 set eco_rounds_done 0
 file delete -force $out/reports/5_4_eco.status
 
@@ -217,6 +242,17 @@ proc eco_round {round} {
       }
     }
   }
+  foreach pin $::eco_extra_pins {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name, whose pin stopped an earlier attempt"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -231,34 +267,33 @@ proc eco_round {round} {
 
   # Route in detail. On a routed block the router can stop on a pin that its
   # old wires left without access (DRT-1231), on a net the repair did not
-  # touch: destroy that net's wires as well and route again. Each route ends
-  # at the level's router iteration (10 where the level sets none): without
-  # an end, a retry on the partition ran 64 iterations on the same 227
-  # violations, which the repair below then handles
+  # touch. Retrying in this session, after the failed route, spread to
+  # thousands of violations at both levels (runs 19 and 20), so the stage
+  # notes the pin and exits with status 3: eco_run.sh then runs the stage
+  # again from the routed database, and that attempt destroys the pin's
+  # net's wires with the repair's. Each route ends at the level's router
+  # iteration (10 where the level sets none): without an end, a retry on the
+  # partition ran 64 iterations on the same 227 violations, which the repair
+  # below then handles
   set iterations [list -droute_end_iter 10]
   if {[info exists ::route_end_iteration]} {
     set iterations [list -droute_end_iter $::route_end_iteration]
   }
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $out/reports/5_4_eco_drc.rpt -verbose 1 {*}$iterations} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/reports/5_4_eco_drc.rpt -verbose 1 {*}$iterations} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    if {$::eco_attempt < $::eco_route_attempts
+        && [regexp {Pin (\S+)/(\w+) does not have access point} $log -> inst_name pin_name]} {
+      set handle [open $::eco_extra_pins_file a]
+      puts $handle [list $inst_name $pin_name]
+      close $handle
+      puts "eco: $inst_name/$pin_name has no access point; attempt $::eco_attempt ends, the next reroutes its net too"
+      exit 3
     }
-    if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+)/(\w+) does not have access point} $log -> inst_name pin_name]} {
-      write_db $out/5_4_eco_failed.odb
-      eco_stopped "detailed routing stopped: $message"
-      return 0
-    }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: $inst_name/$pin_name has no access point, rerouting [$net getName] too"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    global_route -start_incremental
-    global_route -end_incremental -congestion_report_file $out/reports/5_4_congestion.rpt
+    write_db $out/5_4_eco_failed.odb
+    eco_stopped "detailed routing stopped: $message"
+    return 0
   }
   set markers [repair_router_violations eco $out/reports/5_4_eco_drc.rpt 3]
   puts "eco: round $round, $markers router violations"

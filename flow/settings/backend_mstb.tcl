@@ -80,3 +80,16 @@ set block_clock_max_buffers 2
 # that it put on up_valid[2], driving the port's long net, took about
 # 120 ps of setup from a path that had 43 ps
 set hold_setup_margin 100
+
+# ECO: move each register clock pin over 66 ps at SS (about 56 ps at TT) to
+# the nearest leaf of its tree before the repair. The routed top of run 20
+# read 60.34 ps at TT on one command FIFO register, its tree built to 65 ps
+set clock_sink_slew 66
+
+# The ECO's incremental route stopped on DRT-1231 at an untouched flop's scan
+# enable in run 20, and the retry in the same session spread to 7,224
+# violations. Each attempt now starts afresh from the routed database with
+# the stopping pins' nets rerouted too; three attempts, and the route is
+# kept, with reports/5_4_eco.status saying so, if the last fails
+set eco_route_attempts 3
+set eco_keep_route_on_failure 1

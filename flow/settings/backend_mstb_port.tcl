@@ -22,7 +22,11 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_wire_layer M5
 set cts_cluster_size 20
-set cts_cluster_diameter 40
+# Leaf clusters at most 10 um across: with 40, the worst clock pin of the
+# routed block (u_mtp_builder/mux_template[45], 77.5 ps at TT against 60)
+# lay 17.8 um from its leaf buffer, and its branch went round the SDP store
+# on M2 and M3 at 2,894 ohm (runs 19)
+set cts_cluster_diameter 10
 set sram_clock_pins {rclk wclk clk}
 
 # Timing repair
@@ -71,8 +75,9 @@ set clock_sink_slew 70
 set eco_timing_repair 0
 
 # On this block the ECO's incremental route stopped twice on DRT-1231 at the
-# same spare flop's scan input, and each retry from the router's state
-# spread to over 2,000 violations: try once, and keep the clean route if
-# that fails
-set eco_route_attempts 1
+# same spare flop's scan input, and each retry in the same session spread to
+# over 2,000 violations (runs 19). Each attempt now starts afresh from the
+# routed database with the stopping pins' nets rerouted too; three attempts,
+# and the clean route is kept if the last fails
+set eco_route_attempts 3
 set eco_keep_route_on_failure 1

@@ -104,8 +104,18 @@ if {$mode eq "flow"} {
 # check. In the shift mode the tester drives it through the bypass like scan
 # data, so it gets the tester's half of the shift period
 set link_reset_bound [expr {$mode eq "shift" ? $link_period / 2 : 1000}]
+if {$mode eq "flow"} {
+  set link_reset_bound 5000
+}
 set_max_delay $link_reset_bound -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
+
+# The flow leaves test_mode free and so sees the bypass and the
+# synchronizers at once: give the bypass the shift mode's bound, as above,
+# and the synchronizers' asynchronous resets func's one link cycle
+if {$mode eq "flow"} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports link_rst_n] -to [all_registers -async_pins]
+}
 
 # HRESETn enters the link domain only through the crossing's reset
 # synchronizer, whose assertion is asynchronous, and in test through its

@@ -180,9 +180,12 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        come up again at every one of the 16 frame phases, and data must
        resume in the right slots each time. During the slips every lane
        pauses for one word time after the marker, so that a hunting lane
-       finds the marker in a cycle without a word. After the first slip the
-       slipped lane also misses every other marker, so that it misses one
-       while it confirms the one it found.
+       finds the marker in a cycle without a word. On its first slip each
+       lane also misses the markers of the first and the third frame after
+       the slip, so that it misses one while it confirms the one it found.
+       It must then hunt again and lock on two markers after the last
+       missing one, so data may resume only from the sixth frame after the
+       slip on.
      - L5, lock loss and relock, relock at every frame phase from the
        marker's slot field, gaps in ``up_valid`` during the marker search
      - 34,700
@@ -213,12 +216,15 @@ with the cycle, the port and the beat, and stops the run. Every run prints
      - 12,600
    * - ``+test=sdp``
      - Back-to-back audio and other SDPs on three ports, with 16 input and
-       17 output slots on port 0 for more than 6 us. The template bank is
-       changed six times under traffic, once with SDP store writes during the
-       reload. SDPs with replacement off pass unchanged, and so do SDPs of a
-       port that turns replacement on before any template is loaded.
+       17 output slots on port 0 for more than 6 us. Port 0 replaces audio
+       SDPs on a second stream too (its last one, 6 input and 7 output
+       slots). Port 0's template bank is changed six times under traffic on
+       its first stream and once on its second, and port 2's with SDP store
+       writes during the reload. SDPs with replacement off pass unchanged,
+       and so do SDPs of a port that turns replacement on before any
+       template is loaded.
      - O2, SDP bank change in mid-SDP, store write against reload
-     - 14,100
+     - 14,600
    * - ``+test=limits``
      - Counters and queues at their limits under traffic. Port 2's stream 1
        is held full, its beats must stay in order and its overflow count

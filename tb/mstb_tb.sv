@@ -1280,6 +1280,7 @@ module mstb_tb;
     int outages;
     longint delay;
     int phase;
+    int lane;
 
     tags = '{2, 5, 11, 14};
     stream_shift = 3;
@@ -1379,24 +1380,31 @@ module mstb_tb;
         @(posedge link_clk);
       end
       open_gap();
-      slip_request[outages % 4] = 1;
+      lane = outages % 4;
+      slip_request[lane] = 1;
 
-      // On the first outage the slipped lane also misses every other marker, and so one that it is confirming
-      if (outages == 0) begin
-        marker_miss_from[0] = slip_frame + 1;
-        marker_miss_to[0] = slip_frame + 4;
-        marker_miss_every[0] = 2;
+      // On its first slip each lane also misses the markers of the next frame and the one after it. The first
+      // marker that it finds is then followed by a missing one, so it must hunt again, and it can only lock on
+      // two markers after the last missing one.
+      if (outages < 4) begin
+        marker_miss_from[lane] = slip_frame + 1;
+        marker_miss_to[lane] = slip_frame + 4;
+        marker_miss_every[lane] = 2;
       end
       wait_bit(REG_STATUS, 3, 1'b0, 3000, "link down after a bit slip");
       wait_bit(REG_STATUS, 3, 1'b1, 5000, "link up after a bit slip");
       wait_relock("relock after a bit slip", frame);
+      if (outages < 4 && frame < slip_frame + 6) begin
+        fail($sformatf("lock: lane %0d missed the markers of frames %0d and %0d, but data resumed at frame %0d", lane,
+                       slip_frame + 1, slip_frame + 3, frame));
+      end
       downs++;
       outages++;
       delay = frame - slip_frame;
       phase = int'(frame % 16);
       covered[phase] = 1'b1;
-      $display("[%0d] lock: slip on lane %0d, data again from frame %0d (slot %0d)", cycle, (outages - 1) % 4, frame,
-               (start_slot + SLOT_STEP * frame) % MTP_SLOTS);
+      $display("[%0d] lock: slip on lane %0d at frame %0d, data again from frame %0d (slot %0d)", cycle, lane,
+               slip_frame, frame, (start_slot + SLOT_STEP * frame) % MTP_SLOTS);
     end
     pause_word = -1;
     wait_cycles(DRAIN_CYCLES);
@@ -1704,6 +1712,8 @@ module mstb_tb;
 
   task automatic run_sdp();
     int streams [PORTS];
+    int second;
+    int counts [4];
     int hits;
 
     for (int s = 0; s < slot_end; s++) begin
@@ -1713,6 +1723,7 @@ module mstb_tb;
     place_tag(2, 10, 0);
     place_tag(3, 12, 0);
     place_tag(4, 8, 0);
+    place_tag(5, 6, 0);
     for (int p = 0; p < PORTS; p++) begin
       streams[p] = (p + 1) % STREAMS;
       for (int s = 0; s < 4; s++) begin
@@ -1724,11 +1735,21 @@ module mstb_tb;
     set_port(1, 2, streams[1], 10);
     set_port(2, 3, streams[2], 13);
     set_port(3, 4, streams[3], 8);
+
+    // Port 0 also replaces the audio SDPs of tag 5 on its last stream
+    second = (streams[0] == STREAMS - 1) ? 0 : STREAMS - 1;
+    counts = '{0, 0, 0, 0};
+    counts[streams[0]] = 17;
+    counts[second] = 7;
+    set_out(0, counts);
+    sel_new[0][5] = {1'b1, 2'(second)};
     for (int s = 0; s < slot_end; s++) begin
       src_table[s] = alloc_new[s];
     end
     sdp_group[1] = 4;
     data_group[1] = 2;
+    sdp_group[5] = 2;
+    data_group[5] = 2;
     sdp_group[2] = 3;
     data_group[2] = 5;
     sdp_group[3] = 2;
@@ -1738,6 +1759,7 @@ module mstb_tb;
 
     // Templates in bank 1 before traffic: replacement on ports 0, 2 and 3
     replace_on[0][streams[0]] = 1'b1;
+    replace_on[0][second] = 1'b1;
     replace_on[1][(streams[1] + 1) % STREAMS] = 1'b1;
     replace_on[2][streams[2]] = 1'b1;
     replace_on[3][streams[3]] = 1'b1;
@@ -1746,6 +1768,11 @@ module mstb_tb;
         flip_bank(p, streams[p], 1'b0);
         template_now[p][streams[p]] = template_next[p][streams[p]];
         template_pending[p][streams[p]] = 1'b0;
+        if (p == 0) begin
+          flip_bank(0, second, 1'b0);
+          template_now[0][second] = template_next[0][second];
+          template_pending[0][second] = 1'b0;
+        end
       end else begin
         reg_write(reg_sdp_ctrl(p), sdp_ctrl_value(p));
       end
@@ -1759,6 +1786,7 @@ module mstb_tb;
     for (int t = 1; t <= 3; t++) begin
       sched_request[t] = 1'b1;
     end
+    sched_request[5] = 1'b1;
     $display("[%0d] sdp: SDPs start", cycle);
 
     // Bank changes under back-to-back audio SDPs. Port 1 enables replacement on its stream, which has no
@@ -1774,6 +1802,9 @@ module mstb_tb;
       flip_bank(0, streams[0], 1'b0);
       if (i % 2 == 1) begin
         flip_bank(2, streams[2], 1'b1);
+      end
+      if (i == 2) begin
+        flip_bank(0, second, 1'b0);
       end
       if (i == 3) begin
         enable_only[1][streams[1]] = 1'b0;

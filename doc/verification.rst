@@ -60,7 +60,13 @@ below.
   local stream changes from tag A to tag B, no beat of A follows the first
   beat of B.
 * An inverted frame must carry a beat from an uncorrectable upstream frame.
-  Every frame that carries a poisoned data beat must be inverted.
+  Every frame that carries a poisoned data beat must be inverted. Where a
+  run lets a poison queue fill (fec, resets and limits runs), an inverted
+  frame may instead carry a beat that stood in the buffer ahead of a
+  poisoned beat of its tag (at most 128 beats ahead), but never only beats
+  that came after the last poisoned one. A queue of four fills whenever
+  more than four poisoned beats of a stream stand in its buffer, which an
+  uncorrectable frame brings about on every port in steady traffic.
 * While the output tables are fixed (sdp run), each beat must lie in an
   output slot of its stream. Each SDP must be whole, with no data beat
   inside it, and in its place in the tag's sequence. A replaced audio SDP
@@ -156,17 +162,17 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        data beat, so that a wrong correction would show. In another the
        error locator that the decoder solves for has a zero coefficient.
        Every beat is checked, FEC_COUNT of each lane must equal the expected
-       counts, and poisoned frames must be inverted at every port. Port 1's
-       ready is held low while an uncorrectable frame and the good beats
-       after it enter its buffer, so that its poison queue refuses beats. The
-       refusals must show in the stream's overflow count and in overflow
-       seen. From then on an inverted frame on port 1 may instead carry a
-       beat that stood in the buffer ahead of a poisoned beat of its tag
-       (at most 128 beats ahead), but never only beats that came after the
-       last poisoned one.
+       counts, and poisoned frames must be inverted at every port. Every
+       uncorrectable frame fills the poison queues in steady traffic, so
+       every port counts overflows and may send spilled frames (see the
+       checks above). Port 1's ready is held low while an uncorrectable frame
+       and the good beats after it enter its buffer. Nothing is read while
+       it is held, so its overflow count must rise by exactly the poisoned
+       beats of its tag in that frame less the four that the queue takes,
+       and overflow seen must be set.
      - L7, RS(198,194) and scrambler against the reference model, poison,
        poison queue overflow
-     - 13,700
+     - 13,900
    * - ``+test=lock``
      - Lane 2 is delayed 16 words under traffic (the link stays up, nothing
        is lost). One missing marker on each lane in turn keeps the link up

@@ -1148,11 +1148,19 @@ module mstb_tb;
     int plan_offsets [5];
     int plan_classes [5];
     logic [31:0] value;
+    logic [31:0] earlier;
+    longint held_frame;
+    int poisoned;
     int lane;
     int codeword;
 
     load_vectors();
     stream_shift = 0;
+
+    // Every uncorrectable frame can fill a poison queue, on any port
+    for (int p = 0; p < PORTS; p++) begin
+      spill_ok[p] = 1'b1;
+    end
 
     // Slot s carries tag 1 + s / 16 in the reference frames
     for (int s = 0; s < slot_end; s++) begin
@@ -1197,20 +1205,32 @@ module mstb_tb;
     switch_tables(1'b1, "reference tables, then start the reference frames");
     wait_all_ports("fec");
 
-    // Hold port 1 while an uncorrectable frame and good beats after it enter its buffer
+    // Hold port 1 while an uncorrectable frame and good beats after it enter its buffer. Nothing is read while
+    // it is held, so the poison queue takes the frame's first four poisoned beats and refuses the others, each
+    // counted as overflow. Earlier uncorrectable frames have already filled the queue in steady traffic.
     while (gen_frame < fec_base + 9) begin
       wait_cycles(10);
     end
-    $display("[%0d] fec: port 1 holds the poisoned beats of frame %0d", cycle, fec_base + 8);
-    spill_ok[1] = 1'b1;
+    held_frame = fec_base + 8;
+    reg_read(reg_stream_status(1, stream_of(1)), earlier);
+    $display("[%0d] fec: port 1 holds the poisoned beats of frame %0d, stream status before 0x%08h", cycle,
+             held_frame, earlier);
     ready_hold[1] = 1'b1;
     wait_cycles(560);
     ready_hold[1] = 1'b0;
     reg_read(reg_stream_status(1, stream_of(1)), value);
-    $display("[%0d] fec: port 1 stream %0d status 0x%08h", cycle, stream_of(1), value);
-    if (value[15:8] == 0 || value[7:0] > 128) begin
-      fail($sformatf("fec: port 1 stream status 0x%08h, expected refused poisoned beats counted as overflow",
-                     value));
+    poisoned = 0;
+    for (longint index = src_index[2] - 1; index >= 0 && rec_frame[2][index % RING] >= held_frame; index--) begin
+      if (rec_frame[2][index % RING] == held_frame && rec_poison[2][index % RING]) begin
+        poisoned++;
+      end
+    end
+    $display("[%0d] fec: port 1 stream %0d status 0x%08h, %0d poisoned beats of tag 2 in frame %0d", cycle,
+             stream_of(1), value, poisoned, held_frame);
+    if (gen_frame < held_frame + 3 || poisoned <= 4 || value[7:0] == 128 ||
+        value[15:8] != earlier[15:8] + 8'(poisoned - 4)) begin
+      fail($sformatf("fec: port 1 overflow count %0d after the hold, expected %0d plus %0d poisoned beats less four",
+                     value[15:8], earlier[15:8], poisoned));
     end
     reg_expect(reg_port_status(1), 32'h2, 32'h2);
     while (gen_frame < fec_base + 24 + 4) begin
@@ -1219,8 +1239,13 @@ module mstb_tb;
     end
     wait_cycles(2 * DRAIN_CYCLES);
     show_ports("fec");
-    $display("[%0d] fec: poisoned frames at the ports %0d %0d %0d %0d", cycle, poisoned_frames[0],
-             poisoned_frames[1], poisoned_frames[2], poisoned_frames[3]);
+    $display("[%0d] fec: poisoned frames at the ports %0d %0d %0d %0d, spilled only %0d %0d %0d %0d", cycle,
+             poisoned_frames[0], poisoned_frames[1], poisoned_frames[2], poisoned_frames[3], spilled_frames[0],
+             spilled_frames[1], spilled_frames[2], spilled_frames[3]);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(reg_stream_status(p, stream_of(p)), value);
+      $display("[%0d] fec: port %0d stream %0d status 0x%08h", cycle, p, stream_of(p), value);
+    end
     for (int p = 0; p < PORTS; p++) begin
       if (poisoned_frames[p] < 4) begin
         fail($sformatf("fec: port %0d saw %0d poisoned frames for 8 uncorrectable ones", p, poisoned_frames[p]));

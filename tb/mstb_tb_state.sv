@@ -114,6 +114,7 @@ package mstb_tb_state;
   longint overflow_lost [PORTS];
   longint bubbles [PORTS];
   int poisoned_frames [PORTS];
+  int spilled_frames [PORTS];
   int head_poison_frames [PORTS];
   longint head_frame [PORTS];
   longint head_index [PORTS];
@@ -241,6 +242,7 @@ package mstb_tb_state;
       overflow_lost[p] = 0;
       bubbles[p] = 0;
       poisoned_frames[p] = 0;
+      spilled_frames[p] = 0;
       head_poison_frames[p] = 0;
       head_frame[p] = -1;
       head_index[p] = -1;
@@ -665,6 +667,9 @@ package mstb_tb_state;
       if (poisoned == 0 && !gap_ok && !(spill_ok[port] && spill_seen[port])) begin
         fail($sformatf("port %0d: frame %0d has inverted parity but carries no poisoned beat", port,
                        sink_frames[port]));
+      end
+      if (poisoned == 0 && !gap_ok) begin
+        spilled_frames[port]++;
       end
       if (poisoned == 1 && head_poisoned) begin
         head_poison_frames[port]++;

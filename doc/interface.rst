@@ -459,7 +459,8 @@ late. One read is outstanding at most, so the response FIFO never fills.
      - Wait states until the fabric side of the crossing leaves reset, on
        the second ``fabric_clk`` edge after the release, then served.
      - ``fabric_rst_n``
-     - ``+test=resets``, link-side read in the first cycle after release
+     - ``+test=resets``, link-side read and write in the first cycle after
+       each fabric reset
 
 Shadow tables and the table switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

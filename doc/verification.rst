@@ -196,14 +196,29 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        marker's slot field, gaps in ``up_valid`` during the marker search
      - 34,700
    * - ``+test=resets``
-     - A link reset with a write and a link-side read in flight (the read
-       ends with ERROR), ``dnP_valid`` low in reset, accesses in the first
-       cycles after release, every entry of ALLOC, SELECT and OUT_TABLE
-       read back as 0, and counters cleared afterwards. The tables
-       are set again. Then a fabric reset with a write and a read in flight,
-       a link-side read in the first cycle after release (it waits until the
-       crossing leaves reset), link-side tables kept, traffic checked
-       throughout, and a switch afterwards. Last, four times at different
+     - Each reset alone under traffic, then an access in the first cycle
+       after its release. Before the link reset an upstream frame is made
+       uncorrectable, one codeword on another lane gets an error, a link
+       outage is caused and SDP_CTRL and an SDP store word are written, so
+       that every counter and register that the reset clears holds another
+       value. The link reset comes with a write and a link-side read in
+       flight (the read ends with ERROR), and ``dnP_valid`` must be low in
+       reset. A link-side write whose address phase is the first fabric
+       cycle after the release ends with ERROR, because the fabric side
+       still shows the link domain in reset (STATUS bit 0), and the store
+       keeps its word. ID reads right. Every entry of ALLOC, SELECT and
+       OUT_TABLE reads 0, so do SDP_CTRL, LINK_DOWN_COUNT, FEC_COUNT and
+       every STREAM_STATUS and PORT_STATUS, and link reset seen is set. The
+       link comes up and the ports send fill only. A second link reset ends
+       with a link-side read in the first cycle after it, which ends with
+       ERROR. The tables are set again, and new FEC errors are counted. A
+       fabric reset then comes with a write and a read in flight. A
+       link-side read in the first cycle after its release waits until the
+       crossing leaves reset and returns the table entry, and STATUS bits
+       2:0 (link reset seen included) read 0, while ALLOC, FEC_COUNT,
+       LINK_DOWN_COUNT and the traffic are kept. A second fabric reset ends
+       with a link-side write in the first cycle after it, which waits and
+       lands, and a switch follows. Last, four times at different
        phases of the fabric clock, a switch is requested after switch done
        has toggled, and a link reset of three cycles follows at once. Busy
        may read clear only with link reset seen set. Link reset seen is then
@@ -212,7 +227,7 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        LINK_STATUS epoch has changed.
      - L1, L2, L6, the reset rules of :doc:`interface`, switch done against
        a link reset
-     - 21,000
+     - 25,100
    * - ``+test=ready``
      - Port 0 has random ready with back-to-back high cycles, port 1 the
        UHBR10 pattern (25%), port 2 UHBR13.5 (33.75%) and port 3 UHBR20 less

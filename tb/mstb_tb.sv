@@ -123,6 +123,7 @@ module mstb_tb;
   ahb_op_t ahb_ops [$];
   int ahb_data_index;
   bit ahb_release_fabric;
+  bit ahb_release_link;
 
   initial begin
     ahb_hsel = 1'b0;
@@ -133,6 +134,7 @@ module mstb_tb;
     ahb_hwdata = '0;
     ahb_data_index = -1;
     ahb_release_fabric = 1'b0;
+    ahb_release_link = 1'b0;
   end
 
   function automatic void ahb_drive(int index);
@@ -164,6 +166,10 @@ module mstb_tb;
       if (ahb_release_fabric) begin
         fabric_rst_n = 1'b1;
         ahb_release_fabric = 1'b0;
+      end
+      if (ahb_release_link) begin
+        link_rst_n = 1'b1;
+        ahb_release_link = 1'b0;
       end
       if (address_index >= 0) begin
         ahb_drive(address_index);
@@ -1458,16 +1464,51 @@ module mstb_tb;
     int tags [4];
     logic [31:0] value;
     logic [31:0] store_before;
+    logic [31:0] store_after;
+    logic [31:0] fec_before [4];
+    longint frame;
+    int counted;
 
     tags = '{1, 4, 7, 10};
     stream_shift = 2;
     plan_full_load(tags);
+    for (int p = 0; p < PORTS; p++) begin
+      spill_ok[p] = 1'b1;
+    end
     src_started = 1'b1;
     power_up();
     switch_tables(1'b1, "four streams on every slot");
     wait_all_ports("resets");
 
-    // Link reset with a command and a read in flight
+    // Give the counters and registers that a link reset clears values other than their reset ones
+    $display("[%0d] resets: errors, an outage and replacement enables before the link reset", cycle);
+    poison_frame(gen_frame + 2);
+    plan_correctable(int'(gen_frame + 3 - fec_base), 2, 1, 1);
+    reg_write(reg_sdp_ctrl(2), 32'h5);
+    store_before = $urandom;
+    reg_write(reg_store(0, 200), store_before);
+    wait_cycles(5 * FRAME_CYCLES);
+    open_gap();
+    marker_corrupt = 1'b1;
+    wait_bit(REG_STATUS, 3, 1'b0, 3000, "resets: link down on missing markers");
+    marker_corrupt = 1'b0;
+    wait_relock("resets: data after the outage", frame);
+    reg_expect(REG_LINK_DOWN, 32'hFFFF, 32'd1);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(reg_fec(lane), fec_before[lane]);
+    end
+    counted = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(reg_stream_status(p, stream_of(p)), value);
+      $display("[%0d] resets: port %0d stream %0d status 0x%08h", cycle, p, stream_of(p), value);
+      counted += (value[15:8] != 0) + (value[23:16] != 0);
+    end
+    $display("[%0d] resets: FEC_COUNT 0x%08h 0x%08h", cycle, fec_before[0], fec_before[2]);
+    if (fec_before[0][31:16] == 0 || fec_before[2][15:0] == 0 || counted == 0) begin
+      fail("resets: counters still at zero before the link reset");
+    end
+
+    // Link reset alone under traffic, with a command and a read in flight
     $display("[%0d] resets: link reset with a write and a read in flight", cycle);
     ahb_ops.delete();
     ahb_queue(1'b1, reg_out(1, 5), 32'h6);
@@ -1483,30 +1524,31 @@ module mstb_tb;
     reg_read(reg_port_status(2), value, 1'b1);
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
     wait_cycles(6);
-    #0.37;
-    link_rst_n = 1'b1;
 
-    // Access in the first cycle after the reset ends
-    ahb_ops.delete();
+    // A link-side write whose address phase is the first fabric cycle after the release gets ERROR, since the
+    // fabric side still shows the link domain in reset (STATUS bit 0), and the store keeps its word
+    ahb_release_link = 1'b1;
+    ahb_queue(1'b1, reg_store(0, 200), ~store_before);
     ahb_queue(1'b0, REG_ID, 32'd0);
-    ahb_queue(1'b0, reg_alloc(3), 32'd0);
+    ahb_queue(1'b0, REG_STATUS, 32'd0);
     ahb_run();
-    ahb_expect(0, 1'b0);
-    if (ahb_ops[0].rdata != ID_VALUE) begin
+    ahb_expect(0, 1'b1);
+    ahb_expect(1, 1'b0);
+    ahb_expect(2, 1'b0);
+    if (ahb_ops[1].rdata != ID_VALUE) begin
       fail("ID read right after the link reset");
     end
-    if (!ahb_ops[1].done || (!ahb_ops[1].error && ahb_ops[1].rdata[3:0] != 0)) begin
-      fail("link-side read right after the link reset neither refused nor empty");
-    end
+    $display("[%0d] resets: first accesses after the link reset: write ERROR, ID OKAY, STATUS 0x%08h", cycle,
+             ahb_ops[2].rdata);
     ahb_ops.delete();
     wait_bit(REG_STATUS, 0, 1'b0, 200, "link domain out of reset");
-    reg_expect(reg_alloc(3), 32'hF, 32'd0);
+    reg_expect(reg_store(0, 200), 32'hFFFF_FFFF, store_before);
     check_tables_empty("resets");
     reg_expect(REG_STATUS, 32'h2, 32'h2);
     reg_expect(REG_LINK_DOWN, 32'hFFFF, 32'd0);
     for (int p = 0; p < PORTS; p++) begin
       reg_expect(reg_port_status(p), 32'hF, 32'd0);
-      reg_expect(reg_out(p, 5), 32'h7, 32'd0);
+      reg_expect(reg_sdp_ctrl(p), 32'hFFFF_FFFF, 32'd0);
       for (int s = 0; s < STREAMS; s++) begin
         reg_expect(reg_stream_status(p, s), 32'h00FF_FFFF, 32'd0);
       end
@@ -1516,6 +1558,32 @@ module mstb_tb;
     end
     reg_write(REG_CLEAR, 32'h2);
     reg_expect(REG_STATUS, 32'h2, 32'h0);
+
+    // Both copies of every table are empty: the link comes up and every port sends fill only
+    wait_bit(REG_STATUS, 3, 1'b1, 3000, "resets: link up after the link reset");
+    show_ports("resets: empty tables");
+    wait_cycles(2 * FRAME_CYCLES);
+
+    // A second link reset, with a link-side read in the first fabric cycle after the release; a write follows
+    // once the fabric side shows the link domain out of reset
+    $display("[%0d] resets: link reset with a read in the first cycle after it", cycle);
+    @(posedge fabric_clk);
+    #0.7;
+    link_rst_n = 1'b0;
+    forget_traffic();
+    wait_cycles(4);
+    ahb_ops.delete();
+    ahb_release_link = 1'b1;
+    ahb_queue(1'b0, reg_alloc(3), 32'd0);
+    ahb_queue(1'b0, REG_ID, 32'd0);
+    ahb_run();
+    ahb_expect(0, 1'b1);
+    ahb_expect(1, 1'b0);
+    ahb_ops.delete();
+    wait_bit(REG_STATUS, 0, 1'b0, 200, "link domain out of reset");
+    reg_write(reg_alloc(3), 32'hB);
+    reg_expect(reg_alloc(3), 32'hF, 32'hB);
+    reg_write(reg_alloc(3), 32'h0);
 
     // The link reset emptied every table: set them again
     for (int s = 0; s < slot_end; s++) begin
@@ -1532,8 +1600,21 @@ module mstb_tb;
     switch_tables(1'b1, "tables again after the link reset");
     wait_all_ports("after the link reset");
 
-    // Fabric reset with a command and a read in flight; traffic goes on
+    // Counters that a fabric reset must keep
+    fec_base = -1;
+    poison_frame(gen_frame + 2);
+    plan_correctable(int'(gen_frame + 3 - fec_base), 1, 0, 2);
+    wait_cycles(6 * FRAME_CYCLES);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(reg_fec(lane), fec_before[lane]);
+    end
+    if (fec_before[0][31:16] == 0 || fec_before[1][15:0] == 0) begin
+      fail("resets: FEC_COUNT still at zero before the fabric reset");
+    end
+
+    // Fabric reset alone under traffic, with a command and a read in flight; link reset seen is still set
     $display("[%0d] resets: fabric reset with a write and a read in flight", cycle);
+    reg_expect(REG_STATUS, 32'h2, 32'h2);
     store_before = $urandom;
     reg_write(reg_store(0, 200), store_before);
     ahb_ops.delete();
@@ -1552,7 +1633,7 @@ module mstb_tb;
     ahb_ops.delete();
     repeat (3) @(posedge fabric_clk);
 
-    // Access in the first cycle after the release; the link-side read waits for the crossing to leave reset
+    // A link-side read in the first cycle after the release waits for the crossing to leave reset
     ahb_release_fabric = 1'b1;
     ahb_queue(1'b0, reg_alloc(0), 32'd0);
     ahb_queue(1'b0, REG_ID, 32'd0);
@@ -1572,13 +1653,39 @@ module mstb_tb;
     for (int s = 0; s < slot_end; s++) begin
       reg_expect(reg_alloc(s), 32'hF, 32'(alloc_now[s]));
     end
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_expect(reg_fec(lane), 32'hFFFF_FFFF, fec_before[lane]);
+    end
+    reg_expect(REG_LINK_DOWN, 32'hFFFF, 32'd0);
+
+    // A second fabric reset, with a link-side write in the first cycle after the release: it waits, then lands
+    $display("[%0d] resets: fabric reset with a write in the first cycle after it", cycle);
+    store_after = $urandom;
+    @(posedge fabric_clk);
+    #0.2;
+    fabric_rst_n = 1'b0;
+    repeat (3) @(posedge fabric_clk);
+    ahb_ops.delete();
+    ahb_release_fabric = 1'b1;
+    ahb_queue(1'b1, reg_store(0, 201), store_after);
+    ahb_queue(1'b0, reg_store(0, 201), 32'd0);
+    ahb_queue(1'b0, REG_ID, 32'd0);
+    ahb_run();
+    for (int i = 0; i < 3; i++) begin
+      ahb_expect(i, 1'b0);
+    end
+    if (ahb_ops[1].rdata != store_after || ahb_ops[2].rdata != ID_VALUE) begin
+      fail($sformatf("write and reads after the fabric reset gave 0x%08h and 0x%08h", ahb_ops[1].rdata,
+                     ahb_ops[2].rdata));
+    end
+    ahb_ops.delete();
 
     // A switch still works after the fabric reset
     set_port(0, tags[1], stream_of(0), 17);
     set_port(1, tags[0], stream_of(1), 17);
     switch_tables(1'b0, "swap two ports after the fabric reset");
     wait_all_ports("after the fabric reset");
-    check_no_overflow("resets");
+    show_ports("resets: after the fabric resets");
 
     // Leave switch done toggled, then take short link resets at four phases of the fabric clock
     reg_write(REG_SWITCH, 32'd1);

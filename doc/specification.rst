@@ -339,6 +339,18 @@ bits in 132 and 29 data blocks in 30, beats fill
 measures data beats delivered at the four downstream ports per 100 link
 cycles with every slot allocated (figure ``throughput_pct``).
 
+A port builds at most one beat a cycle for its lanes, and a lane frame of 99
+words carries 116 beats, so over a long run a port can send a word in at most
+99 of every 116 cycles (85%). Its output stage advances on the registered
+``dnP_ready`` and holds one word in reserve. A PHY whose ready is never high
+in two successive cycles, as at UHBR20 and every lower rate, finds a word in
+every ready cycle. A PHY that raises ready in successive cycles can take
+words faster than the port builds them. After such a burst has used up the
+reserve, ``dnP_valid`` can be low in a ready cycle, and no transfer takes
+place in it. This is allowed: no beat is lost, and the stream buffers and the
+fill beats absorb the delay as they do for a slower link. A random ready at
+50% met two such cycles in about 5,000 ready cycles in the bench's ready run.
+
 Floorplan
 ---------
 

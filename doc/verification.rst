@@ -74,7 +74,10 @@ below.
   400 cycles after the reload is seen to end, the old one is refused.
 * ``dnP_valid`` must be low from the fourth cycle of a link reset on. It may
   never fall without a transfer. With a PHY ready pattern (UHBR20, UHBR13.5,
-  UHBR10) a ready cycle must always find a word.
+  UHBR10), which is never high in two successive cycles, a ready cycle must
+  always find a word. With the random pattern the sink counts the ready
+  cycles without a word, which the specification allows (Specification,
+  Throughput).
 * While a port's ready is held low on purpose until its buffer is full, the
   sink counts the beats missing from the tag's sequence. The stream's
   overflow count must then equal that number exactly.
@@ -232,7 +235,8 @@ with the cycle, the port and the beat, and stops the run. Every run prints
      - Port 0 has random ready with back-to-back high cycles, port 1 the
        UHBR10 pattern (25%), port 2 UHBR13.5 (33.75%) and port 3 UHBR20 less
        0.1%. Each port's output allocation covers its input slots at its
-       rate. Every word is checked and no stream overflows.
+       rate. Every word is checked and no stream overflows. The random
+       port's ready cycles without a word are counted and printed.
      - O1, O3
      - 12,600
    * - ``+test=sdp``

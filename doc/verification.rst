@@ -197,7 +197,7 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        slip on.
      - L5, lock loss and relock, relock at every frame phase from the
        marker's slot field, gaps in ``up_valid`` during the marker search
-     - 34,700
+     - 37,900
    * - ``+test=resets``
      - Each reset alone under traffic, then an access in the first cycle
        after its release. Before the link reset an upstream frame is made
@@ -282,5 +282,53 @@ Running the bench
 The sign-off command builds the bench with Verilator (``--binary --timing``)
 from the design's files and ``tb/*.sv``, and runs it from the top of the
 checkout once for each run above, with ``+period_ns=1`` added. You can add
-``+seed=N`` to draw other tables, templates and error patterns. The nine
-runs together take about 47 seconds of simulation on RTL.
+``+seed=N`` to draw other tables, templates and error patterns. The ten
+runs together take about 26 seconds of simulation on RTL (25.7 s,
+sign-off's ``rtl_simulation_s``), against the 40 seconds that
+``design.json`` allows.
+
+Mutants that survive
+--------------------
+
+Sign-off's mutation check draws 30 mutants over the whole top and 20 more in
+its control logic. With this bench it catches 28 and 16 of them. The
+survivors are listed below with what was found about each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the bench does not catch it
+   * - 2
+     - ``rs_solver.sv``, the silent flag of the solver of lanes 2 and 3 is
+       never set
+     - A codeword whose syndromes are all zero is never sent to the solver
+       (Specification, RS decoder), so every codeword that the solver
+       decides has the flag clear anyway. No input reaches the change.
+   * - 13
+     - ``reg_bridge.sv``, LINK_DOWN_COUNT counts on past 0xFFFF
+     - The change shows only after 65,535 outages. Each outage and relock
+       takes at least one frame (198 cycles), so a test needs about 13
+       million cycles, some 25 minutes of RTL simulation.
+   * - 103
+     - ``rs_decoder.sv``, lane 2's frame entry takes the marker check in
+       every cycle but the frame end
+     - Not analysed in full. The marker check of a frame changes only at
+       its word 96, two words before the frame end, so the entry seems to
+       end with the same value.
+   * - 104
+     - ``stream_buffer.sv``, almost-full flag of port 2's stream 3 held
+       clear
+     - Shows only when a beat arrives in the cycle after the one that fills
+       the buffer to 128. Port 2's stream 3 fills past full in the workload
+       run, but no two of its beats arrive in successive cycles at that
+       point. A test is still to be written.
+   * - 108, 109
+     - ``mtp_builder.sv``, read of a changed stream up to its boundary, on
+       ports 2 and 3
+     - Not analysed in full. The switch run changes only streams 0 and 1
+       of port 3, so a change on another stream there is not reached (109).
+       Mutant 108 shows only when a changed stream is read in two
+       successive cycles up to its boundary, which no switch in the bench
+       is known to do. Tests are still to be written.

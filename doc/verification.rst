@@ -142,8 +142,10 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        Port 3 is then held until H holds 90 beats, and H shrinks to two
        slots, after which it must still hold more than two. Following the
        firmware rule, H gets 16 output slots, and stream 1 of port 3 is
-       remapped from H to I once its fill is at most 16. No stream
-       overflows. Finally, with the link held down by missing markers, a
+       remapped from H to I once its fill is at most 16. I then grows to 16
+       input slots and moves from stream 1 to streams 3, 2 and 0 of port 3
+       in turn, so that every local stream of that port drains a changed
+       stream with a standing fill to its boundary. No stream overflows. Finally, with the link held down by missing markers, a
        switch is left pending and a link reset clears busy and the pending
        bits and sets link reset seen. Port 1's stream 2 also holds beats of
        a tag with no output slots and is then remapped, which must discard
@@ -155,7 +157,7 @@ with the cycle, the port and the beat, and stops the run. Every run prints
      - L3, L4, L8 and L9, moved and remapped streams, a stopped stream
        that must not block a switch, growth from 1 to 64 slots, shadow
        writes just ahead of SWITCH, remap after a shrink
-     - 22,600
+     - 27,800
    * - ``+test=fec``
      - The reference frames (one and two errors at the ends, in adjacent
        symbols and in parity, three-error patterns with one locator root

@@ -2262,6 +2262,19 @@ module mstb_tb;
     sel_new[3][8] = 3'b000;
     sel_new[3][9] = 3'b101;
     switch_tables(1'b0, "remap stream 1 of port 3 from H to I");
+
+    // Move I through port 3's other streams with 16 input slots, so that each of them drains a changed stream
+    // with a standing fill to its boundary
+    place_tag(9, 14, 0);
+    for (int stream = STREAMS - 1; stream >= 0; stream--) begin
+      if (stream != 1) begin
+        counts = '{0, 0, 0, 0};
+        counts[stream] = 17;
+        set_out(3, counts);
+        sel_new[3][9] = {1'b1, 2'(stream)};
+        switch_tables(1'b0, $sformatf("move I to stream %0d of port 3", stream));
+      end
+    end
     check_no_overflow("switch");
 
     // Link reset while a switch is pending

@@ -285,7 +285,7 @@ The sign-off command builds the bench with Verilator (``--binary --timing``)
 from the design's files and ``tb/*.sv``, and runs it from the top of the
 checkout once for each run above, with ``+period_ns=1`` added. You can add
 ``+seed=N`` to draw other tables, templates and error patterns. The ten
-runs together take about 26 seconds of simulation on RTL (25.7 s,
+runs together take about 28 seconds of simulation on RTL (27.7 s,
 sign-off's ``rtl_simulation_s``), against the 40 seconds that
 ``design.json`` allows.
 
@@ -293,7 +293,7 @@ Mutants that survive
 --------------------
 
 Sign-off's mutation check draws 30 mutants over the whole top and 20 more in
-its control logic. With this bench it catches 28 and 16 of them. The
+its control logic. With this bench it catches 28 and 17 of them. The
 survivors are listed below with what was found about each.
 
 .. list-table::
@@ -326,11 +326,9 @@ survivors are listed below with what was found about each.
        the buffer to 128. Port 2's stream 3 fills past full in the workload
        run, but no two of its beats arrive in successive cycles at that
        point. A test is still to be written.
-   * - 108, 109
-     - ``mtp_builder.sv``, read of a changed stream up to its boundary, on
-       ports 2 and 3
-     - Not analysed in full. The switch run changes only streams 0 and 1
-       of port 3, so a change on another stream there is not reached (109).
-       Mutant 108 shows only when a changed stream is read in two
-       successive cycles up to its boundary, which no switch in the bench
-       is known to do. Tests are still to be written.
+   * - 108
+     - ``mtp_builder.sv``, read of a changed stream up to its boundary on
+       port 2, with the check of a read in the cycle before left out
+     - Not analysed in full. It shows only when a changed stream is read
+       in two successive cycles up to its boundary, which no switch in the
+       bench is known to do. A test is still to be written.

@@ -60,7 +60,13 @@ below.
   local stream changes from tag A to tag B, no beat of A follows the first
   beat of B.
 * An inverted frame must carry a beat from an uncorrectable upstream frame.
-  Every frame that carries a poisoned data beat must be inverted.
+  Every frame that carries a poisoned data beat must be inverted. Where a
+  run lets a poison queue fill (fec, resets and limits runs), an inverted
+  frame may instead carry a beat that stood in the buffer ahead of a
+  poisoned beat of its tag (at most 128 beats ahead), but never only beats
+  that came after the last poisoned one. A queue of four fills whenever
+  more than four poisoned beats of a stream stand in its buffer, which an
+  uncorrectable frame brings about on every port in steady traffic.
 * While the output tables are fixed (sdp run), each beat must lie in an
   output slot of its stream. Each SDP must be whole, with no data beat
   inside it, and in its place in the tag's sequence. A replaced audio SDP
@@ -68,7 +74,10 @@ below.
   400 cycles after the reload is seen to end, the old one is refused.
 * ``dnP_valid`` must be low from the fourth cycle of a link reset on. It may
   never fall without a transfer. With a PHY ready pattern (UHBR20, UHBR13.5,
-  UHBR10) a ready cycle must always find a word.
+  UHBR10), which is never high in two successive cycles, a ready cycle must
+  always find a word. With the random pattern the sink counts the ready
+  cycles without a word, which the specification allows (Specification,
+  Throughput).
 * While a port's ready is held low on purpose until its buffer is full, the
   sink counts the beats missing from the tag's sequence. The stream's
   overflow count must then equal that number exactly.
@@ -133,8 +142,10 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        Port 3 is then held until H holds 90 beats, and H shrinks to two
        slots, after which it must still hold more than two. Following the
        firmware rule, H gets 16 output slots, and stream 1 of port 3 is
-       remapped from H to I once its fill is at most 16. No stream
-       overflows. Finally, with the link held down by missing markers, a
+       remapped from H to I once its fill is at most 16. I then grows to 16
+       input slots and moves from stream 1 to streams 3, 2 and 0 of port 3
+       in turn, so that every local stream of that port drains a changed
+       stream with a standing fill to its boundary. No stream overflows. Finally, with the link held down by missing markers, a
        switch is left pending and a link reset clears busy and the pending
        bits and sets link reset seen. Port 1's stream 2 also holds beats of
        a tag with no output slots and is then remapped, which must discard
@@ -146,7 +157,7 @@ with the cycle, the port and the beat, and stops the run. Every run prints
      - L3, L4, L8 and L9, moved and remapped streams, a stopped stream
        that must not block a switch, growth from 1 to 64 slots, shadow
        writes just ahead of SWITCH, remap after a shrink
-     - 22,600
+     - 27,800
    * - ``+test=fec``
      - The reference frames (one and two errors at the ends, in adjacent
        symbols and in parity, three-error patterns with one locator root
@@ -156,17 +167,17 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        data beat, so that a wrong correction would show. In another the
        error locator that the decoder solves for has a zero coefficient.
        Every beat is checked, FEC_COUNT of each lane must equal the expected
-       counts, and poisoned frames must be inverted at every port. Port 1's
-       ready is held low while an uncorrectable frame and the good beats
-       after it enter its buffer, so that its poison queue refuses beats. The
-       refusals must show in the stream's overflow count and in overflow
-       seen. From then on an inverted frame on port 1 may instead carry a
-       beat that stood in the buffer ahead of a poisoned beat of its tag
-       (at most 128 beats ahead), but never only beats that came after the
-       last poisoned one.
+       counts, and poisoned frames must be inverted at every port. Every
+       uncorrectable frame fills the poison queues in steady traffic, so
+       every port counts overflows and may send spilled frames (see the
+       checks above). Port 1's ready is held low while an uncorrectable frame
+       and the good beats after it enter its buffer. Nothing is read while
+       it is held, so its overflow count must rise by exactly the poisoned
+       beats of its tag in that frame less the four that the queue takes,
+       and overflow seen must be set.
      - L7, RS(198,194) and scrambler against the reference model, poison,
        poison queue overflow
-     - 13,700
+     - 13,900
    * - ``+test=lock``
      - Lane 2 is delayed 16 words under traffic (the link stays up, nothing
        is lost). One missing marker on each lane in turn keeps the link up
@@ -180,21 +191,39 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        come up again at every one of the 16 frame phases, and data must
        resume in the right slots each time. During the slips every lane
        pauses for one word time after the marker, so that a hunting lane
-       finds the marker in a cycle without a word. After the first slip the
-       slipped lane also misses every other marker, so that it misses one
-       while it confirms the one it found.
+       finds the marker in a cycle without a word. On its first slip each
+       lane also misses the markers of the first and the third frame after
+       the slip, so that it misses one while it confirms the one it found.
+       It must then hunt again and lock on two markers after the last
+       missing one, so data may resume only from the sixth frame after the
+       slip on.
      - L5, lock loss and relock, relock at every frame phase from the
        marker's slot field, gaps in ``up_valid`` during the marker search
-     - 34,700
+     - 37,900
    * - ``+test=resets``
-     - A link reset with a write and a link-side read in flight (the read
-       ends with ERROR), ``dnP_valid`` low in reset, accesses in the first
-       cycles after release, every entry of ALLOC, SELECT and OUT_TABLE
-       read back as 0, and counters cleared afterwards. The tables
-       are set again. Then a fabric reset with a write and a read in flight,
-       a link-side read in the first cycle after release (it waits until the
-       crossing leaves reset), link-side tables kept, traffic checked
-       throughout, and a switch afterwards. Last, four times at different
+     - Each reset alone under traffic, then an access in the first cycle
+       after its release. Before the link reset an upstream frame is made
+       uncorrectable, one codeword on another lane gets an error, a link
+       outage is caused and SDP_CTRL and an SDP store word are written, so
+       that every counter and register that the reset clears holds another
+       value. The link reset comes with a write and a link-side read in
+       flight (the read ends with ERROR), and ``dnP_valid`` must be low in
+       reset. A link-side write whose address phase is the first fabric
+       cycle after the release ends with ERROR, because the fabric side
+       still shows the link domain in reset (STATUS bit 0), and the store
+       keeps its word. ID reads right. Every entry of ALLOC, SELECT and
+       OUT_TABLE reads 0, so do SDP_CTRL, LINK_DOWN_COUNT, FEC_COUNT and
+       every STREAM_STATUS and PORT_STATUS, and link reset seen is set. The
+       link comes up and the ports send fill only. A second link reset ends
+       with a link-side read in the first cycle after it, which ends with
+       ERROR. The tables are set again, and new FEC errors are counted. A
+       fabric reset then comes with a write and a read in flight. A
+       link-side read in the first cycle after its release waits until the
+       crossing leaves reset and returns the table entry, and STATUS bits
+       2:0 (link reset seen included) read 0, while ALLOC, FEC_COUNT,
+       LINK_DOWN_COUNT and the traffic are kept. A second fabric reset ends
+       with a link-side write in the first cycle after it, which waits and
+       lands, and a switch follows. Last, four times at different
        phases of the fabric clock, a switch is requested after switch done
        has toggled, and a link reset of three cycles follows at once. Busy
        may read clear only with link reset seen set. Link reset seen is then
@@ -203,22 +232,26 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        LINK_STATUS epoch has changed.
      - L1, L2, L6, the reset rules of :doc:`interface`, switch done against
        a link reset
-     - 21,000
+     - 25,100
    * - ``+test=ready``
      - Port 0 has random ready with back-to-back high cycles, port 1 the
        UHBR10 pattern (25%), port 2 UHBR13.5 (33.75%) and port 3 UHBR20 less
        0.1%. Each port's output allocation covers its input slots at its
-       rate. Every word is checked and no stream overflows.
+       rate. Every word is checked and no stream overflows. The random
+       port's ready cycles without a word are counted and printed.
      - O1, O3
      - 12,600
    * - ``+test=sdp``
      - Back-to-back audio and other SDPs on three ports, with 16 input and
-       17 output slots on port 0 for more than 6 us. The template bank is
-       changed six times under traffic, once with SDP store writes during the
-       reload. SDPs with replacement off pass unchanged, and so do SDPs of a
-       port that turns replacement on before any template is loaded.
+       17 output slots on port 0 for more than 6 us. Port 0 replaces audio
+       SDPs on a second stream too (its last one, 6 input and 7 output
+       slots). Port 0's template bank is changed six times under traffic on
+       its first stream and once on its second, and port 2's with SDP store
+       writes during the reload. SDPs with replacement off pass unchanged,
+       and so do SDPs of a port that turns replacement on before any
+       template is loaded.
      - O2, SDP bank change in mid-SDP, store write against reload
-     - 14,100
+     - 14,600
    * - ``+test=limits``
      - Counters and queues at their limits under traffic. Port 2's stream 1
        is held full, its beats must stay in order and its overflow count
@@ -251,5 +284,51 @@ Running the bench
 The sign-off command builds the bench with Verilator (``--binary --timing``)
 from the design's files and ``tb/*.sv``, and runs it from the top of the
 checkout once for each run above, with ``+period_ns=1`` added. You can add
-``+seed=N`` to draw other tables, templates and error patterns. The nine
-runs together take about 47 seconds of simulation on RTL.
+``+seed=N`` to draw other tables, templates and error patterns. The ten
+runs together take about 28 seconds of simulation on RTL (27.7 s,
+sign-off's ``rtl_simulation_s``), against the 40 seconds that
+``design.json`` allows.
+
+Mutants that survive
+--------------------
+
+Sign-off's mutation check draws 30 mutants over the whole top and 20 more in
+its control logic. With this bench it catches 28 and 17 of them. The
+survivors are listed below with what was found about each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the bench does not catch it
+   * - 2
+     - ``rs_solver.sv``, the silent flag of the solver of lanes 2 and 3 is
+       never set
+     - A codeword whose syndromes are all zero is never sent to the solver
+       (Specification, RS decoder), so every codeword that the solver
+       decides has the flag clear anyway. No input reaches the change.
+   * - 13
+     - ``reg_bridge.sv``, LINK_DOWN_COUNT counts on past 0xFFFF
+     - The change shows only after 65,535 outages. Each outage and relock
+       takes at least one frame (198 cycles), so a test needs about 13
+       million cycles, some 25 minutes of RTL simulation.
+   * - 103
+     - ``rs_decoder.sv``, lane 2's frame entry takes the marker check in
+       every cycle but the frame end
+     - Not analysed in full. The marker check of a frame changes only at
+       its word 96, two words before the frame end, so the entry seems to
+       end with the same value.
+   * - 104
+     - ``stream_buffer.sv``, almost-full flag of port 2's stream 3 held
+       clear
+     - Shows only when a beat arrives in the cycle after the one that fills
+       the buffer to 128. Port 2's stream 3 fills past full in the workload
+       run, but no two of its beats arrive in successive cycles at that
+       point. A test is still to be written.
+   * - 108
+     - ``mtp_builder.sv``, read of a changed stream up to its boundary on
+       port 2, with the check of a read in the cycle before left out
+     - Not analysed in full. It shows only when a changed stream is read
+       in two successive cycles up to its boundary, which no switch in the
+       bench is known to do. A test is still to be written.

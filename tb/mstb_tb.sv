@@ -123,6 +123,7 @@ module mstb_tb;
   ahb_op_t ahb_ops [$];
   int ahb_data_index;
   bit ahb_release_fabric;
+  bit ahb_release_link;
 
   initial begin
     ahb_hsel = 1'b0;
@@ -133,6 +134,7 @@ module mstb_tb;
     ahb_hwdata = '0;
     ahb_data_index = -1;
     ahb_release_fabric = 1'b0;
+    ahb_release_link = 1'b0;
   end
 
   function automatic void ahb_drive(int index);
@@ -164,6 +166,10 @@ module mstb_tb;
       if (ahb_release_fabric) begin
         fabric_rst_n = 1'b1;
         ahb_release_fabric = 1'b0;
+      end
+      if (ahb_release_link) begin
+        link_rst_n = 1'b1;
+        ahb_release_link = 1'b0;
       end
       if (address_index >= 0) begin
         ahb_drive(address_index);
@@ -1148,11 +1154,19 @@ module mstb_tb;
     int plan_offsets [5];
     int plan_classes [5];
     logic [31:0] value;
+    logic [31:0] earlier;
+    longint held_frame;
+    int poisoned;
     int lane;
     int codeword;
 
     load_vectors();
     stream_shift = 0;
+
+    // Every uncorrectable frame can fill a poison queue, on any port
+    for (int p = 0; p < PORTS; p++) begin
+      spill_ok[p] = 1'b1;
+    end
 
     // Slot s carries tag 1 + s / 16 in the reference frames
     for (int s = 0; s < slot_end; s++) begin
@@ -1197,20 +1211,32 @@ module mstb_tb;
     switch_tables(1'b1, "reference tables, then start the reference frames");
     wait_all_ports("fec");
 
-    // Hold port 1 while an uncorrectable frame and good beats after it enter its buffer
+    // Hold port 1 while an uncorrectable frame and good beats after it enter its buffer. Nothing is read while
+    // it is held, so the poison queue takes the frame's first four poisoned beats and refuses the others, each
+    // counted as overflow. Earlier uncorrectable frames have already filled the queue in steady traffic.
     while (gen_frame < fec_base + 9) begin
       wait_cycles(10);
     end
-    $display("[%0d] fec: port 1 holds the poisoned beats of frame %0d", cycle, fec_base + 8);
-    spill_ok[1] = 1'b1;
+    held_frame = fec_base + 8;
+    reg_read(reg_stream_status(1, stream_of(1)), earlier);
+    $display("[%0d] fec: port 1 holds the poisoned beats of frame %0d, stream status before 0x%08h", cycle,
+             held_frame, earlier);
     ready_hold[1] = 1'b1;
     wait_cycles(560);
     ready_hold[1] = 1'b0;
     reg_read(reg_stream_status(1, stream_of(1)), value);
-    $display("[%0d] fec: port 1 stream %0d status 0x%08h", cycle, stream_of(1), value);
-    if (value[15:8] == 0 || value[7:0] > 128) begin
-      fail($sformatf("fec: port 1 stream status 0x%08h, expected refused poisoned beats counted as overflow",
-                     value));
+    poisoned = 0;
+    for (longint index = src_index[2] - 1; index >= 0 && rec_frame[2][index % RING] >= held_frame; index--) begin
+      if (rec_frame[2][index % RING] == held_frame && rec_poison[2][index % RING]) begin
+        poisoned++;
+      end
+    end
+    $display("[%0d] fec: port 1 stream %0d status 0x%08h, %0d poisoned beats of tag 2 in frame %0d", cycle,
+             stream_of(1), value, poisoned, held_frame);
+    if (gen_frame < held_frame + 3 || poisoned <= 4 || value[7:0] == 128 ||
+        value[15:8] != earlier[15:8] + 8'(poisoned - 4)) begin
+      fail($sformatf("fec: port 1 overflow count %0d after the hold, expected %0d plus %0d poisoned beats less four",
+                     value[15:8], earlier[15:8], poisoned));
     end
     reg_expect(reg_port_status(1), 32'h2, 32'h2);
     while (gen_frame < fec_base + 24 + 4) begin
@@ -1219,8 +1245,13 @@ module mstb_tb;
     end
     wait_cycles(2 * DRAIN_CYCLES);
     show_ports("fec");
-    $display("[%0d] fec: poisoned frames at the ports %0d %0d %0d %0d", cycle, poisoned_frames[0],
-             poisoned_frames[1], poisoned_frames[2], poisoned_frames[3]);
+    $display("[%0d] fec: poisoned frames at the ports %0d %0d %0d %0d, spilled only %0d %0d %0d %0d", cycle,
+             poisoned_frames[0], poisoned_frames[1], poisoned_frames[2], poisoned_frames[3], spilled_frames[0],
+             spilled_frames[1], spilled_frames[2], spilled_frames[3]);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(reg_stream_status(p, stream_of(p)), value);
+      $display("[%0d] fec: port %0d stream %0d status 0x%08h", cycle, p, stream_of(p), value);
+    end
     for (int p = 0; p < PORTS; p++) begin
       if (poisoned_frames[p] < 4) begin
         fail($sformatf("fec: port %0d saw %0d poisoned frames for 8 uncorrectable ones", p, poisoned_frames[p]));
@@ -1280,6 +1311,7 @@ module mstb_tb;
     int outages;
     longint delay;
     int phase;
+    int lane;
 
     tags = '{2, 5, 11, 14};
     stream_shift = 3;
@@ -1379,24 +1411,31 @@ module mstb_tb;
         @(posedge link_clk);
       end
       open_gap();
-      slip_request[outages % 4] = 1;
+      lane = outages % 4;
+      slip_request[lane] = 1;
 
-      // On the first outage the slipped lane also misses every other marker, and so one that it is confirming
-      if (outages == 0) begin
-        marker_miss_from[0] = slip_frame + 1;
-        marker_miss_to[0] = slip_frame + 4;
-        marker_miss_every[0] = 2;
+      // On its first slip each lane also misses the markers of the next frame and the one after it. The first
+      // marker that it finds is then followed by a missing one, so it must hunt again, and it can only lock on
+      // two markers after the last missing one.
+      if (outages < 4) begin
+        marker_miss_from[lane] = slip_frame + 1;
+        marker_miss_to[lane] = slip_frame + 4;
+        marker_miss_every[lane] = 2;
       end
       wait_bit(REG_STATUS, 3, 1'b0, 3000, "link down after a bit slip");
       wait_bit(REG_STATUS, 3, 1'b1, 5000, "link up after a bit slip");
       wait_relock("relock after a bit slip", frame);
+      if (outages < 4 && frame < slip_frame + 6) begin
+        fail($sformatf("lock: lane %0d missed the markers of frames %0d and %0d, but data resumed at frame %0d", lane,
+                       slip_frame + 1, slip_frame + 3, frame));
+      end
       downs++;
       outages++;
       delay = frame - slip_frame;
       phase = int'(frame % 16);
       covered[phase] = 1'b1;
-      $display("[%0d] lock: slip on lane %0d, data again from frame %0d (slot %0d)", cycle, (outages - 1) % 4, frame,
-               (start_slot + SLOT_STEP * frame) % MTP_SLOTS);
+      $display("[%0d] lock: slip on lane %0d at frame %0d, data again from frame %0d (slot %0d)", cycle, lane,
+               slip_frame, frame, (start_slot + SLOT_STEP * frame) % MTP_SLOTS);
     end
     pause_word = -1;
     wait_cycles(DRAIN_CYCLES);
@@ -1425,16 +1464,51 @@ module mstb_tb;
     int tags [4];
     logic [31:0] value;
     logic [31:0] store_before;
+    logic [31:0] store_after;
+    logic [31:0] fec_before [4];
+    longint frame;
+    int counted;
 
     tags = '{1, 4, 7, 10};
     stream_shift = 2;
     plan_full_load(tags);
+    for (int p = 0; p < PORTS; p++) begin
+      spill_ok[p] = 1'b1;
+    end
     src_started = 1'b1;
     power_up();
     switch_tables(1'b1, "four streams on every slot");
     wait_all_ports("resets");
 
-    // Link reset with a command and a read in flight
+    // Give the counters and registers that a link reset clears values other than their reset ones
+    $display("[%0d] resets: errors, an outage and replacement enables before the link reset", cycle);
+    poison_frame(gen_frame + 2);
+    plan_correctable(int'(gen_frame + 3 - fec_base), 2, 1, 1);
+    reg_write(reg_sdp_ctrl(2), 32'h5);
+    store_before = $urandom;
+    reg_write(reg_store(0, 200), store_before);
+    wait_cycles(5 * FRAME_CYCLES);
+    open_gap();
+    marker_corrupt = 1'b1;
+    wait_bit(REG_STATUS, 3, 1'b0, 3000, "resets: link down on missing markers");
+    marker_corrupt = 1'b0;
+    wait_relock("resets: data after the outage", frame);
+    reg_expect(REG_LINK_DOWN, 32'hFFFF, 32'd1);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(reg_fec(lane), fec_before[lane]);
+    end
+    counted = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(reg_stream_status(p, stream_of(p)), value);
+      $display("[%0d] resets: port %0d stream %0d status 0x%08h", cycle, p, stream_of(p), value);
+      counted += (value[15:8] != 0) + (value[23:16] != 0);
+    end
+    $display("[%0d] resets: FEC_COUNT 0x%08h 0x%08h", cycle, fec_before[0], fec_before[2]);
+    if (fec_before[0][31:16] == 0 || fec_before[2][15:0] == 0 || counted == 0) begin
+      fail("resets: counters still at zero before the link reset");
+    end
+
+    // Link reset alone under traffic, with a command and a read in flight
     $display("[%0d] resets: link reset with a write and a read in flight", cycle);
     ahb_ops.delete();
     ahb_queue(1'b1, reg_out(1, 5), 32'h6);
@@ -1450,30 +1524,31 @@ module mstb_tb;
     reg_read(reg_port_status(2), value, 1'b1);
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
     wait_cycles(6);
-    #0.37;
-    link_rst_n = 1'b1;
 
-    // Access in the first cycle after the reset ends
-    ahb_ops.delete();
+    // A link-side write whose address phase is the first fabric cycle after the release gets ERROR, since the
+    // fabric side still shows the link domain in reset (STATUS bit 0), and the store keeps its word
+    ahb_release_link = 1'b1;
+    ahb_queue(1'b1, reg_store(0, 200), ~store_before);
     ahb_queue(1'b0, REG_ID, 32'd0);
-    ahb_queue(1'b0, reg_alloc(3), 32'd0);
+    ahb_queue(1'b0, REG_STATUS, 32'd0);
     ahb_run();
-    ahb_expect(0, 1'b0);
-    if (ahb_ops[0].rdata != ID_VALUE) begin
+    ahb_expect(0, 1'b1);
+    ahb_expect(1, 1'b0);
+    ahb_expect(2, 1'b0);
+    if (ahb_ops[1].rdata != ID_VALUE) begin
       fail("ID read right after the link reset");
     end
-    if (!ahb_ops[1].done || (!ahb_ops[1].error && ahb_ops[1].rdata[3:0] != 0)) begin
-      fail("link-side read right after the link reset neither refused nor empty");
-    end
+    $display("[%0d] resets: first accesses after the link reset: write ERROR, ID OKAY, STATUS 0x%08h", cycle,
+             ahb_ops[2].rdata);
     ahb_ops.delete();
     wait_bit(REG_STATUS, 0, 1'b0, 200, "link domain out of reset");
-    reg_expect(reg_alloc(3), 32'hF, 32'd0);
+    reg_expect(reg_store(0, 200), 32'hFFFF_FFFF, store_before);
     check_tables_empty("resets");
     reg_expect(REG_STATUS, 32'h2, 32'h2);
     reg_expect(REG_LINK_DOWN, 32'hFFFF, 32'd0);
     for (int p = 0; p < PORTS; p++) begin
       reg_expect(reg_port_status(p), 32'hF, 32'd0);
-      reg_expect(reg_out(p, 5), 32'h7, 32'd0);
+      reg_expect(reg_sdp_ctrl(p), 32'hFFFF_FFFF, 32'd0);
       for (int s = 0; s < STREAMS; s++) begin
         reg_expect(reg_stream_status(p, s), 32'h00FF_FFFF, 32'd0);
       end
@@ -1483,6 +1558,32 @@ module mstb_tb;
     end
     reg_write(REG_CLEAR, 32'h2);
     reg_expect(REG_STATUS, 32'h2, 32'h0);
+
+    // Both copies of every table are empty: the link comes up and every port sends fill only
+    wait_bit(REG_STATUS, 3, 1'b1, 3000, "resets: link up after the link reset");
+    show_ports("resets: empty tables");
+    wait_cycles(2 * FRAME_CYCLES);
+
+    // A second link reset, with a link-side read in the first fabric cycle after the release; a write follows
+    // once the fabric side shows the link domain out of reset
+    $display("[%0d] resets: link reset with a read in the first cycle after it", cycle);
+    @(posedge fabric_clk);
+    #0.7;
+    link_rst_n = 1'b0;
+    forget_traffic();
+    wait_cycles(4);
+    ahb_ops.delete();
+    ahb_release_link = 1'b1;
+    ahb_queue(1'b0, reg_alloc(3), 32'd0);
+    ahb_queue(1'b0, REG_ID, 32'd0);
+    ahb_run();
+    ahb_expect(0, 1'b1);
+    ahb_expect(1, 1'b0);
+    ahb_ops.delete();
+    wait_bit(REG_STATUS, 0, 1'b0, 200, "link domain out of reset");
+    reg_write(reg_alloc(3), 32'hB);
+    reg_expect(reg_alloc(3), 32'hF, 32'hB);
+    reg_write(reg_alloc(3), 32'h0);
 
     // The link reset emptied every table: set them again
     for (int s = 0; s < slot_end; s++) begin
@@ -1499,8 +1600,21 @@ module mstb_tb;
     switch_tables(1'b1, "tables again after the link reset");
     wait_all_ports("after the link reset");
 
-    // Fabric reset with a command and a read in flight; traffic goes on
+    // Counters that a fabric reset must keep
+    fec_base = -1;
+    poison_frame(gen_frame + 2);
+    plan_correctable(int'(gen_frame + 3 - fec_base), 1, 0, 2);
+    wait_cycles(6 * FRAME_CYCLES);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(reg_fec(lane), fec_before[lane]);
+    end
+    if (fec_before[0][31:16] == 0 || fec_before[1][15:0] == 0) begin
+      fail("resets: FEC_COUNT still at zero before the fabric reset");
+    end
+
+    // Fabric reset alone under traffic, with a command and a read in flight; link reset seen is still set
     $display("[%0d] resets: fabric reset with a write and a read in flight", cycle);
+    reg_expect(REG_STATUS, 32'h2, 32'h2);
     store_before = $urandom;
     reg_write(reg_store(0, 200), store_before);
     ahb_ops.delete();
@@ -1519,7 +1633,7 @@ module mstb_tb;
     ahb_ops.delete();
     repeat (3) @(posedge fabric_clk);
 
-    // Access in the first cycle after the release; the link-side read waits for the crossing to leave reset
+    // A link-side read in the first cycle after the release waits for the crossing to leave reset
     ahb_release_fabric = 1'b1;
     ahb_queue(1'b0, reg_alloc(0), 32'd0);
     ahb_queue(1'b0, REG_ID, 32'd0);
@@ -1539,13 +1653,39 @@ module mstb_tb;
     for (int s = 0; s < slot_end; s++) begin
       reg_expect(reg_alloc(s), 32'hF, 32'(alloc_now[s]));
     end
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_expect(reg_fec(lane), 32'hFFFF_FFFF, fec_before[lane]);
+    end
+    reg_expect(REG_LINK_DOWN, 32'hFFFF, 32'd0);
+
+    // A second fabric reset, with a link-side write in the first cycle after the release: it waits, then lands
+    $display("[%0d] resets: fabric reset with a write in the first cycle after it", cycle);
+    store_after = $urandom;
+    @(posedge fabric_clk);
+    #0.2;
+    fabric_rst_n = 1'b0;
+    repeat (3) @(posedge fabric_clk);
+    ahb_ops.delete();
+    ahb_release_fabric = 1'b1;
+    ahb_queue(1'b1, reg_store(0, 201), store_after);
+    ahb_queue(1'b0, reg_store(0, 201), 32'd0);
+    ahb_queue(1'b0, REG_ID, 32'd0);
+    ahb_run();
+    for (int i = 0; i < 3; i++) begin
+      ahb_expect(i, 1'b0);
+    end
+    if (ahb_ops[1].rdata != store_after || ahb_ops[2].rdata != ID_VALUE) begin
+      fail($sformatf("write and reads after the fabric reset gave 0x%08h and 0x%08h", ahb_ops[1].rdata,
+                     ahb_ops[2].rdata));
+    end
+    ahb_ops.delete();
 
     // A switch still works after the fabric reset
     set_port(0, tags[1], stream_of(0), 17);
     set_port(1, tags[0], stream_of(1), 17);
     switch_tables(1'b0, "swap two ports after the fabric reset");
     wait_all_ports("after the fabric reset");
-    check_no_overflow("resets");
+    show_ports("resets: after the fabric resets");
 
     // Leave switch done toggled, then take short link resets at four phases of the fabric clock
     reg_write(REG_SWITCH, 32'd1);
@@ -1704,6 +1844,8 @@ module mstb_tb;
 
   task automatic run_sdp();
     int streams [PORTS];
+    int second;
+    int counts [4];
     int hits;
 
     for (int s = 0; s < slot_end; s++) begin
@@ -1713,6 +1855,7 @@ module mstb_tb;
     place_tag(2, 10, 0);
     place_tag(3, 12, 0);
     place_tag(4, 8, 0);
+    place_tag(5, 6, 0);
     for (int p = 0; p < PORTS; p++) begin
       streams[p] = (p + 1) % STREAMS;
       for (int s = 0; s < 4; s++) begin
@@ -1724,11 +1867,21 @@ module mstb_tb;
     set_port(1, 2, streams[1], 10);
     set_port(2, 3, streams[2], 13);
     set_port(3, 4, streams[3], 8);
+
+    // Port 0 also replaces the audio SDPs of tag 5 on its last stream
+    second = (streams[0] == STREAMS - 1) ? 0 : STREAMS - 1;
+    counts = '{0, 0, 0, 0};
+    counts[streams[0]] = 17;
+    counts[second] = 7;
+    set_out(0, counts);
+    sel_new[0][5] = {1'b1, 2'(second)};
     for (int s = 0; s < slot_end; s++) begin
       src_table[s] = alloc_new[s];
     end
     sdp_group[1] = 4;
     data_group[1] = 2;
+    sdp_group[5] = 2;
+    data_group[5] = 2;
     sdp_group[2] = 3;
     data_group[2] = 5;
     sdp_group[3] = 2;
@@ -1738,6 +1891,7 @@ module mstb_tb;
 
     // Templates in bank 1 before traffic: replacement on ports 0, 2 and 3
     replace_on[0][streams[0]] = 1'b1;
+    replace_on[0][second] = 1'b1;
     replace_on[1][(streams[1] + 1) % STREAMS] = 1'b1;
     replace_on[2][streams[2]] = 1'b1;
     replace_on[3][streams[3]] = 1'b1;
@@ -1746,6 +1900,11 @@ module mstb_tb;
         flip_bank(p, streams[p], 1'b0);
         template_now[p][streams[p]] = template_next[p][streams[p]];
         template_pending[p][streams[p]] = 1'b0;
+        if (p == 0) begin
+          flip_bank(0, second, 1'b0);
+          template_now[0][second] = template_next[0][second];
+          template_pending[0][second] = 1'b0;
+        end
       end else begin
         reg_write(reg_sdp_ctrl(p), sdp_ctrl_value(p));
       end
@@ -1759,6 +1918,7 @@ module mstb_tb;
     for (int t = 1; t <= 3; t++) begin
       sched_request[t] = 1'b1;
     end
+    sched_request[5] = 1'b1;
     $display("[%0d] sdp: SDPs start", cycle);
 
     // Bank changes under back-to-back audio SDPs. Port 1 enables replacement on its stream, which has no
@@ -1774,6 +1934,9 @@ module mstb_tb;
       flip_bank(0, streams[0], 1'b0);
       if (i % 2 == 1) begin
         flip_bank(2, streams[2], 1'b1);
+      end
+      if (i == 2) begin
+        flip_bank(0, second, 1'b0);
       end
       if (i == 3) begin
         enable_only[1][streams[1]] = 1'b0;
@@ -2099,6 +2262,19 @@ module mstb_tb;
     sel_new[3][8] = 3'b000;
     sel_new[3][9] = 3'b101;
     switch_tables(1'b0, "remap stream 1 of port 3 from H to I");
+
+    // Move I through port 3's other streams with 16 input slots, so that each of them drains a changed stream
+    // with a standing fill to its boundary
+    place_tag(9, 14, 0);
+    for (int stream = STREAMS - 1; stream >= 0; stream--) begin
+      if (stream != 1) begin
+        counts = '{0, 0, 0, 0};
+        counts[stream] = 17;
+        set_out(3, counts);
+        sel_new[3][9] = {1'b1, 2'(stream)};
+        switch_tables(1'b0, $sformatf("move I to stream %0d of port 3", stream));
+      end
+    end
     check_no_overflow("switch");
 
     // Link reset while a switch is pending

@@ -361,11 +361,72 @@ takes the link down, and sets link reset seen. While the link domain is in
 reset, every access to a link-side register gets ERROR, and an access in
 flight ends with ERROR. The downstream ports drive ``dnP_valid`` low.
 
-``fabric_rst_n`` is sampled on ``fabric_clk`` like the other AHB inputs. The
-slave is live in the first cycle after it is released. A fabric reset alone
-clears the fabric registers (link reset seen included) and the switch busy
-flag, and empties both crossing FIFOs; link-side tables and traffic go on.
-Both sides of each crossing FIFO are held in reset while either domain is.
+``fabric_rst_n`` is sampled on ``fabric_clk`` like the other AHB inputs.
+Hold it low for at least four ``fabric_clk`` rising edges. The slave is live
+in the first cycle after it is released. A fabric reset alone clears the
+fabric registers (link reset seen included) and empties both crossing FIFOs.
+Link-side tables, traffic and a table switch that has reached the link side
+go on, and switch busy follows that switch, as given below. Both sides of
+each crossing FIFO are held in reset while either domain is. The link side
+takes the fabric reset on ``link_clk`` edges, through a two-stage
+synchronizer, so a command that it has taken from the FIFO is carried out
+whole: a SWITCH reaches the spine and all four partitions or none of them,
+and a write lands in full or not at all.
+
+Fabric reset during a table switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fabric reset never abandons a switch that has reached the link side. The
+spine and every partition swap to the shadow tables that had landed before
+the SWITCH command, at the same points in the traffic as without the reset.
+While ``fabric_rst_n`` is low the fabric side copies switch busy from the
+link side, so after a reset of at least four edges STATUS bit 2 reads 1
+from the first transfer after the release for as long as that switch runs.
+It clears as after any switch, with bits 8 and 12:9 reading 0 in the same
+read. Until then a SWITCH, and a write to ALLOC, SELECT or OUT_TABLE, gets
+ERROR and changes nothing, as while any switch is busy. A SWITCH that is
+still in the command FIFO when the reset starts is lost with the FIFO, and
+no level swaps for it.
+
+Whether a SWITCH has reached the link side depends on the ``fabric_clk``
+rising edge n at which ``fabric_rst_n`` is first sampled low, counted from
+the edge at which the SWITCH data phase ends (n = 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - First edge with ``fabric_rst_n`` low
+     - Outcome
+   * - n = 0 (low at the end of the data phase)
+     - The SWITCH is lost, even if the transfer ends OKAY.
+   * - n = 1 to 4
+     - Either outcome; which one is free. The epoch (LINK_STATUS bit 5)
+       tells you which once STATUS bit 2 reads 0: it has toggled once if the
+       switch ran and not at all if the SWITCH was lost.
+   * - n = 5 or later
+     - The switch has reached the link side and is completed, whatever was
+       queued ahead of it in the command FIFO.
+
+In every case the following holds after the release:
+
+* A STATUS read that shows bit 2 at 0 shows bits 8 and 12:9 at 0.
+* Either every level swaps for the SWITCH or none does.
+* A SWITCH that you write in the first transfers after the release gets
+  ERROR while switch busy is set, as at any other time, so it gets ERROR
+  while a switch held pending by a down link outlives the reset. Otherwise
+  it is accepted and run as usual, and its busy clears only when its own
+  swaps are done. An accepted SWITCH or link-side write gets wait states
+  until the crossing leaves reset, as given in Register crossing, below.
+* Link reset seen reads 0 until a link reset, since the fabric reset
+  clears it. A link reset during the switch acts as given in Shadow tables
+  and the table switch, below.
+
+A shorter fabric reset (fewer than four edges low) gives no such guarantee:
+busy can then read 0 while a switch runs, and the outcome is free.
+
+The easiest way to hold a switch at the link side across a reset is to
+request it while the link is down, where it stays pending, and to wait until
+STATUS bit 8 reads 1 before you assert ``fabric_rst_n``.
 
 Concurrent requests
 -------------------
@@ -541,14 +602,12 @@ shadow.
      - ``+test=switch``, link reset while a switch is pending;
        ``+test=resets``, ``done_against_reset``; messages model
    * - fabric reset while a switch is pending
-     - The switch goes on at the link side, but busy reads 0. A shadow
-       write is then accepted with OKAY and held until the switch ends, and
-       every access behind it waits as long, without end while the link is
-       down. A new SWITCH is held the same way, and the end of the old
-       switch clears its busy. After a fabric reset, wait four
-       ``fabric_clk`` cycles, then poll STATUS until bits 8 and 12:9 read
-       0 before you write a shadow table or SWITCH.
-     - STATUS bits 2, 8 and 12:9
+     - A switch that has reached the link side is completed, and busy reads
+       1 from the first transfer after the release until it ends, so shadow
+       writes and a new SWITCH get ERROR meanwhile. A SWITCH still in the
+       command FIFO is lost. Resets, Fabric reset during a table switch,
+       gives the timing.
+     - STATUS bits 2, 8 and 12:9, SWITCH
      - none
 
 Configuration and status
@@ -657,7 +716,8 @@ Resets of one domain
      - SDP_CTRL, SDP_STORE
      - none
    * - fabric reset while commands are in the crossing
-     - A posted write lands or is lost, and a read's reply is dropped.
-       Read back what you wrote. Link-side tables and traffic go on.
+     - A posted write lands or is lost, whole, and a read's reply is
+       dropped. Read back what you wrote. Link-side tables and traffic go
+       on.
      - any link-side register
      - ``+test=resets``, SDP store word written across the fabric reset

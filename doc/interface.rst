@@ -608,7 +608,7 @@ shadow.
        command FIFO is lost. Resets, Fabric reset during a table switch,
        gives the timing.
      - STATUS bits 2, 8 and 12:9, SWITCH
-     - none
+     - messages model (:doc:`model_check`); no bench run yet
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,8 +22,8 @@ Messages model
 --------------
 
 ``model/switch_messages.m`` holds the firmware, the fabric side of the
-register block, the command crossing, the link side with the spine, and two
-partitions.
+register block, the command crossing, the link side with the spine, two
+partitions, and the resets of both domains.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +37,10 @@ partitions.
    * - fabric side
      - sets switch busy on SWITCH, answers ERROR to shadow writes and SWITCH
        while busy or while the link domain is in reset, clears busy on the
-       synchronized done toggle
+       synchronized done toggle; keeps a synchronized copy of the link
+       side's switch in progress, which crosses together with the toggle
    * - crossing
-     - two-entry command FIFO in order, emptied by a link reset
+     - two-entry command FIFO in order, emptied by either reset
    * - link side
      - writes ALLOC, forwards SELECT and OUT_TABLE writes, broadcasts the
        SWITCH command, sets the spine pending bit, swaps the allocation at
@@ -48,12 +49,22 @@ partitions.
      - two-entry configuration queue each, pending bit, select swap on the
        epoch change, output table swap later, pending clear
    * - link reset
-     - at any time, at most one a run in one half of the runs and never in
-       the other half; it empties every table, the FIFO and the queues,
-       clears every pending bit and busy, and sets link reset seen
+     - at any time, at most one a run, in a third of the runs; it empties
+       every table, the FIFO and the queues, clears every pending bit and
+       busy, and sets link reset seen
+   * - fabric reset
+     - at any time, at most one a run, in another third of the runs; it
+       empties the FIFO, clears link reset seen, takes busy from the copy of
+       the switch in progress, and restarts the firmware, which then knows
+       only the table values that have landed; it is released only once
+       that copy has crossed, which the four-edge minimum of the reset gives
 
 Each table holds one value. Firmware writes 1 or 2, alternating from one
-attempt to the next, so that a stale write differs from a fresh one.
+attempt to the next, so that a stale write differs from a fresh one. After a
+fabric reset, firmware and the second master write a table only while busy
+is set, where the write must be refused. Without this limit the tables that
+a reset leaves half written multiply the runs after it, and the check takes
+more than its time limit.
 
 The model checks that:
 
@@ -63,13 +74,16 @@ The model checks that:
 * switch done reaches the fabric only after every level has swapped,
 * firmware never reads busy clear with link reset seen clear after a switch
   was lost to a link reset,
-* a level is pending only while busy is set or the link domain is in reset,
+* a level is pending only while busy is set or either domain is in reset,
+  so after a fabric reset too,
+* the spine never swaps for a SWITCH command that no partition has taken,
 * from every state busy can clear again (rumur liveness). The runs without
-  a link reset make sure that no switch waits on a reset to finish.
+  a reset make sure that no switch waits on a reset to finish.
 
-The model leaves out the fabric reset, the status read path and read
-replies, the register addresses, and table contents beyond one value a
-table.
+The model leaves out the status read path and read replies, the register
+addresses, table contents beyond one value a table, a run with both a link
+and a fabric reset, and table writes after a fabric reset other than
+refused ones.
 
 Pipeline model
 --------------
@@ -151,8 +165,10 @@ its own slots while it runs.
 Run figures
 -----------
 
-The figures come from ``make model`` on the project's build host, four
-threads each.
+The figures come from ``make model MODEL_THREADS=2``, two threads each,
+on a host shared with a physical build. With ``BUSY_FROM_LINK`` or
+``WHOLE_COMMANDS`` set to false the messages model fails in under a second
+(1,680 and 573 states).
 
 .. list-table::
    :header-rows: 1
@@ -163,14 +179,14 @@ threads each.
      - Seconds
      - Result
    * - messages
-     - 11,770,848
-     - 39,670,411
-     - 75
+     - 24,057,812
+     - 91,828,475
+     - 230
      - no error
    * - pipeline
      - 1,341,736
      - 5,422,160
-     - 29
+     - 34
      - no error, peak fill 7 beats
 
 The pipeline model gives the same state count with a 7-beat buffer and
@@ -182,9 +198,11 @@ Findings
 --------
 
 Each finding below was a failing trace of the model. The rule that removed
-it is now in the model, and each one is a testbench case. The first three
-come back when you set ``RESET_SEEN_FIRST``, ``COMMAND_BEFORE_SPINE`` or
-``DRAIN_UNSTARTED`` to false in the model.
+it is now in the model. The first three and the last two come back when you
+set ``RESET_SEEN_FIRST``, ``COMMAND_BEFORE_SPINE``, ``DRAIN_UNSTARTED``,
+``BUSY_FROM_LINK`` or ``WHOLE_COMMANDS`` to false in the model. The bench
+case column names the run of the testbench that covers each, or says that
+none does yet.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +250,28 @@ come back when you set ``RESET_SEEN_FIRST``, ``COMMAND_BEFORE_SPINE`` or
        specification holds only under this rule.
      - ``+test=switch``, after H grows to 64 slots: a shrink to two
        slots, a wait until the fill is within 16 slots, then a remap
+   * - Firmware requests a switch and the link side takes the command. A
+       fabric reset clears busy and empties the FIFO, and after its release
+       busy reads 0 while both partitions and the spine are pending. With
+       this invariant left out and the link side holding the next SWITCH at
+       the head of the FIFO, as the RTL does, firmware's next SWITCH is
+       accepted, and the old switch's done toggle clears its busy before
+       the new switch has swapped (in simulation STATUS read 0x19F8).
+     - While the fabric reset lasts, the fabric side takes switch busy from
+       its synchronized copy of the link side's switch in progress, so a
+       switch that outlives the reset keeps busy set and a new SWITCH gets
+       ERROR until its own done toggle clears busy. The reset is held for
+       at least four fabric edges so that the copy has crossed.
+     - none yet
+   * - A fabric reset reaches the link side in the cycle in which it takes
+       a SWITCH command. The spine arms, but the command registers take the
+       reset and no partition gets the command, so the partitions see an
+       epoch change with no switch pending.
+     - The link side takes the fabric reset through a two-flop synchronizer
+       on ``link_clk`` and takes no command in a cycle in which its side of
+       the crossing is in reset, so a command is carried out whole or not
+       at all.
+     - none yet
 
 Decisions
 ---------

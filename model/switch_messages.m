@@ -7,6 +7,7 @@ const
   CONFIG_DEPTH: 2;
   WRITES: 2;
   RESETS: 1;
+  FABRIC_RESETS: 1;
 
   -- The fabric side sees link_rst_n through its own reset synchronizer, which
   -- asserts at once, so it sees a link reset before any link flop that the
@@ -17,6 +18,16 @@ const
   -- Every partition sets its pending bit before the spine sets its own.
   -- Set false to let the epoch change overtake the SWITCH command.
   COMMAND_BEFORE_SPINE: true;
+
+  -- While a fabric reset lasts, the fabric side takes switch busy from its
+  -- copy of the link side's switch in progress. Set false to clear busy
+  -- instead and let a switch outlive the reset unseen.
+  BUSY_FROM_LINK: true;
+
+  -- The link side takes the fabric reset on a link clock edge and takes no
+  -- command at that edge. Set false to let the reset meet the SWITCH
+  -- command's edge, so that the spine arms and no partition gets it.
+  WHOLE_COMMANDS: true;
 
 type
   partition_t: 0..PARTITIONS-1;
@@ -41,6 +52,7 @@ type
   firmware_t: enum { FW_START, FW_WRITE, FW_POLL };
   link_t: enum { LINK_IDLE, LINK_SENT, LINK_WAIT };
   port_t: enum { PORT_IDLE, PORT_DRAIN };
+  run_t: enum { QUIET_RUN, LINK_RESET_RUN, FABRIC_RESET_RUN };
 
   port_state_t: record
     state: port_t;
@@ -64,6 +76,8 @@ var
   -- Fabric side
   busy: boolean;
   reset_seen: boolean;
+  fabric_reset: boolean;
+  running_sync: boolean;
   link_in_reset_seen: boolean;
   done_sync: boolean;
   done_taken: boolean;
@@ -89,6 +103,8 @@ var
   requested: boolean;
   switch_lost: boolean;
   resets_left: 0..RESETS;
+  fabric_resets_left: 0..FABRIC_RESETS;
+  after_fabric_reset: boolean;
 
 function select_table(p: partition_t): table_t;
 begin
@@ -108,6 +124,36 @@ end;
 function all_swapped(): boolean;
 begin
   return forall t: table_t do swapped[t] end;
+end;
+
+function link_running(): boolean;
+begin
+  return link != LINK_IDLE;
+end;
+
+-- The value that a table's shadow holds once the commands already sent to
+-- its partition have landed
+function landing(t: table_t): value_t;
+var
+  v: value_t;
+begin
+  if t = 0 then
+    return alloc_shadow;
+  end;
+  if t = select_table(owner(t)) then
+    v := port[owner(t)].select_shadow;
+  else
+    v := port[owner(t)].output_shadow;
+  end;
+  for i: config_index_t do
+    if i < port[owner(t)].count then
+      if port[owner(t)].queue[i].kind = WRITE_COMMAND
+         & port[owner(t)].queue[i].table = t then
+        v := port[owner(t)].queue[i].value;
+      end;
+    end;
+  end;
+  return v;
 end;
 
 procedure clear_port(p: partition_t);
@@ -180,6 +226,23 @@ begin
   end;
 end;
 
+-- Reset the fabric side: busy, link reset seen and the FIFO clear, and the
+-- firmware starts again, knowing only what has landed
+procedure assert_fabric_reset();
+begin
+  fabric_resets_left := fabric_resets_left - 1;
+  after_fabric_reset := true;
+  fabric_reset := true;
+  busy := false;
+  reset_seen := false;
+  clear_fifo();
+  firmware := FW_START;
+  writes := 0;
+  for t: table_t do
+    intent[t] := landing(t);
+  end;
+end;
+
 -- Accept a link-side write, or refuse it with ERROR
 function shadow_write(t: table_t): boolean;
 var
@@ -194,12 +257,16 @@ begin
   return true;
 end;
 
--- Give each run a budget of link resets, so that a run whose budget is used
--- up must finish its switch without one
-ruleset budget: 0..RESETS do
+-- Give each run a budget of link resets or of fabric resets, so that a run
+-- whose budget is used up must finish its switch without one
+ruleset run: run_t do
 startstate "reset"
 begin
-  resets_left := budget;
+  resets_left := run = LINK_RESET_RUN ? RESETS : 0;
+  fabric_resets_left := run = FABRIC_RESET_RUN ? FABRIC_RESETS : 0;
+  after_fabric_reset := false;
+  fabric_reset := false;
+  running_sync := false;
   firmware := FW_START;
   writes := 0;
   generation := false;
@@ -232,7 +299,7 @@ end;
 -- Firmware
 
 rule "firmware clears link reset seen"
-  firmware = FW_START
+  !fabric_reset & firmware = FW_START
 ==>
 begin
   reset_seen := false;
@@ -243,9 +310,12 @@ begin
   firmware := FW_WRITE;
 end;
 
+-- After a fabric reset, tables are written only while busy, where every
+-- write must be refused, so that the run stays small
 ruleset t: table_t do
   rule "firmware writes a shadow table"
-    firmware = FW_WRITE & writes < WRITES
+    !fabric_reset & firmware = FW_WRITE & writes < WRITES
+    & (after_fabric_reset -> busy)
     & (fifo_count < FIFO_DEPTH | busy | link_in_reset_seen)
   ==>
   begin
@@ -258,7 +328,8 @@ ruleset t: table_t do
 
   -- Model a second master whose write meets the switch
   rule "second master writes a shadow table"
-    firmware = FW_POLL & writes < WRITES
+    !fabric_reset & firmware = FW_POLL & writes < WRITES
+    & (after_fabric_reset -> busy)
     & (fifo_count < FIFO_DEPTH | busy | link_in_reset_seen)
   ==>
   begin
@@ -269,7 +340,7 @@ ruleset t: table_t do
 end;
 
 rule "firmware requests a switch"
-  firmware = FW_WRITE
+  !fabric_reset & firmware = FW_WRITE
   & (fifo_count < FIFO_DEPTH | busy | link_in_reset_seen)
 ==>
 begin
@@ -288,7 +359,7 @@ begin
 end;
 
 rule "firmware reads switch busy clear"
-  firmware = FW_POLL & !busy
+  !fabric_reset & firmware = FW_POLL & !busy
 ==>
 begin
   assert reset_seen | !switch_lost "switch lost to a link reset and taken as done";
@@ -298,11 +369,17 @@ end;
 
 -- Fabric side
 
-rule "done toggle crosses"
-  done_sync != done_toggle
+-- The done toggle and the switch in progress change at the same link edge
+-- and cross through synchronizers of equal depth, so the fabric side sees
+-- them at most one cycle apart. A SWITCH is refused or taken a cycle before
+-- it sets busy, so none can be taken between the two, and they cross here
+-- as one.
+rule "link levels cross"
+  done_sync != done_toggle | running_sync != link_running()
 ==>
 begin
   done_sync := done_toggle;
+  running_sync := link_running();
 end;
 
 rule "fabric takes switch done"
@@ -310,9 +387,16 @@ rule "fabric takes switch done"
 ==>
 begin
   done_taken := done_sync;
-  assert busy "switch done with no switch requested";
-  assert all_swapped() "switch done before every level swapped";
-  busy := false;
+  if !fabric_reset then
+    assert busy "switch done with no switch requested";
+    assert all_swapped() "switch done before every level swapped";
+    busy := false;
+  end;
+
+  -- Forget a switch that no firmware polls, as one that firmware has seen end
+  if fabric_reset | firmware != FW_POLL then
+    undefine expect;
+  end;
 end;
 
 rule "fabric sees link reset"
@@ -324,9 +408,47 @@ end;
 
 rule "fabric sees link reset release"
   link_in_reset_seen & !link_reset & done_sync = done_toggle
+  & running_sync = link_running()
 ==>
 begin
   link_in_reset_seen := false;
+end;
+
+-- Fabric reset
+
+rule "fabric reset asserted"
+  !fabric_reset & fabric_resets_left > 0
+==>
+begin
+  assert_fabric_reset();
+end;
+
+rule "fabric reset meets the SWITCH command's edge"
+  !WHOLE_COMMANDS & !fabric_reset & fabric_resets_left > 0
+  & !link_reset & !link_in_reset_seen & link = LINK_IDLE
+  & fifo_count > 0 & fifo[0].kind = SWITCH_COMMAND
+==>
+begin
+  assert_fabric_reset();
+  link := LINK_SENT;
+end;
+
+-- The reset lasts at least four fabric edges, so a switch that the link side
+-- started before it has crossed, and a done toggle that crossed is taken.
+rule "fabric reset released"
+  fabric_reset & (link_running() -> running_sync)
+  & (done_sync = done_taken | link_in_reset_seen)
+==>
+begin
+  fabric_reset := false;
+  busy := BUSY_FROM_LINK & running_sync & !link_in_reset_seen;
+  if !link_running() then
+    undefine expect;
+    requested := false;
+    for t: table_t do
+      swapped[t] := true;
+    end;
+  end;
 end;
 
 -- Link side
@@ -381,8 +503,10 @@ begin
   end;
 end;
 
+-- A switch runs for at least eight link cycles, two fabric cycles, so the
+-- fabric side's copy of it rises before its end can cross.
 rule "link side toggles switch done"
-  !link_reset & link = LINK_WAIT & !spine_pending
+  !link_reset & link = LINK_WAIT & !spine_pending & running_sync
   & forall p: partition_t do port[p].count = 0 & !port[p].pending end
 ==>
 begin
@@ -490,7 +614,7 @@ end;
 
 invariant "busy while a level is pending"
   (spine_pending | exists p: partition_t do port[p].pending end)
-  -> (busy | link_in_reset_seen | link_reset);
+  -> (busy | link_in_reset_seen | link_reset | fabric_reset);
 
 liveness "switch busy clears"
   !busy;

@@ -107,9 +107,9 @@ set link_reset_bound [expr {$mode eq "shift" ? $link_period / 2 : 1000}]
 set_max_delay $link_reset_bound -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
 
-# HRESETn enters the link domain only through the crossing's reset
-# synchronizer, whose assertion is asynchronous, and in test through its
-# bypass: after its AHB budget it gets one link cycle, as link_rst_n does
+# HRESETn enters the link domain only through the crossing's two-flop
+# synchronizer, and in test through its bypass: after its AHB budget it gets
+# one link cycle, as link_rst_n does
 set_max_delay [expr {1800 + $link_period}] -ignore_clock_latency -from [get_ports fabric_rst_n] \
   -to [get_clocks link_clk]
 

@@ -347,9 +347,9 @@ top. Crossings between ``link_clk`` and ``fabric_clk`` are bounded to 800 ps
 with ``-ignore_clock_latency``, below one link cycle, so that Gray pointer
 steps stay in order, and take no hold check. ``link_rst_n`` at the top is
 bounded to one link cycle the same way. ``fabric_rst_n`` reaches the link
-domain only through the crossing's reset synchronizer (and its test bypass),
-so its paths there get its AHB budget plus one link cycle, 2,800 ps, in place
-of the crossing bound.
+domain only through the crossing's two-flop synchronizer (and its test
+bypass), so its paths there get its AHB budget plus one link cycle,
+2,800 ps, in place of the crossing bound.
 
 In the flow, the top's ``scan_en`` and ``test_mode`` paths are bounded to one
 shift period (10 link cycles) into either clock domain. Both change only

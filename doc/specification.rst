@@ -281,6 +281,15 @@ copy of the done toggle at its reset value until the link domain has left
 reset, so a toggle that a reset puts back is never taken for a completion.
 A SWITCH request while the link domain is in reset gets ERROR.
 
+A fabric reset lets a switch that the link side has started run to its end.
+While ``fabric_rst_n`` is low, switch busy is loaded in every cycle from a
+synchronized copy of the link side's switch in progress, unless the done
+toggle changes in that cycle, so a switch that outlives the reset keeps busy
+set and its own done toggle clears it. The link side takes the fabric reset
+through a two-flop synchronizer and takes no command in a cycle in which its
+side of the crossing is in reset, so a SWITCH reaches the spine and every
+partition or none of them.
+
 Ordering rules that the switch depends on:
 
 * The configuration path to every partition has a fixed latency of at most

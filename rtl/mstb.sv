@@ -87,6 +87,7 @@ module mstb (
   logic [31:0]  response_rdata;
   logic         link_in_reset;
   logic         switch_done_toggle;
+  logic         switch_active;
 
   logic [3:0]   cfg_valid;
   logic         cfg_write;
@@ -266,6 +267,7 @@ module mstb (
     .response_rdata(response_rdata),
     .link_in_reset(link_in_reset),
     .switch_done_toggle(switch_done_toggle),
+    .switch_active(switch_active),
     .link_up(link_up),
     .lane_locked(locked_status),
     .spine_pending(switch_pending),
@@ -295,6 +297,7 @@ module mstb (
     .shadow_tag(shadow_tag),
     .shadow_read_tag(shadow_read_tag),
     .switch_arm(switch_arm),
+    .switch_active(switch_active),
     .switch_pending(switch_pending),
     .epoch(epoch),
     .link_up(link_up),

@@ -28,6 +28,7 @@ module ahb_slave
   input  logic        link_in_reset,
 
   input  logic        switch_done_toggle,
+  input  logic        switch_active,
   input  logic        link_up,
   input  logic [3:0]  lane_locked,
   input  logic        spine_pending,
@@ -70,6 +71,7 @@ module ahb_slave
   logic        done_synced;
   logic        done_last;
   logic        switch_done;
+  logic        switch_active_synced;
   logic        link_up_synced;
   logic [3:0]  lane_locked_synced;
   logic        spine_pending_synced;
@@ -119,6 +121,13 @@ module ahb_slave
   end
 
   assign switch_done = done_synced ^ done_last;
+
+  // Copy the link side's switch in progress
+  sync_2ff u_active_sync (
+    .clk(clk),
+    .d(switch_active),
+    .q(switch_active_synced)
+  );
 
   // Decode the address phase
   assign accept = ahb_hsel && ahb_htrans[1] && ahb_hready;
@@ -170,9 +179,12 @@ module ahb_slave
   assign switch_accepted = command_push && data_switch && !link_in_reset;
   assign switch_busy_next = switch_accepted || (switch_busy && !switch_done && !link_in_reset);
 
+  // Take busy from the link side while the fabric reset lasts, so that a
+  // switch which outlives the reset keeps its busy and refuses a new request.
+  // Its own done toggle clears it, as for any switch.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      switch_busy <= 1'b0;
+      switch_busy <= switch_active_synced && !switch_done && !link_in_reset;
     end else begin
       switch_busy <= switch_busy_next;
     end

@@ -23,6 +23,7 @@ module reg_bridge (
   output logic [3:0]   shadow_tag,
   input  logic [3:0]   shadow_read_tag,
   output logic         switch_arm,
+  output logic         switch_active,
   input  logic         switch_pending,
   input  logic         epoch,
   input  logic         link_up,
@@ -43,6 +44,7 @@ module reg_bridge (
 
   logic        crossing_rst_in_n;
   logic        fabric_side_rst_n;
+  logic        fabric_rst_synced_n;
   logic        link_side_rst_n;
   logic        link_running;
   logic        command_fifo_full;
@@ -66,15 +68,18 @@ module reg_bridge (
   logic [31:0] local_data;
   logic        response_push;
   logic [31:0] response_wdata;
-  logic        switch_active;
   logic [3:0]  switch_age;
   logic [15:0] link_down_count;
   logic [3:0][15:0] corrected_count;
   logic [3:0][15:0] uncorrectable_count;
 
   // Reset both sides of the crossing together
-  // Either reset asserts both sides at once through the asynchronous set of
-  // the synchronizers, so that no side sees the other's pointer jump while live.
+  // The fabric side takes either reset at once. The link side takes the link
+  // reset at once but the fabric reset through a plain two-flop synchronizer,
+  // so that every link-side flop takes it at the same edge. That edge comes
+  // within three link cycles, before the fabric side's pointers, which reset
+  // at the next fabric edge, can cross, so no side sees the other's pointer
+  // jump while live.
   assign crossing_rst_in_n = link_rst_n && fabric_rst_n;
 
   reset_sync u_fabric_side_reset (
@@ -84,12 +89,13 @@ module reg_bridge (
     .rst_out_n(fabric_side_rst_n)
   );
 
-  reset_sync u_link_side_reset (
+  sync_2ff u_fabric_reset_sync (
     .clk(link_clk),
-    .rst_in_n(crossing_rst_in_n),
-    .test_mode(test_mode),
-    .rst_out_n(link_side_rst_n)
+    .d(fabric_rst_n),
+    .q(fabric_rst_synced_n)
   );
+
+  assign link_side_rst_n = link_reset_n && (test_mode ? fabric_rst_n : fabric_rst_synced_n);
 
   // Tell the fabric side that the link domain is in reset
   reset_sync u_link_state_sync (
@@ -150,7 +156,10 @@ module reg_bridge (
   assign head_shadow = head_write && (head_switch || head_address[11:8] == 4'd1 || (head_port && head_address[11:8] == 4'd2));
 
   // Hold table writes and switches until the switch in progress completes
-  assign command_pop = !head_empty && gap_count == 2'd0 && !reply_wait && !(head_shadow && switch_active);
+  // Pop nothing in a cycle in which the crossing is in reset, because the
+  // command registers take the reset and a SWITCH would arm the spine alone.
+  assign command_pop = link_side_rst_n && !head_empty && gap_count == 2'd0 && !reply_wait
+                    && !(head_shadow && switch_active);
 
   // Space commands four cycles apart
   always_ff @(posedge link_clk) begin

@@ -124,9 +124,10 @@ It ends with a line that counts the steps that passed and failed.
   sign-off mode has.
 - A STATUS read in the transfer right after a SWITCH write still shows
   switch busy 0 (Interface, Concurrent requests): software must poll from
-  the second transfer on. A fabric reset during a table switch can clear
-  switch busy while the link side goes on, and a fabric reset reaches the
-  link-side register logic at any link clock phase. No test covers these.
+  the second transfer on. A fabric reset during a table switch now keeps
+  switch busy set until the switch ends, and the link side takes the
+  fabric reset on a link clock edge (Interface, Resets); no bench run
+  covers either yet.
 - The partition's port budgets derived from the routed top (make
   port-budgets) come from run 18's top and must be derived again from the
   next routed top; its sign-off modes now take the tighter of each planned

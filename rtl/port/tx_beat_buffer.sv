@@ -96,6 +96,16 @@ module tx_beat_buffer (
   end
 
   // Check that no beat lands on a full buffer
-  assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid && count == 4'(DEPTH)));
+  // Check only from the first reset on, because the count starts at random
+  // before it. The flag feeds only the assertion, so synthesis drops it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(beat_valid && count == 4'(DEPTH)));
 
 endmodule

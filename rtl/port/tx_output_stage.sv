@@ -54,6 +54,16 @@ module tx_output_stage (
   end
 
   // Check that the skid entry never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && push && !output_free));
+  // Check only from the first reset on, because the skid entry starts at
+  // random before it. The flag feeds only the assertion, so synthesis drops it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(skid_valid && push && !output_free));
 
 endmodule

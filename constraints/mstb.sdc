@@ -117,9 +117,9 @@ if {$mode eq "flow"} {
   set_max_delay 1000 -ignore_clock_latency -from [get_ports link_rst_n] -to [all_registers -async_pins]
 }
 
-# HRESETn enters the link domain only through the crossing's reset
-# synchronizer, whose assertion is asynchronous, and in test through its
-# bypass: after its AHB budget it gets one link cycle, as link_rst_n does
+# HRESETn enters the link domain only through the crossing's two-flop
+# synchronizer, and in test through its bypass: after its AHB budget it gets
+# one link cycle, as link_rst_n does
 set_max_delay [expr {1800 + $link_period}] -ignore_clock_latency -from [get_ports fabric_rst_n] \
   -to [get_clocks link_clk]
 

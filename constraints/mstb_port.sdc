@@ -46,23 +46,26 @@ set_load 2 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival link_clk]
 
-# Read the budgets derived from the routed top (make port-budgets). In the
-# sign-off modes each bus takes the tighter of its planned budget and the
-# derived one, so that the partition covers the top it sits in. The budget
-# script names its own file, or none, in ::port_budget_file
+# Read the budgets derived from the routed top (make port-budgets). Each
+# bus takes the tighter of its planned budget and the derived one, so that
+# the partition covers the top it sits in. The flow takes func's, since it
+# times at the link period: with the planned budgets alone it read +5.5 ps
+# where sign-off read -1.2 ps on dn_ready (runs 21). The budget script
+# names its own file, or none, in ::port_budget_file
 set budget_file constraints/mstb_port_budgets.tcl
 if {[info exists ::port_budget_file]} {
   set budget_file $::port_budget_file
 }
-if {$mode ne "flow" && $budget_file ne ""} {
+if {$budget_file ne ""} {
   source $budget_file
 }
 proc bus_budget {bus side planned} {
   global mode port_budget
-  if {![info exists port_budget($mode,$bus,$side)]} {
+  set budget_mode [expr {$mode eq "flow" ? "func" : $mode}]
+  if {![info exists port_budget($budget_mode,$bus,$side)]} {
     return $planned
   }
-  set derived $port_budget($mode,$bus,$side)
+  set derived $port_budget($budget_mode,$bus,$side)
   return [expr {$side eq "max" ? max($planned, $derived) : min($planned, $derived)}]
 }
 

@@ -48,7 +48,7 @@ $(1)/6_final.gds: $(1)/gds.inputs
 	$$(call flow_run,$(1),6_gds,$(3),env FLOW_HOME=$(FLOW_HOME) $(KLAYOUT) -b -r flow/scripts/gds.py -rd level=$(1) -rd design=$(2))
 endef
 
-$(eval $(call backend_level,$(PORT_DIR),mstb_port,$(PORT_BACKEND),constraints/mstb_port.sdc,,))
+$(eval $(call backend_level,$(PORT_DIR),mstb_port,$(PORT_BACKEND),$(PORT_SDC),,))
 $(eval $(call backend_level,$(TOP_DIR),mstb,$(TOP_BACKEND),constraints/mstb.sdc,$(TOP_BLOCK_INPUTS),$(PORT_DIR)/6_final.gds,))
 
 scan-port: $(PORT_DIR)/5_1_scan.odb
@@ -71,7 +71,7 @@ backend-top: final-top
 $(PORT_DIR)/views.inputs: $(PORT_DIR)/6_final.odb FORCE
 	@flow/scripts/stamp.sh $@ $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.spef $(FLOW_COMMON) \
 	  $(FLOW_SESSION) $(PORT_BACKEND) flow/scripts/abstract.tcl flow/scripts/views.tcl \
-	  constraints/mstb_port.sdc
+	  $(PORT_SDC)
 
 # The abstract script writes the routed block's views when it runs under the back end
 $(PORT_DIR)/mstb_port.lef: $(PORT_DIR)/views.inputs

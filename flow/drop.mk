@@ -11,7 +11,7 @@ drop-port-final: $(PORT_DIR)/reports/drop_port_6_final.rpt
 
 $(PORT_DIR)/drop_final.inputs: $(PORT_DIR)/6_final.odb $(PORT_DROP_GRID) FORCE
 	@flow/scripts/stamp.sh $@ $(PORT_DIR)/6_final.odb $(PORT_DROP_GRID) $(FLOW_COMMON) $(FLOW_SESSION) \
-	  $(PORT_BACKEND) flow/scripts/pdn_drop_port.tcl constraints/mstb_port.sdc
+	  $(PORT_BACKEND) flow/scripts/pdn_drop_port.tcl $(PORT_SDC)
 
 $(PORT_DIR)/reports/drop_port_6_final.rpt: $(PORT_DIR)/drop_final.inputs
 	$(call flow_run,$(PORT_DIR),6_drop,$(PORT_BACKEND),env DROP_TOP_GRID=$(PORT_DROP_GRID) $(OPENROAD_RUN) flow/scripts/pdn_drop_port.tcl)

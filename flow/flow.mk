@@ -17,6 +17,9 @@ PORT_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/port/*.sv))
 TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/spine/*.sv)) $(sort $(wildcard rtl/port/*.sv)) \
   $(wildcard rtl/mstb.sv)
 
+# The partition's constraints source the budgets derived from the top
+PORT_SDC := constraints/mstb_port.sdc constraints/mstb_port_budgets.tcl
+
 # Stamped by every stage: a change to the makefile alone reruns nothing
 FLOW_COMMON := flow/settings/platform.tcl flow/scripts/stamp.sh
 FLOW_SESSION := flow/scripts/session.tcl
@@ -79,21 +82,21 @@ $(PORT_DIR)/1_synth.v: $(PORT_DIR)/synth.inputs
 
 $(PORT_DIR)/floorplan.inputs: $(PORT_DIR)/1_synth.v FORCE
 	@flow/scripts/stamp.sh $@ $< $(FLOW_COMMON) $(FLOW_SESSION) $(PORT_FLOORPLAN) \
-	  flow/scripts/floorplan_port.tcl constraints/mstb_port.sdc
+	  flow/scripts/floorplan_port.tcl $(PORT_SDC)
 
 $(PORT_DIR)/2_floorplan.odb: $(PORT_DIR)/floorplan.inputs
 	$(call flow_run,$(PORT_DIR),2_floorplan,$(PORT_FLOORPLAN),$(OPENROAD_RUN) flow/scripts/floorplan_port.tcl)
 
 $(PORT_DIR)/pdn.inputs: $(PORT_DIR)/2_floorplan.odb FORCE
 	@flow/scripts/stamp.sh $@ $< $(FLOW_COMMON) $(FLOW_SESSION) $(PORT_PDN) \
-	  flow/scripts/pdn_port.tcl constraints/mstb_port.sdc
+	  flow/scripts/pdn_port.tcl $(PORT_SDC)
 
 $(PORT_DIR)/3_pdn.odb: $(PORT_DIR)/pdn.inputs
 	$(call flow_run,$(PORT_DIR),3_pdn,$(PORT_PDN),$(OPENROAD_RUN) flow/scripts/pdn_port.tcl)
 
 $(PORT_DIR)/place.inputs: $(PORT_DIR)/3_pdn.odb FORCE
 	@flow/scripts/stamp.sh $@ $< $(FLOW_COMMON) $(FLOW_SESSION) $(PORT_PLACE) \
-	  flow/scripts/place.tcl constraints/mstb_port.sdc
+	  flow/scripts/place.tcl $(PORT_SDC)
 
 $(PORT_DIR)/4_place.odb: $(PORT_DIR)/place.inputs
 	$(call flow_run,$(PORT_DIR),4_place,$(PORT_PLACE),$(OPENROAD_RUN) flow/scripts/place.tcl)
@@ -104,7 +107,7 @@ $(eval $(call flow_image,$(PORT_DIR),$(PORT_PLACE)))
 # writes the routed partition's beside the level's checkpoints
 $(PORT_DIR)/abstract.inputs: $(PORT_DIR)/4_place.odb FORCE
 	@flow/scripts/stamp.sh $@ $< $(FLOW_COMMON) $(FLOW_SESSION) $(PORT_LEVEL) \
-	  flow/scripts/abstract.tcl constraints/mstb_port.sdc
+	  flow/scripts/abstract.tcl $(PORT_SDC)
 
 $(PORT_DIR)/place_views/mstb_port.lef: $(PORT_DIR)/abstract.inputs
 	$(call flow_run,$(PORT_DIR),4_abstract,$(PORT_LEVEL),$(OPENROAD_RUN) flow/scripts/abstract.tcl)

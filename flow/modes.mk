@@ -21,10 +21,10 @@ endef
 TOP_MODE_SDC := constraints/mstb.sdc constraints/mstb_scan_func.sdc
 TOP_PLACE_VIEWS := $(PORT_DIR)/place_views/mstb_port.lef $(PORT_DIR)/place_views/mstb_port_ss.lib
 
-$(eval $(call mode_report,$(PORT_DIR),4_place,$(PORT_PLACE),constraints/mstb_port.sdc,))
+$(eval $(call mode_report,$(PORT_DIR),4_place,$(PORT_PLACE),$(PORT_SDC),))
 $(eval $(call mode_report,$(TOP_DIR),4_place,$(TOP_PLACE),$(TOP_MODE_SDC),$(TOP_PLACE_VIEWS)))
 $(foreach stage,$(filter-out 4_place,$(MODE_STAGES)), \
-  $(eval $(call mode_report,$(PORT_DIR),$(stage),$(PORT_BACKEND),constraints/mstb_port.sdc,)) \
+  $(eval $(call mode_report,$(PORT_DIR),$(stage),$(PORT_BACKEND),$(PORT_SDC),)) \
   $(eval $(call mode_report,$(TOP_DIR),$(stage),$(TOP_BACKEND),$(TOP_MODE_SDC),$(TOP_BLOCK_INPUTS))))
 
 # Report the checkpoints that a level has; none at all is an error

@@ -52,7 +52,7 @@ $(foreach corner,$(VIEW_CORNERS),$(PORT_VIEWS_DIR)/mstb_port_$(corner).spef): $(
 # Partition constraints of each mode
 $(VIEWS_DIR)/mstb_port.sdc.inputs: $(PORT_DIR)/6_final.odb FORCE
 	@flow/scripts/stamp.sh $@ $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.spef $(FLOW_COMMON) \
-	  $(FLOW_SESSION) $(PORT_BACKEND) flow/scripts/handoff.tcl constraints/mstb_port.sdc
+	  $(FLOW_SESSION) $(PORT_BACKEND) flow/scripts/handoff.tcl $(PORT_SDC)
 
 $(foreach mode,$(VIEW_MODES),$(PORT_VIEWS_DIR)/mstb_port_$(mode).sdc): \
   $(PORT_VIEWS_DIR)/mstb_port_%.sdc: $(VIEWS_DIR)/mstb_port.sdc.inputs

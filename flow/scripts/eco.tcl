@@ -92,8 +92,11 @@ proc count_violations {round} {
   set caps [sta::max_capacitance_violation_count]
   puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $setup $hold $slews $caps]
   set left [expr {$hold < 0 || $slews > 0 || $caps > 0}]
+  # The first round always runs: sign-off's extraction read a partition's
+  # setup 6.7 ps and a slew 45 ps worse than the flow's (runs 21), and the
+  # repair's margins take such paths
   if {$round == 1} {
-    set left [expr {$left || $setup < 0}]
+    return 1
   }
   return $left
 }
@@ -206,7 +209,11 @@ proc eco_round {round} {
     if {[info exists ::hold_setup_margin]} {
       set hold_args [list -setup_margin $::hold_setup_margin]
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_args -verbose
+    set margin $hold_margin
+    if {[info exists ::eco_hold_margin]} {
+      set margin $::eco_hold_margin
+    }
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent {*}$hold_args -verbose
   }
 
   # Legalize only new and resized cells
@@ -253,6 +260,17 @@ proc eco_round {round} {
       dict set touched [$net getName] $net
     }
   }
+  # The last of several attempts reroutes every signal net from its guides:
+  # on the top of runs 21 each fresh attempt stopped on another untouched
+  # pin, one of them after two router iterations
+  if {$::eco_attempt > 1 && $::eco_attempt == $::eco_route_attempts} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+    puts "eco: last attempt, every signal net rerouted"
+  }
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -260,6 +278,10 @@ proc eco_round {round} {
     }
   }
   puts "eco: round $round, [dict size $touched] nets to reroute"
+  if {[dict size $touched] == 0} {
+    set ::eco_unchanged 1
+    return 1
+  }
   global_route -end_incremental -congestion_report_file $out/reports/5_4_congestion.rpt
   filler_placement $fill_cells
   global_connect
@@ -343,16 +365,22 @@ proc eco_stopped {reason} {
 # only moves them (and once crashed the setup repair)
 define_process_corner -ext_model_index 0 X
 set finished 1
+set eco_unchanged 0
 for {set round 1} {$round <= 3 && [count_violations $round]} {incr round} {
   if {![eco_round $round]} {
     set finished 0
     break
   }
+  if {$eco_unchanged} {
+    break
+  }
 }
-if {$finished && $round == 1} {
-  puts "eco: nothing to repair"
-  file copy -force $out/5_3_route.spef $out/5_4_eco.spef
-  write_db $out/5_4_eco.odb
+if {$finished && ($round == 1 || $eco_unchanged)} {
+  puts "eco: nothing to repair in round $round"
+  if {$round == 1} {
+    file copy -force $out/5_3_route.odb $out/5_4_eco.odb
+    file copy -force $out/5_3_route.spef $out/5_4_eco.spef
+  }
 }
 if {$finished} {
   report_stage 5_4_eco

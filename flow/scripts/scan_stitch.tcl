@@ -130,6 +130,7 @@ foreach clock [dict keys $domains] {
 # Keep each synchronizer's first stage right ahead of its second, so that
 # no chain ends on a first stage and the first stage feeds nothing else
 set units {}
+set paired {}
 dict for {clock flops} $domains {
   set second_stages {}
   set pairs {}
@@ -162,6 +163,48 @@ dict for {clock flops} $domains {
   }
   dict set units $clock [lsort -integer -index 0 [lsort -real -index 1 $domain_units]]
   puts "scan_stitch: [dict size $pairs] synchronizers kept in order on $clock"
+  foreach name [concat [dict keys $pairs] [dict keys $second_stages]] {
+    dict set paired $name 1
+  }
+}
+
+# Each domain's main clock net: the one that clocks most of its flops
+set main_clock_nets {}
+dict for {clock flops} $domains {
+  set counts {}
+  foreach flop $flops {
+    dict incr counts [[[$flop findITerm CLK] getNet] getName]
+  }
+  set main [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+  dict set main_clock_nets $clock $main
+  puts "scan_stitch: $clock main clock net $main, [dict get $counts $main] of [llength $flops] flops"
+}
+
+# End a chain on a flop of the main clock net. The chain ends are port
+# registers, and a flop behind a clock gate runs late: on the partition of
+# runs 21 the last flop of a chain, on a gated staging clock, stood 52 ps
+# after the mean clock arrival at SS against the 50 ps port skew limit.
+# Swap an end with the nearest flop inward that is on the main net and in
+# no synchronizer pair
+proc end_on_main_clock {members main_net} {
+  global paired
+  foreach end [list 0 [expr {[llength $members] - 1}]] {
+    set flop [lindex $members $end]
+    if {[[[$flop findITerm CLK] getNet] getName] eq $main_net || [dict exists $paired [$flop getName]]} {
+      continue
+    }
+    set step [expr {$end == 0 ? 1 : -1}]
+    for {set index [expr {$end + $step}]} {$index >= 0 && $index < [llength $members]} {incr index $step} {
+      set other [lindex $members $index]
+      if {[[[$other findITerm CLK] getNet] getName] eq $main_net && ![dict exists $paired [$other getName]]} {
+        lset members $end $other
+        lset members $index $flop
+        puts "scan_stitch: chain end [$flop getName] swapped with [$other getName], [expr {abs($index - $end)}] places inward"
+        break
+      }
+    }
+  }
+  return $members
 }
 
 # Cut each domain's snake into chains of equal length
@@ -202,7 +245,7 @@ foreach clock $chain_clocks {
     if {[distance $entry [centre $last]] < [distance $entry [centre $first]]} {
       set segment [lreverse $segment]
     }
-    set members [concat {*}$segment]
+    set members [end_on_main_clock [concat {*}$segment] [dict get $main_clock_nets $clock]]
     lappend chains [list $port $clock $members]
   }
 }

@@ -67,12 +67,14 @@ set block_clock_skew {}
 set route_end_iteration 10
 
 # ECO: move each register clock pin over 70 ps at SS (about 59 ps at TT on
-# the routed block) to the nearest leaf of its tree, and repair no timing.
-# The routed block meets sign-off's setup and hold, and a repair round that
-# chased the flow's 15 ps hold margin with 469 buffers left 227 router
-# violations
+# the routed block) to the nearest leaf of its tree, then repair slew and
+# setup. Sign-off of runs 21 read two slew pins over at SS and -1.2 ps on
+# dn_ready, which the ECO left because it repaired no timing. Hold repair
+# keeps 3 ps, not the flow's 15: a round that chased 15 ps put in 469
+# buffers and left 227 router violations (runs 19), and sign-off read
+# +3.1 ps of hold at FF on the unrepaired block
 set clock_sink_slew 70
-set eco_timing_repair 0
+set eco_hold_margin 3
 
 # On this block the ECO's incremental route stopped twice on DRT-1231 at the
 # same spare flop's scan input, and each retry in the same session spread to

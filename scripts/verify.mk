@@ -54,7 +54,7 @@ scan-shift-top:
 	  --chains $(VERIFY_TOP_CHAINS) --port-chains $(VERIFY_PORT_CHAINS)
 
 # Flat timing, one session for each mode and corner
-flat-timing:
+flat-timing: $(VERIFY_MACRO_LIBS)
 	@mkdir -p $(VERIFY_BUILD)/flat_timing
 	@status=0; \
 	for mode in func shift; do \
@@ -79,7 +79,7 @@ flat-timing:
 	exit $$status
 
 # Flat timing must fail on a tightened port budget
-flat-timing-test:
+flat-timing-test: $(VERIFY_MACRO_LIBS)
 	@mkdir -p $(VERIFY_BUILD)/flat_timing
 	FLAT_TOP_NETLIST=$(VERIFY_TOP_NETLIST) FLAT_PORT_NETLIST=$(VERIFY_PORT_NETLIST) FLAT_TOP_SPEF=$(VERIFY_TOP_SPEF) \
 	  FLAT_PORT_SPEF=$(VERIFY_PORT_SPEF) FLAT_MACRO_LIBS="$(VERIFY_MACRO_LIBS)" \
@@ -98,7 +98,7 @@ bus-plan-test:
 
 # Scan data reach only scan inputs that scan_en selects, which the func
 # mode's setup exception on scan ports rests on
-scan-paths:
+scan-paths: $(VERIFY_MACRO_LIBS)
 	SCAN_PATHS_TOP=mstb_port SCAN_PATHS_NETLIST=$(VERIFY_PORT_NETLIST) SCAN_PATHS_LIBS="$(VERIFY_MACRO_LIBS)" \
 	  timeout $(VERIFY_TIME_LIMIT) sta -no_splash -exit scripts/scan_paths.tcl 2>&1 | grep '^scan_paths:'; \
 	  test $${PIPESTATUS[0]} -eq 0

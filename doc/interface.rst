@@ -609,7 +609,8 @@ shadow.
        command FIFO is lost. Resets, Fabric reset during a table switch,
        gives the timing.
      - STATUS bits 2, 8 and 12:9, SWITCH
-     - messages model (:doc:`model_check`); no bench run yet
+     - ``+test=resets``, a switch pending on a down link, and a reset at
+       n = 0 and at n = 5; messages model (:doc:`model_check`)
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~

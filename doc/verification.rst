@@ -223,7 +223,29 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        2:0 (link reset seen included) read 0, while ALLOC, FEC_COUNT,
        LINK_DOWN_COUNT and the traffic are kept. A second fabric reset ends
        with a link-side write in the first cycle after it, which waits and
-       lands, and a switch follows. Last, four times at different
+       lands, and a switch follows.
+
+       Three table switches then meet a fabric reset of four edges, and
+       each is set up to move the tags of all four ports. The first is
+       requested while
+       missing markers hold the link down, and the reset starts once STATUS
+       bit 8 reads 1. The first transfer after the release must read switch
+       busy and spine switch pending set, and a SWITCH and writes to ALLOC,
+       SELECT and OUT_TABLE in the transfers after it must end with ERROR
+       and leave the shadow tables unchanged. Once the link is up, busy
+       must clear in a read that shows bits 8 and 12:9 at 0, by which time
+       the epoch has toggled and no partition is pending, and every port
+       must then deliver only its new tag. A SWITCH written next must be
+       accepted, read busy in the second transfer after it, and clear busy
+       only after its own epoch change. The second SWITCH follows the
+       shadow writes of ports 0 and 2, and the reset is first sampled low at
+       the edge that ends its data phase (n = 0). Busy and the pending bits
+       must then read 0 from the first transfer after the release, the
+       epoch must not change and the ports keep their tags. The third has
+       the shadow writes of ports 1 and 3 queued ahead of it in the same
+       burst and the reset first sampled low at edge 5. It must complete on
+       every level, with each moved tag continuing on its new port with the
+       next beat. Last, four times at different
        phases of the fabric clock, a switch is requested after switch done
        has toggled, and a link reset of three cycles follows at once. Busy
        may read clear only with link reset seen set. Link reset seen is then
@@ -231,8 +253,8 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        Busy must stay set until the spine has swapped, that is until the
        LINK_STATUS epoch has changed.
      - L1, L2, L6, the reset rules of :doc:`interface`, switch done against
-       a link reset
-     - 25,100
+       a link reset, a fabric reset during a table switch
+     - 31,200
    * - ``+test=ready``
      - Port 0 has random ready with back-to-back high cycles, port 1 the
        UHBR10 pattern (25%), port 2 UHBR13.5 (33.75%) and port 3 UHBR20 less

@@ -634,8 +634,6 @@ module mstb_tb;
     logic [31:0] value;
     bit epoch;
     bit alloc_changed;
-    int moved_from [TAGS];
-    int moved_to [TAGS];
     int old_tag;
     int new_tag;
     longint limit;
@@ -649,49 +647,14 @@ module mstb_tb;
     alloc_changed = 1'b0;
     for (int s = 0; s < slot_end; s++) begin
       if (alloc_new[s] != alloc_now[s]) begin
-        ahb_queue(1'b1, reg_alloc(s), 32'(alloc_new[s]));
         alloc_changed = 1'b1;
       end
     end
     for (int p = 0; p < PORTS; p++) begin
-      for (int t = 0; t < TAGS; t++) begin
-        if (sel_new[p][t] != sel_now[p][t] && !(timed && p == 0)) begin
-          ahb_queue(1'b1, reg_select(p, t), 32'(sel_new[p][t]));
-        end
-      end
-      for (int s = 0; s < slot_end; s++) begin
-        if (out_new[p][s] != out_now[p][s]) begin
-          ahb_queue(1'b1, reg_out(p, s), 32'(out_new[p][s]));
-        end
-      end
+      queue_shadow(p, p != 0 || !timed);
     end
     run_writes();
-
-    // Set the sinks to accept the old and the new tables
-    open_views();
-    for (int t = 0; t < TAGS; t++) begin
-      moved_from[t] = tag_port(1'b0, t);
-      moved_to[t] = tag_port(1'b1, t);
-      for (int p = 0; p < PORTS; p++) begin
-        tag_ok[p][t] = sel_now[p][t][2] || sel_new[p][t][2];
-        add_delivered[p][t] = 1'b0;
-        remove_skipped[p][t] = 1'b0;
-        if (sel_new[p][t][2] && !sel_now[p][t][2]) begin
-          expect_index[p][t] = -1;
-          first_at_mtp[p][t] = slot_count(1'b0, t) == 0 && slot_count(1'b1, t) > 0;
-        end
-      end
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      for (int s = 0; s < 4; s++) begin
-        old_tag = stream_tag_in(1'b0, p, s);
-        new_tag = stream_tag_in(1'b1, p, s);
-        order_on[p][s] = old_tag != 0 && new_tag != 0 && old_tag != new_tag && !sel_new[p][old_tag][2];
-        order_old[p][s] = 4'(old_tag);
-        order_new[p][s] = 4'(new_tag);
-        order_seen_new[p][s] = 1'b0;
-      end
-    end
+    accept_both_tables();
 
     // Let the source send changed slots in a form that is right either way
     if (!first && alloc_changed) begin
@@ -776,10 +739,72 @@ module mstb_tb;
       end
     end
 
-    // Check moved tags for continuity, then take the new tables
+    take_new_tables(label, 1'b1);
+    $display("[%0d] switch: %s done", cycle, label);
+  endtask
+
+  // Queue the writes of one port's shadow entries that differ from the active ones, ALLOC with port 0's
+  function automatic void queue_shadow(int port, bit with_select);
+    if (port == 0) begin
+      for (int s = 0; s < slot_end; s++) begin
+        if (alloc_new[s] != alloc_now[s]) begin
+          ahb_queue(1'b1, reg_alloc(s), 32'(alloc_new[s]));
+        end
+      end
+    end
+    for (int t = 0; t < TAGS; t++) begin
+      if (sel_new[port][t] != sel_now[port][t] && with_select) begin
+        ahb_queue(1'b1, reg_select(port, t), 32'(sel_new[port][t]));
+      end
+    end
+    for (int s = 0; s < slot_end; s++) begin
+      if (out_new[port][s] != out_now[port][s]) begin
+        ahb_queue(1'b1, reg_out(port, s), 32'(out_new[port][s]));
+      end
+    end
+  endfunction
+
+  // Ports of each tag before and after a switch
+  int moved_from [TAGS];
+  int moved_to [TAGS];
+
+  // Set the sinks to accept the old and the new tables
+  function automatic void accept_both_tables();
+    int old_tag;
+    int new_tag;
+
+    open_views();
+    for (int t = 0; t < TAGS; t++) begin
+      moved_from[t] = tag_port(1'b0, t);
+      moved_to[t] = tag_port(1'b1, t);
+      for (int p = 0; p < PORTS; p++) begin
+        tag_ok[p][t] = sel_now[p][t][2] || sel_new[p][t][2];
+        add_delivered[p][t] = 1'b0;
+        remove_skipped[p][t] = 1'b0;
+        if (sel_new[p][t][2] && !sel_now[p][t][2]) begin
+          expect_index[p][t] = -1;
+          first_at_mtp[p][t] = slot_count(1'b0, t) == 0 && slot_count(1'b1, t) > 0;
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        old_tag = stream_tag_in(1'b0, p, s);
+        new_tag = stream_tag_in(1'b1, p, s);
+        order_on[p][s] = old_tag != 0 && new_tag != 0 && old_tag != new_tag && !sel_new[p][old_tag][2];
+        order_old[p][s] = 4'(old_tag);
+        order_new[p][s] = 4'(new_tag);
+        order_seen_new[p][s] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Check moved tags for continuity, then take the new tables. A link outage during the switch leaves a gap that
+  // the continuity check cannot tell from a lost beat, so it is left out then.
+  function automatic void take_new_tables(string label, bit continuous);
     for (int t = 1; t < TAGS; t++) begin
       if (moved_from[t] >= 0 && moved_to[t] >= 0 && moved_from[t] != moved_to[t]) begin
-        if (segment_first[moved_to[t]][t] != segment_last[moved_from[t]][t] + 1) begin
+        if (continuous && segment_first[moved_to[t]][t] != segment_last[moved_from[t]][t] + 1) begin
           fail($sformatf("%s: tag %0d ends at beat %0d on port %0d but starts at beat %0d on port %0d", label, t,
                          segment_last[moved_from[t]][t], moved_from[t], segment_first[moved_to[t]][t], moved_to[t]));
         end
@@ -803,8 +828,7 @@ module mstb_tb;
       alloc_now[s] = alloc_new[s];
     end
     open_views();
-    $display("[%0d] switch: %s done", cycle, label);
-  endtask
+  endfunction
 
   // Wait for the fabric edge from which a batch of transfers ending in SWITCH arms the spine as close before an
   // MTP start as the fabric clock allows, so that the epoch change follows the SWITCH command most closely.
@@ -1687,12 +1711,224 @@ module mstb_tb;
     wait_all_ports("after the fabric reset");
     show_ports("resets: after the fabric resets");
 
+    // Table switches across a fabric reset: held pending by a down link, lost in the command FIFO, and completed
+    reset_pending_switch(tags);
+    set_port(0, tags[1], stream_of(0), 17);
+    set_port(1, tags[0], stream_of(1), 17);
+    set_port(2, tags[2], stream_of(2), 17);
+    set_port(3, tags[3], stream_of(3), 17);
+    reset_after_switch(0);
+    reset_after_switch(5);
+
     // Leave switch done toggled, then take short link resets at four phases of the fabric clock
     reg_write(REG_SWITCH, 32'd1);
     wait_bit(REG_STATUS, 2, 1'b0, 20000, "resets: switch busy");
     for (int i = 0; i < 4; i++) begin
       done_against_reset(0.6 + 1.1 * i);
     end
+  endtask
+
+  // Assert fabric_rst_n so that fabric edge n is the first to sample it low, n counted from the edge that ends
+  // the data phase of queued transfer index (n = 0), while the queue runs. It stays low for four edges, and the
+  // caller's next batch of transfers releases it.
+  task automatic fabric_reset_at(input int index, input int edge_number);
+    fork
+      ahb_run();
+      begin
+        do begin
+          @(posedge fabric_clk);
+        end while (ahb_data_index != index);
+        if (edge_number > 0) begin
+          while (!ahb_ops[index].done) begin
+            @(posedge fabric_clk);
+          end
+          repeat (edge_number - 1) @(posedge fabric_clk);
+        end
+        #0.2;
+        fabric_rst_n = 1'b0;
+        if (edge_number == 0) begin
+          @(negedge fabric_clk);
+          if (!ahb_hreadyout) begin
+            fail("resets: the SWITCH data phase has wait states, so the fabric reset does not meet its end");
+          end
+        end
+      end
+    join
+    repeat (3) @(posedge fabric_clk);
+    ahb_release_fabric = 1'b1;
+  endtask
+
+  // Poll switch busy until it clears. Every STATUS read with busy clear must show the pending bits clear, and by
+  // then the spine's epoch has toggled if the switch ran, and no partition is left pending.
+  task automatic wait_switch_end(input bit epoch, input bit ran, input string what);
+    logic [31:0] value;
+    longint limit;
+
+    limit = cycle + 20000;
+    do begin
+      reg_read(REG_STATUS, value);
+      if (!value[2] && value[12:8] != 0) begin
+        fail($sformatf("%s: STATUS 0x%08h, switch busy clear while a level is still pending", what, value));
+      end
+      if (cycle > limit) begin
+        fail($sformatf("%s: switch busy still set after 20000 cycles", what));
+      end
+    end while (value[2]);
+    reg_read(REG_LINK_STATUS, value);
+    if (value[5] != (epoch ^ ran)) begin
+      fail($sformatf("%s: LINK_STATUS 0x%08h once switch busy reads 0, the epoch %s", what, value,
+                     ran ? "has not toggled" : "has toggled for a lost SWITCH"));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(reg_port_status(p), 32'h1, 32'h0);
+    end
+  endtask
+
+  // Request a switch while the link is down, take a fabric reset once the spine shows it pending, and check that
+  // switch busy holds from the first transfer after the release until every level has swapped
+  task automatic reset_pending_switch(input int tags [4]);
+    logic [31:0] value;
+    bit epoch;
+    string label;
+
+    label = "resets: switch pending across a fabric reset";
+    $display("[%0d] %s", cycle, label);
+    set_port(0, tags[0], stream_of(0), 17);
+    set_port(1, tags[1], stream_of(1), 17);
+    set_port(2, tags[3], stream_of(2), 17);
+    set_port(3, tags[2], stream_of(3), 17);
+    ahb_ops.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      queue_shadow(p, 1'b1);
+    end
+    run_writes();
+    accept_both_tables();
+
+    // Hold the link down so that the switch waits at the link side
+    open_gap();
+    marker_corrupt = 1'b1;
+    wait_bit(REG_STATUS, 3, 1'b0, 3000, "resets: link down on missing markers");
+    reg_read(REG_LINK_STATUS, value);
+    epoch = value[5];
+    reg_write(REG_SWITCH, 32'd1);
+    wait_bit(REG_STATUS, 8, 1'b1, 500, "resets: spine switch pending");
+
+    // Fabric reset of four edges; the transfers right after it find busy set and have requests refused
+    @(posedge fabric_clk);
+    #0.2;
+    fabric_rst_n = 1'b0;
+    repeat (3) @(posedge fabric_clk);
+    ahb_release_fabric = 1'b1;
+    ahb_ops.delete();
+    ahb_queue(1'b0, REG_STATUS, 32'd0);
+    ahb_queue(1'b1, REG_SWITCH, 32'd1);
+    ahb_queue(1'b1, reg_alloc(7), 32'(alloc_new[7] ^ 4'h5));
+    ahb_queue(1'b1, reg_select(1, 12), 32'(sel_new[1][12] ^ 3'b100));
+    ahb_queue(1'b1, reg_out(2, 40), 32'(out_new[2][40] ^ 3'b100));
+    ahb_queue(1'b1, reg_alloc(9), 32'(alloc_new[9] ^ 4'h3));
+    ahb_queue(1'b0, REG_STATUS, 32'd0);
+    ahb_run();
+    $display("[%0d] %s: first STATUS after the release 0x%08h", cycle, label, ahb_ops[0].rdata);
+    ahb_expect(0, 1'b0);
+    if ((ahb_ops[0].rdata & 32'h10F) != 32'h104) begin
+      fail($sformatf("%s: STATUS 0x%08h in the first transfer after the release, expected busy and spine pending set, link down and bits 1:0 clear",
+                     label, ahb_ops[0].rdata));
+    end
+    for (int i = 1; i < 6; i++) begin
+      ahb_expect(i, 1'b1);
+    end
+    ahb_expect(6, 1'b0);
+    if (!ahb_ops[6].rdata[2]) begin
+      fail($sformatf("%s: STATUS 0x%08h after the refused requests, expected busy set", label, ahb_ops[6].rdata));
+    end
+    ahb_ops.delete();
+
+    // The switch goes on while the link stays down, and completes on every level once it is up
+    wait_cycles(2 * FRAME_CYCLES);
+    reg_expect(REG_STATUS, 32'h10C, 32'h104);
+    marker_corrupt = 1'b0;
+    wait_switch_end(epoch, 1'b1, label);
+    check_refused_entries();
+    wait_all_ports(label);
+    wait_cycles(DRAIN_CYCLES);
+    gap_ok = 1'b0;
+    take_new_tables(label, 1'b0);
+    wait_all_ports(label);
+    show_ports(label);
+
+    // A new SWITCH is accepted, and busy clears only once its own swaps are done
+    reg_read(REG_LINK_STATUS, value);
+    epoch = value[5];
+    ahb_ops.delete();
+    ahb_queue(1'b1, REG_SWITCH, 32'd1);
+    ahb_queue(1'b0, REG_STATUS, 32'd0);
+    ahb_queue(1'b0, REG_STATUS, 32'd0);
+    ahb_run();
+    for (int i = 0; i < 3; i++) begin
+      ahb_expect(i, 1'b0);
+    end
+    if (!ahb_ops[2].rdata[2]) begin
+      fail($sformatf("%s: STATUS 0x%08h in the second transfer after the next SWITCH, expected busy set", label,
+                     ahb_ops[2].rdata));
+    end
+    ahb_ops.delete();
+    wait_switch_end(epoch, 1'b1, "resets: switch after the one across a fabric reset");
+  endtask
+
+  // Take a fabric reset at edge n after a SWITCH under traffic: at n = 0 the SWITCH is lost and nothing swaps;
+  // from n = 5 on it is completed on every level, with the shadow writes queued ahead of it. Ports 0 and 2 have
+  // their shadow entries written beforehand, ports 1 and 3 in the burst that ends with SWITCH.
+  task automatic reset_after_switch(input int edge_number);
+    logic [31:0] value;
+    bit epoch;
+    bit ran;
+    string label;
+
+    ran = edge_number >= 5;
+    label = $sformatf("resets: fabric reset at edge %0d after SWITCH", edge_number);
+    $display("[%0d] %s", cycle, label);
+    ahb_ops.delete();
+    queue_shadow(0, 1'b1);
+    queue_shadow(2, 1'b1);
+    run_writes();
+    if (ran) begin
+      accept_both_tables();
+    end
+    reg_read(REG_LINK_STATUS, value);
+    epoch = value[5];
+    ahb_ops.delete();
+    if (ran) begin
+      queue_shadow(1, 1'b1);
+      queue_shadow(3, 1'b1);
+    end
+    ahb_queue(1'b1, REG_SWITCH, 32'd1);
+    fabric_reset_at(ahb_ops.size() - 1, edge_number);
+    ahb_ops.delete();
+
+    // STATUS in the first transfer after the release; then the switch ends, or never began
+    ahb_queue(1'b0, REG_STATUS, 32'd0);
+    ahb_queue(1'b0, REG_LINK_STATUS, 32'd0);
+    ahb_run();
+    ahb_expect(0, 1'b0);
+    ahb_expect(1, 1'b0);
+    value = ahb_ops[0].rdata;
+    $display("[%0d] %s: first STATUS after the release 0x%08h, LINK_STATUS 0x%08h", cycle, label, value,
+             ahb_ops[1].rdata);
+    if (value[1:0] != 0 || (!ran && (value[2] || value[12:8] != 0)) || (!value[2] && value[12:8] != 0) ||
+        (!value[2] && ahb_ops[1].rdata[5] != (epoch ^ ran))) begin
+      fail($sformatf("%s: STATUS 0x%08h and LINK_STATUS 0x%08h in the first transfers after the release", label,
+                     value, ahb_ops[1].rdata));
+    end
+    ahb_ops.delete();
+    wait_switch_end(epoch, ran, label);
+    wait_cycles(DRAIN_CYCLES);
+    if (ran) begin
+      take_new_tables(label, 1'b1);
+    end else begin
+      reg_expect(REG_LINK_STATUS, 32'h20, 32'(epoch) << 5);
+    end
+    wait_all_ports(label);
+    show_ports(label);
   endtask
 
   // A link reset puts switch done back to its reset value, which must never read as a completion. Request a

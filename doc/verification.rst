@@ -145,9 +145,13 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        remapped from H to I once its fill is at most 16. I then grows to 16
        input slots and moves from stream 1 to streams 3, 2 and 0 of port 3
        in turn, so that every local stream of that port drains a changed
-       stream with a standing fill to its boundary. No stream overflows. Finally, with the link held down by missing markers, a
-       switch is left pending and a link reset clears busy and the pending
-       bits and sets link reset seen. Port 1's stream 2 also holds beats of
+       stream with a standing fill to its boundary. I then moves to stream 3
+       of port 2, whose PHY is now always ready, and on to its streams 2, 1
+       and 0, each time on one block of 24 adjacent output slots, so that
+       the changed stream is read in successive cycles up to its boundary.
+       No stream overflows. Finally, with the link held down by missing
+       markers, a switch is left pending and a link reset clears busy and
+       the pending bits and sets link reset seen. Port 1's stream 2 also holds beats of
        a tag with no output slots and is then remapped, which must discard
        those beats at the swap, and every tag may appear only in its
        stream's slots of the old or the new table. After each later switch,
@@ -156,8 +160,9 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        reply at that reset ends with ERROR.
      - L3, L4, L8 and L9, moved and remapped streams, a stopped stream
        that must not block a switch, growth from 1 to 64 slots, shadow
-       writes just ahead of SWITCH, remap after a shrink
-     - 27,800
+       writes just ahead of SWITCH, remap after a shrink, a changed stream
+       read in successive cycles up to its boundary
+     - 32,900
    * - ``+test=fec``
      - The reference frames (one and two errors at the ends, in adjacent
        symbols and in parity, three-error patterns with one locator root
@@ -275,18 +280,20 @@ with the cycle, the port and the beat, and stops the run. Every run prints
      - O2, SDP bank change in mid-SDP, store write against reload
      - 14,600
    * - ``+test=limits``
-     - Counters and queues at their limits under traffic. Port 2's stream 1
-       is held full, its beats must stay in order and its overflow count
-       must saturate at 255. Port 3 is held while an uncorrectable frame
+     - Counters and queues at their limits under traffic. Streams 1 and 3
+       of port 2 are held full with 24 input slots for 8 output slots each,
+       so that beats often arrive in successive cycles at a full buffer.
+       Their beats must stay in order and their overflow counts must
+       saturate at 255. Port 3 is held while an uncorrectable frame
        arrives, so that its poison queue of four fills, and its overflow
        count must equal the poisoned beats less four. An output frame whose
        only poisoned beat is its first one must be inverted on every lane
        (set up on port 1). Port 0's stream 1 runs dry more than 128 times,
        and each port's underflow count must equal the slots that carried
        fill right after a slot that carried a beat.
-     - overflow and underflow counts, poison queue full, poison of a frame's
-       first beat
-     - 21,700
+     - overflow and underflow counts, beats in successive cycles at a full
+       buffer, poison queue full, poison of a frame's first beat
+     - 21,500
    * - ``+test=ahb``
      - ID, sizes other than a word, unaligned and unmapped addresses,
        read-back of every RW register kind, ignored writes to read-only

@@ -2513,6 +2513,22 @@ module mstb_tb;
     end
     check_no_overflow("switch");
 
+    // Move I on to port 2 and through its streams, each time on one block of 24 adjacent output slots under a PHY
+    // that is always ready, so that the changed stream is read in successive cycles up to its boundary
+    ready_mode[2] = READY_ALWAYS;
+    counts = '{0, 0, 0, 0};
+    set_out(3, counts);
+    sel_new[3][9] = 3'b000;
+    for (int stream = STREAMS - 1; stream >= 0; stream--) begin
+      for (int slot = 0; slot < slot_end; slot++) begin
+        out_new[2][slot] = slot < 24 ? {1'b1, 2'(stream)} : 3'b000;
+      end
+      sel_new[2][9] = {1'b1, 2'(stream)};
+      switch_tables(1'b0, $sformatf("move I to stream %0d of port 2 on adjacent slots", stream));
+    end
+    check_no_overflow("switch");
+    ready_mode[2] = READY_UHBR20;
+
     // Link reset while a switch is pending
     $display("[%0d] switch: link reset while a switch is pending", cycle);
     marker_corrupt = 1'b1;
@@ -2604,10 +2620,11 @@ module mstb_tb;
   endfunction
 
   // Check each counter against what the ports showed before it was read and shortly after: the underflows of
-  // every stream with output slots, and the overflows of stream 1 of port 2, which loses beats at a full buffer
+  // every stream with output slots, and the overflows of streams 1 and 3 of port 2, which lose beats at a full
+  // buffer
   task automatic check_counts(input string what);
     longint seen_under [PORTS][4];
-    longint seen_over;
+    longint seen_over [2];
     logic [31:0] status [PORTS][4];
     bit used [PORTS][4];
 
@@ -2617,7 +2634,8 @@ module mstb_tb;
         seen_under[p][s] = underflows_seen[p][s];
       end
     end
-    seen_over = overflow_lost[2];
+    seen_over[0] = tag_lost[4];
+    seen_over[1] = tag_lost[6];
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < STREAMS; s++) begin
         if (used[p][s]) begin
@@ -2637,12 +2655,14 @@ module mstb_tb;
         end
       end
     end
-    if (status[2][1][15:8] < saturated(seen_over)) begin
-      fail($sformatf("%s: port 2 stream 1 overflow count %0d, the port lost %0d beats before the read", what,
-                     status[2][1][15:8], seen_over));
+    for (int i = 0; i < 2; i++) begin
+      if (status[2][2 * i + 1][15:8] < saturated(seen_over[i])) begin
+        fail($sformatf("%s: port 2 stream %0d overflow count %0d, the port lost %0d beats before the read", what,
+                       2 * i + 1, status[2][2 * i + 1][15:8], seen_over[i]));
+      end
     end
-    $display("[%0d] %s: underflows %0d %0d on port 0, overflows %0d on port 2, as the ports showed", cycle, what,
-             status[0][1][23:16], status[0][2][23:16], status[2][1][15:8]);
+    $display("[%0d] %s: underflows %0d %0d on port 0, overflows %0d %0d on port 2, as the ports showed", cycle,
+             what, status[0][1][23:16], status[0][2][23:16], status[2][1][15:8], status[2][3][15:8]);
   endtask
 
   // Number of times that an input slot occurs in an upstream frame
@@ -2755,8 +2775,8 @@ module mstb_tb;
 
     // Tags 1 and 2 take one input slot each, and streams 1 and 2 of port 0 one output slot each under a PHY that is
     // always ready, so that they run dry in most MTPs. Tag 3 on stream 3 of port 1 likewise at the UHBR20 pace,
-    // which keeps it steady. Tag 4 has 24 input slots for 8 output slots of stream 1 of port 2, which stays full.
-    // Tag 5 has 8 slots in and out on stream 0 of port 3.
+    // which keeps it steady. Tags 4 and 6 have 24 input slots each for 8 output slots of streams 1 and 3 of port 2,
+    // which stay full. Tag 5 has 8 slots in and out on stream 0 of port 3.
     for (int s = 0; s < slot_end; s++) begin
       alloc_new[s] = 0;
       for (int p = 0; p < PORTS; p++) begin
@@ -2768,17 +2788,20 @@ module mstb_tb;
     place_tag(3, 1, 0);
     place_tag(4, 24, 0);
     place_tag(5, 8, 0);
+    place_tag(6, 24, 0);
     out_new[0][0] = 3'b101;
     out_new[0][32] = 3'b110;
     out_new[1][0] = 3'b111;
     for (int i = 0; i < 8; i++) begin
       out_new[2][8 * i + 3] = 3'b101;
+      out_new[2][8 * i + 7] = 3'b111;
       out_new[3][8 * i + 5] = 3'b100;
     end
     sel_new[0][1] = 3'b101;
     sel_new[0][2] = 3'b110;
     sel_new[1][3] = 3'b111;
     sel_new[2][4] = 3'b101;
+    sel_new[2][6] = 3'b111;
     sel_new[3][5] = 3'b100;
     for (int s = 0; s < slot_end; s++) begin
       src_table[s] = alloc_new[s];
@@ -2794,16 +2817,17 @@ module mstb_tb;
     switch_tables(1'b1, "limits: five streams");
     wait_all_ports("limits");
 
-    // Stream 1 of port 2 overflows until its counter saturates
+    // Streams 1 and 3 of port 2 overflow until their counters saturate
     limit = cycle + 10000;
-    while (overflow_lost[2] < 300) begin
+    while (tag_lost[4] < 300 || tag_lost[6] < 300) begin
       if (cycle > limit) begin
-        fail($sformatf("limits: port 2 lost only %0d beats", overflow_lost[2]));
+        fail($sformatf("limits: port 2 lost only %0d and %0d beats", tag_lost[4], tag_lost[6]));
       end
       wait_cycles(200);
     end
     check_counts("limits: port 2 past full");
     reg_expect(reg_stream_status(2, 1), 32'h0000_FF00, 32'h0000_FF00);
+    reg_expect(reg_stream_status(2, 3), 32'h0000_FF00, 32'h0000_FF00);
     reg_expect(reg_port_status(2), 32'h2, 32'h2);
 
     // Hold port 3 while an uncorrectable frame enters stream 0: the poison queue takes four of its beats and counts

@@ -112,6 +112,7 @@ package mstb_tb_state;
   bit spill_ok [PORTS];
   bit spill_seen [PORTS];
   longint overflow_lost [PORTS];
+  longint tag_lost [TAGS];
   longint bubbles [PORTS];
   int poisoned_frames [PORTS];
   int spilled_frames [PORTS];
@@ -249,6 +250,7 @@ package mstb_tb_state;
       sink_frames[p] = 0;
       sdp_done[p] = 0;
       for (int t = 0; t < TAGS; t++) begin
+        tag_lost[t] = 0;
         tag_ok[p][t] = 1'b0;
         expect_index[p][t] = -1;
         segment_first[p][t] = -1;
@@ -405,6 +407,7 @@ package mstb_tb_state;
     end else if (index > expect_index[port][tag]) begin
       if (overflow_ok[port]) begin
         overflow_lost[port] += index - expect_index[port][tag];
+        tag_lost[tag] += index - expect_index[port][tag];
       end else if (gap_ok) begin
         gap_seen[port] = 1'b1;
         if (rec_frame[tag][r] < relock_frame) begin

@@ -314,15 +314,16 @@ The sign-off command builds the bench with Verilator (``--binary --timing``)
 from the design's files and ``tb/*.sv``, and runs it from the top of the
 checkout once for each run above, with ``+period_ns=1`` added. You can add
 ``+seed=N`` to draw other tables, templates and error patterns. The ten
-runs together take about 28 seconds of simulation on RTL (27.7 s,
-sign-off's ``rtl_simulation_s``), against the 40 seconds that
-``design.json`` allows.
+runs together take about 28 seconds of simulation on RTL (27.6 s,
+sign-off's ``rtl_simulation_s``, and 30.1 s in an earlier run of the same
+bench on a loaded machine), against the 40 seconds that ``design.json``
+allows.
 
 Mutants that survive
 --------------------
 
 Sign-off's mutation check draws 30 mutants over the whole top and 20 more in
-its control logic. With this bench it catches 28 and 17 of them. The
+its control logic. With this bench it catches 28 and 19 of them. The
 survivors are listed below with what was found about each.
 
 .. list-table::
@@ -348,16 +349,3 @@ survivors are listed below with what was found about each.
      - Not analysed in full. The marker check of a frame changes only at
        its word 96, two words before the frame end, so the entry seems to
        end with the same value.
-   * - 104
-     - ``stream_buffer.sv``, almost-full flag of port 2's stream 3 held
-       clear
-     - Shows only when a beat arrives in the cycle after the one that fills
-       the buffer to 128. Port 2's stream 3 fills past full in the workload
-       run, but no two of its beats arrive in successive cycles at that
-       point. A test is still to be written.
-   * - 108
-     - ``mtp_builder.sv``, read of a changed stream up to its boundary on
-       port 2, with the check of a read in the cycle before left out
-     - Not analysed in full. It shows only when a changed stream is read
-       in two successive cycles up to its boundary, which no switch in the
-       bench is known to do. A test is still to be written.

@@ -46,7 +46,7 @@ otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
 | SLVT share | at most 32% of cells per level | 0.2% on each level, final databases | runs 16, 18 |
 | cells | about 24,000 a partition, 18,000 spine | 43,768 and 53,084 at synthesis; 49,519 and 56,051 in the final databases (the top's count holds its own cells only) | runs 16, 18 |
 | coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% | runs 16, 18 |
-| mutants, top | 26 of 30 and 14 of 20 caught | 28 and 17 (two of the five survivors cannot be reached, Verification, Mutants that survive) | commit f872afc |
+| mutants, top | 26 of 30 and 14 of 20 caught | 28 and 19 (two of the three survivors cannot be reached, Verification, Mutants that survive) | commit 7da272d |
 | mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor changes no output) | commit 2aa0ed4 |
 | DRC, LVS | no error class beyond a stock block's | both levels: DRC pass (partition 40 windows, top 203 of 1,014), LVS pass (metal traced to pins, no device extraction in the kit) | runs 16, 18 |
 | gate simulation | the bench on the final netlists | 20 of 20 on each level | runs 16, 18 |
@@ -124,21 +124,23 @@ It ends with a line that counts the steps that passed and failed.
   sign-off mode has.
 - A STATUS read in the transfer right after a SWITCH write still shows
   switch busy 0 (Interface, Concurrent requests): software must poll from
-  the second transfer on. A fabric reset during a table switch now keeps
-  switch busy set until the switch ends, and the link side takes the
-  fabric reset on a link clock edge (Interface, Resets); no bench run
-  covers either yet.
+  the second transfer on, and no bench run checks that first read. A
+  fabric reset during a table switch now keeps switch busy set until the
+  switch ends, and the link side takes the fabric reset on a link clock
+  edge (Interface, Resets). The resets run checks a switch held pending by
+  a down link across the reset, and a reset at edge 0 and at edge 5 after
+  SWITCH, but not the free outcome of edges 1 to 4.
 - The partition's port budgets derived from the routed top (make
   port-budgets) come from run 18's top and must be derived again from the
   next routed top; its sign-off modes now take the tighter of each planned
   and derived budget, which has not yet been signed off.
-- Five mutants survive at the top (the mutation check passes its count).
+- Three mutants survive at the top (the mutation check passes its count).
   The solver's silent flag and the saturation of LINK_DOWN_COUNT cannot be
-  reached by a bench within its time budget; the other three need better
-  tests (Verification, Mutants that survive).
-- The bench's ten runs take 27.7 s of RTL simulation (sign-off's
+  reached by a bench within its time budget; the lane decoder's frame entry
+  still needs a better test (Verification, Mutants that survive).
+- The bench's ten runs take 27.6 s of RTL simulation (sign-off's
   `rtl_simulation_s`, within the 40 s aim); the bench check with its build
-  took 353 s on the shared, loaded machine. CI took 52 minutes against its
+  took 602 s on the shared, loaded machine. CI took 52 minutes against its
   20-minute aim.
 - A top ECO needs about 28 GB and the partition's detailed route about
   21 GB, so the two cannot run side by side on a 48 GB machine.

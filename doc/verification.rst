@@ -145,9 +145,13 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        remapped from H to I once its fill is at most 16. I then grows to 16
        input slots and moves from stream 1 to streams 3, 2 and 0 of port 3
        in turn, so that every local stream of that port drains a changed
-       stream with a standing fill to its boundary. No stream overflows. Finally, with the link held down by missing markers, a
-       switch is left pending and a link reset clears busy and the pending
-       bits and sets link reset seen. Port 1's stream 2 also holds beats of
+       stream with a standing fill to its boundary. I then moves to stream 3
+       of port 2, whose PHY is now always ready, and on to its streams 2, 1
+       and 0, each time on one block of 24 adjacent output slots, so that
+       the changed stream is read in successive cycles up to its boundary.
+       No stream overflows. Finally, with the link held down by missing
+       markers, a switch is left pending and a link reset clears busy and
+       the pending bits and sets link reset seen. Port 1's stream 2 also holds beats of
        a tag with no output slots and is then remapped, which must discard
        those beats at the swap, and every tag may appear only in its
        stream's slots of the old or the new table. After each later switch,
@@ -156,8 +160,9 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        reply at that reset ends with ERROR.
      - L3, L4, L8 and L9, moved and remapped streams, a stopped stream
        that must not block a switch, growth from 1 to 64 slots, shadow
-       writes just ahead of SWITCH, remap after a shrink
-     - 27,800
+       writes just ahead of SWITCH, remap after a shrink, a changed stream
+       read in successive cycles up to its boundary
+     - 32,900
    * - ``+test=fec``
      - The reference frames (one and two errors at the ends, in adjacent
        symbols and in parity, three-error patterns with one locator root
@@ -223,7 +228,29 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        2:0 (link reset seen included) read 0, while ALLOC, FEC_COUNT,
        LINK_DOWN_COUNT and the traffic are kept. A second fabric reset ends
        with a link-side write in the first cycle after it, which waits and
-       lands, and a switch follows. Last, four times at different
+       lands, and a switch follows.
+
+       Three table switches then meet a fabric reset of four edges, and
+       each is set up to move the tags of all four ports. The first is
+       requested while
+       missing markers hold the link down, and the reset starts once STATUS
+       bit 8 reads 1. The first transfer after the release must read switch
+       busy and spine switch pending set, and a SWITCH and writes to ALLOC,
+       SELECT and OUT_TABLE in the transfers after it must end with ERROR
+       and leave the shadow tables unchanged. Once the link is up, busy
+       must clear in a read that shows bits 8 and 12:9 at 0, by which time
+       the epoch has toggled and no partition is pending, and every port
+       must then deliver only its new tag. A SWITCH written next must be
+       accepted, read busy in the second transfer after it, and clear busy
+       only after its own epoch change. The second SWITCH follows the
+       shadow writes of ports 0 and 2, and the reset is first sampled low at
+       the edge that ends its data phase (n = 0). Busy and the pending bits
+       must then read 0 from the first transfer after the release, the
+       epoch must not change and the ports keep their tags. The third has
+       the shadow writes of ports 1 and 3 queued ahead of it in the same
+       burst and the reset first sampled low at edge 5. It must complete on
+       every level, with each moved tag continuing on its new port with the
+       next beat. Last, four times at different
        phases of the fabric clock, a switch is requested after switch done
        has toggled, and a link reset of three cycles follows at once. Busy
        may read clear only with link reset seen set. Link reset seen is then
@@ -231,8 +258,8 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        Busy must stay set until the spine has swapped, that is until the
        LINK_STATUS epoch has changed.
      - L1, L2, L6, the reset rules of :doc:`interface`, switch done against
-       a link reset
-     - 25,100
+       a link reset, a fabric reset during a table switch
+     - 31,200
    * - ``+test=ready``
      - Port 0 has random ready with back-to-back high cycles, port 1 the
        UHBR10 pattern (25%), port 2 UHBR13.5 (33.75%) and port 3 UHBR20 less
@@ -253,18 +280,20 @@ with the cycle, the port and the beat, and stops the run. Every run prints
      - O2, SDP bank change in mid-SDP, store write against reload
      - 14,600
    * - ``+test=limits``
-     - Counters and queues at their limits under traffic. Port 2's stream 1
-       is held full, its beats must stay in order and its overflow count
-       must saturate at 255. Port 3 is held while an uncorrectable frame
+     - Counters and queues at their limits under traffic. Streams 1 and 3
+       of port 2 are held full with 24 input slots for 8 output slots each,
+       so that beats often arrive in successive cycles at a full buffer.
+       Their beats must stay in order and their overflow counts must
+       saturate at 255. Port 3 is held while an uncorrectable frame
        arrives, so that its poison queue of four fills, and its overflow
        count must equal the poisoned beats less four. An output frame whose
        only poisoned beat is its first one must be inverted on every lane
        (set up on port 1). Port 0's stream 1 runs dry more than 128 times,
        and each port's underflow count must equal the slots that carried
        fill right after a slot that carried a beat.
-     - overflow and underflow counts, poison queue full, poison of a frame's
-       first beat
-     - 21,700
+     - overflow and underflow counts, beats in successive cycles at a full
+       buffer, poison queue full, poison of a frame's first beat
+     - 21,500
    * - ``+test=ahb``
      - ID, sizes other than a word, unaligned and unmapped addresses,
        read-back of every RW register kind, ignored writes to read-only
@@ -285,15 +314,16 @@ The sign-off command builds the bench with Verilator (``--binary --timing``)
 from the design's files and ``tb/*.sv``, and runs it from the top of the
 checkout once for each run above, with ``+period_ns=1`` added. You can add
 ``+seed=N`` to draw other tables, templates and error patterns. The ten
-runs together take about 28 seconds of simulation on RTL (27.7 s,
-sign-off's ``rtl_simulation_s``), against the 40 seconds that
-``design.json`` allows.
+runs together take about 28 seconds of simulation on RTL (27.6 s,
+sign-off's ``rtl_simulation_s``, and 30.1 s in an earlier run of the same
+bench on a loaded machine), against the 40 seconds that ``design.json``
+allows.
 
 Mutants that survive
 --------------------
 
 Sign-off's mutation check draws 30 mutants over the whole top and 20 more in
-its control logic. With this bench it catches 28 and 17 of them. The
+its control logic. With this bench it catches 28 and 19 of them. The
 survivors are listed below with what was found about each.
 
 .. list-table::
@@ -319,16 +349,3 @@ survivors are listed below with what was found about each.
      - Not analysed in full. The marker check of a frame changes only at
        its word 96, two words before the frame end, so the entry seems to
        end with the same value.
-   * - 104
-     - ``stream_buffer.sv``, almost-full flag of port 2's stream 3 held
-       clear
-     - Shows only when a beat arrives in the cycle after the one that fills
-       the buffer to 128. Port 2's stream 3 fills past full in the workload
-       run, but no two of its beats arrive in successive cycles at that
-       point. A test is still to be written.
-   * - 108
-     - ``mtp_builder.sv``, read of a changed stream up to its boundary on
-       port 2, with the check of a read in the cycle before left out
-     - Not analysed in full. It shows only when a changed stream is read
-       in two successive cycles up to its boundary, which no switch in the
-       bench is known to do. A test is still to be written.

@@ -360,6 +360,10 @@ table (both copies), clears all counters, pointers and switch pending bits,
 takes the link down, and sets link reset seen. While the link domain is in
 reset, every access to a link-side register gets ERROR, and an access in
 flight ends with ERROR. The downstream ports drive ``dnP_valid`` low.
+The fabric side learns of the release through its own two-stage
+synchronizer: STATUS bit 0 clears on the second ``fabric_clk`` rising edge
+after ``link_rst_n`` rises, and until then link-side accesses still get
+ERROR.
 
 ``fabric_rst_n`` is sampled on ``fabric_clk`` like the other AHB inputs.
 Hold it low for at least four ``fabric_clk`` rising edges. The slave is live

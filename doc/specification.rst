@@ -389,6 +389,74 @@ the middle of the east edge, all on M4. The eight stream buffers stand in
 back-to-back pairs along the north and south edges, pins facing 12 um
 channels, and the SDP store in the middle band.
 
+Sizes and margins
+-----------------
+
+The plan counted 24,000 cells a partition and 18,000 in the spine, about
+114,000 in all. Synthesis gave far more: in a partition the four lane
+transmitters take 24,300 cells and the MTP builder 6,800, and in the spine
+the two lane receiver pairs take 42,700. The outlines above were sized from
+synthesis. The table gives the sizes of the full
+build at commit 80a61b5 (run 21), from its sign-off reports. The top's
+counts hold its own cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Cells at synthesis
+     - Cells routed
+     - Standard cell area
+     - Utilization
+     - Outline
+   * - ``mstb_port``
+     - 24,000
+     - 43,759
+     - 51,378
+     - 6,902 um2
+     - 55.0%
+     - 95.04 x 190.08 um
+   * - ``mstb``
+     - 18,000
+     - 53,354
+     - 55,958
+     - 7,887 um2
+     - 85.7%
+     - 254.016 x 380.16 um
+
+With four partitions the design holds about 261,000 cells and 40 SRAM
+macros. The top's utilization counts the macros and the partitions, and
+its cells fill 35% of the area outside them.
+
+The margins of the same run at the sign-off corners (setup at SS, hold at
+FF, both modes, 5% OCV) are given below. Power is at TT with the bench's
+workload activity, and the drops are static, each level fed at its own
+supply points. The partition's figures rest on the SRAMs' typical-only
+views and are estimates where those views enter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup
+     - Hold
+     - Clock pin slew (TT)
+     - Power
+     - Static drop
+   * - ``mstb_port``
+     - -1.2 ps
+     - +3.1 ps
+     - 53.8 ps
+     - 93.4 mW
+     - 0.49%
+   * - ``mstb``
+     - -4.7 ps
+     - +10.6 ps
+     - 49.6 ps
+     - 433.1 mW
+     - 1.36%
+
 Layers, power and clocks
 ------------------------
 

@@ -10,6 +10,7 @@ NETS = ("VDD", "VSS")
 HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 COPY = re.compile(r"^copy (\S+) (\S+) box ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) feeds VDD (\d+) VSS (\d+)$")
 WORST = re.compile(r"^worst drop (\S+) (VDD|VSS) ([\d.]+) mV, ([\d.]+)% of ([\d.]+) V, budget ([\d.]+)%, at (.+)$")
+OVER = re.compile(r"^over the partition's share on (\S+ (?:VDD|VSS)(?:, \S+ (?:VDD|VSS))*): (.+)$")
 
 
 class InputError(Exception):
@@ -41,6 +42,10 @@ def read_port_report(path, supply):
             if abs(float(match[5]) - supply) > 1e-6:
                 raise InputError(f"{path}:{number}: supply {match[5]} V, expected {supply} V")
             drops[(name, net)] = (float(match[3]) * 1e-3, match[7])
+            continue
+        match = OVER.match(line)
+        if match:
+            say(f"note: the partition report finds its stand-in over the partition's share on {match[1]}")
             continue
         raise InputError(f"{path}:{number}: unreadable line: {line}")
     if not copies:

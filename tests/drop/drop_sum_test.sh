@@ -36,6 +36,7 @@ run "good inputs" 0 $cases/drop_sum_port.rpt $cases/drop_sum_top
 expect_line '^u_port0  VDD     3.10      1          7.82   10.92   1.73  ok$'
 expect_line '^u_port1  VSS     3.89      1          7.85   11.74   1.86  ok$'
 expect_line '^result: PASS$'
+expect_line "note: the partition report finds its stand-in over the partition's share on u_port0 VDD"
 
 # One copy over the budget by 0.03%
 run "a copy over 3%" 1 $cases/drop_sum_port_over.rpt $cases/drop_sum_top

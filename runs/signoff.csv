@@ -6,25 +6,25 @@ mstb,core_area_um2,95201.6
 mstb,die_area_um2,96566.7
 mstb,excepted_endpoints,5362
 mstb,exceptions,11
-mstb,hold_slack_ns,0.005491
+mstb,hold_slack_ns,0.010575
 mstb,max_delays_ns,21.4
 mstb,period_ns,1
 mstb,power_mw,432.065
-mstb,setup_slack_ns,-0.043612
+mstb,setup_slack_ns,-0.004683
 mstb,synth_cells,53354
 mstb,timed_endpoints,35251
 mstb,wire_length_um,555752
 mstb_port,bench_cycles,19369
 mstb_port,bench_throughput_pct,58.64
-mstb_port,cell_area_um2,6774.71
+mstb_port,cell_area_um2,6902.17
 mstb_port,core_area_um2,17454
 mstb_port,die_area_um2,18065.2
 mstb_port,excepted_endpoints,0
 mstb_port,exceptions,2
-mstb_port,hold_slack_ns,0.001984
+mstb_port,hold_slack_ns,0.003147
 mstb_port,period_ns,1
-mstb_port,power_mw,93.1587
-mstb_port,setup_slack_ns,0.011767
+mstb_port,power_mw,93.4003
+mstb_port,setup_slack_ns,-0.001195
 mstb_port,synth_cells,43759
 mstb_port,timed_endpoints,32668
-mstb_port,wire_length_um,281350
+mstb_port,wire_length_um,283312

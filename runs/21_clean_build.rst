@@ -3,7 +3,7 @@ Full build from a clean checkout with fresh ECO attempts
 
 ``make -j2 signoff`` in an empty build folder at commit 80a61b5, 8 threads
 a stage, both levels from synthesis to GDS, sign-off of each level, the
-hand-off views and ``make verify``. The build took from 13:24 to 17:00
+hand-off views and ``make verify``. The build took from 13:24 to about 16:55
 UTC: the partition was signed off after 1 h 5 min, the top's route ended
 after 1 h 35 min and its ECO after 2 h 35 min.
 
@@ -132,3 +132,58 @@ so that the next partition is built against them.
 
    port_budgets: func max dn_ready: u_port0 449.1, u_port1 449.3, u_port2 457.4, u_port3 458.5; budget 459 ps, SDC 450 ps, margin -9 ps
    port_budgets: FAIL (shift min dn_ready: -0.4 ps at -28 ps, dn_ready -> u_lane_tx3/u_output_stage.accept$_SDFF_PN0_/D)
+
+Project checks
+--------------
+
+``make verify`` in the build stopped at the scan path check, which found no
+SRAM Liberty copy: nothing in a clean build had made them (fixed by commit
+5f26ef7). It was run again with the copies made (``make macro-libs`` then
+``make -k verify``):
+
+.. code-block:: text
+
+   reset_xcheck: PASS (no control output unknown, reset hold 3 cycles, 300 cycles after release)
+   latency_probe: PASS (payload 2 cycles in every partition, bound 4; corrections at most 19 cycles, bound 24)
+   scan_shift: PASS (4 chains of the port level shifted 1994 cycles)
+   scan_shift: PASS (21 chains of the top level shifted 1994 cycles)
+   scan_paths: PASS
+   flat_timing: FAIL (worst setup -4.7 ps, u_rx_pair1/g_lane[1].u_lane_rx.word_index[2]$_DFFE_PP_/QN -> u_rx_pair1/g_lane[1].u_decoder.nonzero[0]$_DFFE_PP_/D)
+   bus_plan: PASS (20 bus instances match the plan's layers and flop counts, no feedthrough)
+   drop_sum: error: build/mstb_port/reports/drop_port_6_final.rpt:15: unreadable line: over the partition's share on u_port0 VDD, ...
+
+Flat timing repeats the top's setup miss and passes in shift and at FF
+(hold +3.2 ps between registers, +6.6 ps at a port). The payload margins
+(review B5) were not reported on this run. The drop sum stopped on the
+partition report's note line, which its reader did not know (fixed by
+commit d97ceae); with the fixed reader the flat sum reads at most 1.85%
+against 3% (``u_port0`` VSS: 3.93 mV at the top and 7.72 mV in the
+partition, estimates).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 20 (top) / 16, 19 (partition)
+     - Run 21
+   * - Top setup, sign-off func SS
+     - -43.6 ps (final without ECO)
+     - -4.7 ps
+   * - Top slew pins over at SS
+     - 859
+     - 0
+   * - Top clock pin slew at TT
+     - 60.34 ps
+     - 49.6 ps
+   * - Partition clock pin slew at TT
+     - 77.5 ps
+     - 53.8 ps
+   * - Partition setup, sign-off func SS
+     - +11.8 ps
+     - -1.2 ps
+   * - Partition port register skew at SS
+     - within 50 ps
+     - 52.1 ps

@@ -218,3 +218,23 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 7,817
      - :doc:`20_top_rebuild_mode_timing`
+   * - 21
+     - both
+     - full build from a clean checkout: partition FAIL on three items of a few ps, top FAIL on setup
+     - -1.2 (partition), -4.7 (top), sign-off
+     - -2 (partition), -6 (top)
+     - +3.1, +10.6
+     - 0
+     - 0
+     - 6,902 and 7,887
+     - :doc:`21_clean_build`
+   * - 22
+     - both
+     - full build from a clean checkout: partition SIGNOFF PASS; top in progress
+     - +23.9 (partition, sign-off)
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 6,825
+     - :doc:`22_clean_build`

@@ -8,50 +8,50 @@ streams. Four copies of one hardened port partition select, buffer and
 rebuild those streams for four downstream links. The spine is the top level
 `mstb`; the partition is `mstb_port`, placed as `u_port0` to `u_port3`.
 
-![Routed top level](runs/mstb_final.png)
+![Routed top level of run 21](runs/mstb_final.png)
 
-The routed partition is in `runs/mstb_port_route.png`.
+The routed top level of run 21 is above; the routed partition of run 22 is
+in `runs/mstb_port_route.png`.
 
-Status: the design is not signed off. The partition's final database of
-runs 16 and 19 is signed off OPEN on one clock pin's slew at TT. The top was
-rebuilt from synthesis in run 20 (commit f680d78): packed slot mapper tables
-for the `rtl` check, the flow's scan budgets as the shift mode's, and no
-partition clock delay buffer needed at the tree. It routed clean, but its
-ECO's incremental route stopped on DRT-1231 at an untouched flop and
-spread, so its final database is the routed one without the ECO's repairs,
-and it misses func setup and slew limits (`signoff/pending`). The last top
-signed off in full is that of run 18 (OPEN). Sign-off's `power` and `ir`
-checks now run at the top: 431.8 mW and 1.35% static drop on run 18. The
-items in `signoff/pending` are open.
+Status: the design is not signed off. The partition is signed off: the
+full build of run 22 (commit 9333316, `make -j2 signoff` from a clean
+checkout) gave SIGNOFF PASS on `mstb_port`. The top of the same build was
+still being built when this status was written. The last top signed off in
+full is that of run 21 (commit 80a61b5, the previous clean build), which
+misses func setup at SS by 4.7 ps on 2 endpoints in a lane receiver's RS
+decoder (`signoff/pending`). Its slew, clock and power checks pass. Both
+runs are in `runs/`.
 
 ## Targets and results
 
-Figures come from the full sign-off of each level's final database of the
-rebuild (partition: runs 16 and 19; top: runs 18, `runs/signoff.csv`) and
-from `make verify` on the same final netlists (runs 18), unless a row says
-otherwise. Figures that rest on the SRAMs' typical-only views are estimates.
+Figures come from the full sign-off of each level's final database
+(partition: run 22, commit 9333316; top: run 21, commit 80a61b5,
+`runs/signoff.csv`) and from `make verify` on run 21's final netlists,
+unless a row says otherwise. Figures that rest on the SRAMs' typical-only
+views are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +11.8 ps, hold +2.0 ps in both modes; one clock pin at 77.5 ps slew at TT (limit 60, pending) | runs 16, 19 (commit ab3e051) |
-| link clock, top, routed | as above | func: setup -77.9 ps at SS from `up_valid[2]` (64 endpoints, pending), +106.6 ps at TT; shift: setup +18.9 ps (SS); hold +4.2 ps (FF) in both modes; clock pin slew 52.7 ps at TT | runs 18 (commit 754a72b) |
-| flat timing, both levels | as above | pass in func and shift at SS and FF: worst setup +3.7 ps (func SS), worst hold +2.0 ps (func FF); payload (review B5) setup +464.9 to +495.1 ps (SS), hold +53.4 to +65.1 ps (FF) in all four partitions; the port note repeats the `up_valid[2]` miss (-67.7 ps) | runs 18 |
-| throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | runs 18 |
-| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL and final netlists) | runs 18 |
-| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and final netlists | runs 18 |
-| static IR drop, partition | 1% a rail | 0.49% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS 1.24% | runs 16, 20 |
-| static IR drop, top | 2% a rail | 1.35% (sign-off, TT, workload power); stand-in 1.37% VDD and 1.54% VSS at SS with the routed partition views (the earlier 12.41% came from the placed view's 2.96 pF clock pin); flat sum of both levels at most 1.88% against 3% (estimates) | runs 18, 20 |
-| partition utilization | 54% | 53.6% routed | runs 16 |
-| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | runs 16, 18 |
-| SLVT share | at most 32% of cells per level | 0.2% on each level, final databases | runs 16, 18 |
-| cells | about 24,000 a partition, 18,000 spine | 43,768 and 53,084 at synthesis; 49,519 and 56,051 in the final databases (the top's count holds its own cells only) | runs 16, 18 |
-| coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% | runs 16, 18 |
+| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +23.9 ps (func, SS), +4.33 ns (shift, SS); hold +3.9 ps (FF) in both modes; clock pin slew 41.1 ps at TT; port register skew 9.3 ps | run 22 |
+| link clock, top, routed | as above | func: setup -4.7 ps at SS on 2 endpoints (pending); hold +10.6 ps (FF); clock pin slew 49.6 ps at TT | run 21 |
+| flat timing, both levels | as above | func SS: -4.7 ps between registers (the top's miss), +12.7 ps at a port; func FF: hold +3.2 ps between registers, +6.6 ps at a port; shift passes | run 21 |
+| throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | run 22 |
+| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL and final netlists) | run 21 |
+| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and final netlists | run 21 |
+| static IR drop, partition | 1% a rail | 0.54% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS 1.23% | runs 22, 21 |
+| static IR drop, top | 2% a rail | 1.36% (sign-off, TT, workload power); flat sum of both levels at most 1.85% against 3% (estimates) | run 21 |
+| partition utilization | 54% | 54.6% routed | run 22 |
+| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | runs 21, 22 |
+| SLVT share | at most 32% of cells per level | 0.2% (partition), 0.6% (top), final databases | runs 21, 22 |
+| cells | about 24,000 a partition, 18,000 spine | 43,841 and 53,354 at synthesis; 50,319 and 55,958 routed (the top's count holds its own cells only) | runs 22, 21 |
+| power | | partition 93.4 mW, top 433.1 mW (TT, workload activity, estimates) | runs 22, 21 |
+| coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% | runs 22, 21 |
 | mutants, top | 26 of 30 and 14 of 20 caught | 28 and 19 (two of the three survivors cannot be reached, Verification, Mutants that survive) | commit 7da272d |
-| mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor changes no output) | commit 2aa0ed4 |
-| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass (partition 40 windows, top 203 of 1,014), LVS pass (metal traced to pins, no device extraction in the kit) | runs 16, 18 |
-| gate simulation | the bench on the final netlists | 20 of 20 on each level | runs 16, 18 |
-| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (1,994 cycles), pass | runs 16, 18 |
-| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | runs 18 |
+| mutants, partition | as above | 29 of 30 and 19 of 20 | run 22 |
+| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | runs 21, 22 |
+| gate simulation | the bench on the final netlists | 20 of 20 on each level | runs 21, 22 |
+| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (1,994 cycles), pass | run 21 |
+| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 21 |
 
 ## RTL freeze
 
@@ -60,10 +60,10 @@ package constants (four streams a partition). From here an RTL change needs a
 reason from a report, a review finding or a failing test, and coverage runs
 in CI. Later changes to assertions only, which synthesis ignores, follow the
 same rule. The routed outline of the partition is 95.04 x 190.08 um (core
-92.88 x 187.92 um, 53.6% utilization on the rebuild, runs 16). The routed
+92.88 x 187.92 um, 54.6% utilization in run 22). The routed
 outline of the top is 254.016 x 380.16 um (core 251.856 x 378.0 um, standard
-cells at 34.9% of the area outside the macros and partitions on the
-rebuild's final database, runs 18).
+cells at 35.4% of the area outside the macros and partitions on run 21's
+final database).
 
 ## Building
 
@@ -105,42 +105,38 @@ It ends with a line that counts the steps that passed and failed.
 
 ## Open problems
 
-- DRT-1231 (a pin without access point, on a flop no repair touched) stops
-  the incremental detailed route of an ECO at both levels, and the retry
-  spreads to thousands of violations (top: 7,224 held, runs 20; partition:
-  runs 19). The partition's case points at M2 pin ends that reach past
-  their last M3 track where a gcell line crosses them. A placement rule
-  that keeps gcell lines off such pin ends is being tried on the partition.
-- The top's final database of run 20 lacks the ECO's repairs: func setup
-  in the flow reads -43.6 ps (32 endpoints, lane receiver 1 of
-  `u_rx_pair1`) and 885 pins exceed the 320 ps slew limit at SS. The ECO
-  had repaired both before its route failed.
-- One partition clock pin reads 77.5 ps of slew at TT (limit 60). Its leaf
-  net went round the SDP store's north end on M2 and M3 (2.9 kohm). A
-  cluster diameter below the store's width (10 um) is being tried.
-- The flow's constraints bound `link_rst_n` through the reset
-  synchronizer's test bypass to one link cycle, tighter than the shift
-  mode's tester budget (commit f73ad7b), so the flow repairs paths that no
-  sign-off mode has.
+- The top of run 21 misses func setup at SS by 4.7 ps on 2 endpoints
+  (lane 1 of `u_rx_pair1`, `word_index[2]` to the RS decoder's
+  `nonzero[0]`, launched 91 ps late on its clock). The ECO's setup repair
+  had spent itself on `link_rst_n` through the test bypass, which the
+  flow's constraints bounded to one link cycle and no sign-off mode does.
+  The flow now gives that path the shift mode's 5 ns (commit 5fc1f45);
+  run 22 builds with it.
+- DRT-1231 (a pin without access point, on a flop no repair touched) still
+  stops ECO routes. Each attempt now restarts in a fresh session with the
+  stopping pin's net rerouted, and the last one reroutes every signal net.
+  Run 21's top needed three attempts and run 22's partition two; the cause
+  inside the router is not known.
+- Port budgets were derived again from run 21's top. Run 21's partition
+  missed the `dn_ready` hold budget in shift by 0.4 ps, so the script
+  wrote neither the constraints nor the table; the staged constraints were
+  committed, and run 22's partition, built against them, passes its
+  sign-off. The table in the integration notes still shows run 18's
+  budgets until `make port-budgets` passes on a full build.
 - A STATUS read in the transfer right after a SWITCH write still shows
   switch busy 0 (Interface, Concurrent requests): software must poll from
-  the second transfer on, and no bench run checks that first read. A
-  fabric reset during a table switch now keeps switch busy set until the
-  switch ends, and the link side takes the fabric reset on a link clock
-  edge (Interface, Resets). The resets run checks a switch held pending by
-  a down link across the reset, and a reset at edge 0 and at edge 5 after
-  SWITCH, but not the free outcome of edges 1 to 4.
-- The partition's port budgets derived from the routed top (make
-  port-budgets) come from run 18's top and must be derived again from the
-  next routed top; its sign-off modes now take the tighter of each planned
-  and derived budget, which has not yet been signed off.
-- Three mutants survive at the top (the mutation check passes its count).
-  The solver's silent flag and the saturation of LINK_DOWN_COUNT cannot be
-  reached by a bench within its time budget; the lane decoder's frame entry
-  still needs a better test (Verification, Mutants that survive).
-- The bench's ten runs take 27.6 s of RTL simulation (sign-off's
-  `rtl_simulation_s`, within the 40 s aim); the bench check with its build
-  took 602 s on the shared, loaded machine. CI took 52 minutes against its
-  20-minute aim.
+  the second transfer on, and no bench run checks that first read. The
+  free outcome of a fabric reset at edges 1 to 4 after a SWITCH is not
+  tested.
+- Three mutants survive at the top: the solver's silent flag and the
+  saturation of LINK_DOWN_COUNT cannot be reached by a bench within its
+  time budget, and the lane decoder's frame entry still needs a better
+  test (Verification, Mutants that survive). In the partition, mutant 106
+  (`port_capture` `last_epoch` without its reset) survived run 22 and needs
+  a test.
+- `make xcheck-rtl` holds `fabric_rst_n` low for three cycles, below the
+  interface's minimum of four; at power-up the link domain is in reset as
+  well, so the outcome is the same.
+- CI took 52 minutes against its 20-minute aim.
 - A top ECO needs about 28 GB and the partition's detailed route about
-  21 GB, so the two cannot run side by side on a 48 GB machine.
+  19 GB, so the two cannot run side by side on a 48 GB machine.

@@ -467,7 +467,25 @@ proc repair_router_violations {stage report attempts} {
           if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
             continue
           }
+
+          # At a macro, reroute the nets of its pins within a micron of the
+          # marker too: on run 22's top an end-of-line keep-out between two
+          # nets at a codeword store's M4 pins held for 57 iterations while
+          # only those two nets were rerouted
           if {[[$inst getMaster] isBlock]} {
+            set reach $dbu
+            foreach iterm [$inst getITerms] {
+              set net [$iterm getNet]
+              if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+              }
+              set pin [$iterm getBBox]
+              if {[$pin xMax] < $x0 - $reach || [$pin xMin] > $x1 + $reach
+                  || [$pin yMax] < $y0 - $reach || [$pin yMin] > $y1 + $reach} {
+                continue
+              }
+              dict set nets [$net getName] $net
+            }
             continue
           }
           foreach iterm [$inst getITerms] {

@@ -93,3 +93,8 @@ set clock_sink_slew 66
 # kept, with reports/5_4_eco.status saying so, if the last fails
 set eco_route_attempts 3
 set eco_keep_route_on_failure 1
+
+# Detailed routing ends after its 20th iteration, and the route stage's
+# repair takes what is left: run 22's route held one violation from its 7th
+# iteration to its 64th, and the repair's own route then held two
+set route_end_iteration 20

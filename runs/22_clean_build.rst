@@ -79,7 +79,33 @@ Power and drop rest on the SRAMs' typical-only views and are estimates.
 Mutants: 29 of 30 and 19 of 20 caught; the control survivor 106
 (``port_capture`` ``last_epoch`` without its reset) needs a test.
 
-Top
----
+Top, stopped in detailed routing
+--------------------------------
 
-The top was in its back end when this record was written.
+.. code-block:: text
+
+   cts: u_port1 clock pin behind 2 buffers under the VDD strap at x 153.280, dn1_ready slack 0.3 ps
+   stage 5_2_cts           worst setup slack 30.6 ps, worst slack min 14.3
+   stage 5_3_global_route  worst setup slack 10.5 ps, total negative slack 0 ps
+   violation type: Lef58EolKeepOut
+     srcs: net:net8590 net:u_rx_pair0/g_lane\[1\].u_store.read_word\[57\]
+     bbox = (135.3570, 9.4320) - (135.3570, 9.4560) on Layer M4
+   route: repair 1, 1 router violations, 2 nets routed again
+   route: repair 2, 2 router violations, 2 nets routed again
+
+The top's clock tree stage reached +30.6 ps (run 21: +10.8 ps) and global
+routing +10.5 ps with no overflow. Detailed routing went from 19,444
+violations to 1 by its 7th iteration, and that one end-of-line keep-out, on
+M4 at an output pin of a codeword store at the spine's foot, held to the
+64th iteration. The stage's repair rerouted only the two nets named in the
+marker and held two violations through its own iterations. The run was
+stopped at 19:05 UTC, 2 h 40 min in, since it was not converging and could
+not have reached sign-off within the session.
+
+Two changes follow (commit 68eb014). The top's detailed route ends at its
+20th iteration, so that a stubborn marker goes to the repair early. The
+repair also reroutes the nets of every macro pin within a micron of a
+marker, where it had skipped macros and so rerouted only the two nets.
+
+A route of the top from this run's clock tree database with those changes
+was started outside make (run 23).

@@ -230,7 +230,7 @@ ideal before the clock tree stage. Area is the standard cell area.
      - :doc:`21_clean_build`
    * - 22
      - both
-     - full build from a clean checkout: partition SIGNOFF PASS; top in progress
+     - full build from a clean checkout: partition SIGNOFF PASS; top stopped in detailed routing (one marker held 57 iterations)
      - +23.9 (partition, sign-off)
      - 0
      - +3.9

@@ -15,12 +15,14 @@ in `runs/mstb_port_route.png`.
 
 Status: the design is not signed off. The partition is signed off: the
 full build of run 22 (commit 9333316, `make -j2 signoff` from a clean
-checkout) gave SIGNOFF PASS on `mstb_port`. The top of the same build was
-still being built when this status was written. The last top signed off in
-full is that of run 21 (commit 80a61b5, the previous clean build), which
-misses func setup at SS by 4.7 ps on 2 endpoints in a lane receiver's RS
-decoder (`signoff/pending`). Its slew, clock and power checks pass. Both
-runs are in `runs/`.
+checkout) gave SIGNOFF PASS on `mstb_port`. That build's top was stopped
+in detailed routing, where one end-of-line marker at a codeword store's pin
+held for 57 iterations; the route stage now ends earlier and its repair
+reroutes the macro pins' nets near a marker (commit 68eb014). The last top
+signed off in full is that of run 21 (commit 80a61b5, the previous clean
+build), which misses func setup at SS by 4.7 ps on 2 endpoints in a lane
+receiver's RS decoder (`signoff/pending`); its slew, clock, power and IR
+checks pass. The runs are in `runs/`.
 
 ## Targets and results
 
@@ -111,7 +113,8 @@ It ends with a line that counts the steps that passed and failed.
   had spent itself on `link_rst_n` through the test bypass, which the
   flow's constraints bounded to one link cycle and no sign-off mode does.
   The flow now gives that path the shift mode's 5 ns (commit 5fc1f45);
-  run 22 builds with it.
+  run 22's top, which has it, read +30.6 ps after its clock tree but was
+  stopped in detailed routing.
 - DRT-1231 (a pin without access point, on a flop no repair touched) still
   stops ECO routes. Each attempt now restarts in a fresh session with the
   stopping pin's net rerouted, and the last one reroutes every signal net.

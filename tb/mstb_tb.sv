@@ -1720,11 +1720,15 @@ module mstb_tb;
     reset_after_switch(0);
     reset_after_switch(5);
 
-    // Leave switch done toggled, then take short link resets at four phases of the fabric clock
+    // Leave switch done toggled, then take short link resets at four phases of the fabric clock. Every PHY is
+    // always ready, so that each partition starts an output MTP every 64 cycles.
+    for (int p = 0; p < PORTS; p++) begin
+      ready_mode[p] = READY_ALWAYS;
+    end
     reg_write(REG_SWITCH, 32'd1);
     wait_bit(REG_STATUS, 2, 1'b0, 20000, "resets: switch busy");
     for (int i = 0; i < 4; i++) begin
-      done_against_reset(0.6 + 1.1 * i);
+      done_against_reset(0.6 + 1.1 * i, i == 1);
     end
   endtask
 
@@ -1934,12 +1938,35 @@ module mstb_tb;
   // A link reset puts switch done back to its reset value, which must never read as a completion. Request a
   // switch, take a link reset of three cycles just after it, then request again as soon as the link side takes
   // requests. Expects switch done toggled and the link up, and leaves them so.
-  task automatic done_against_reset(input real delay_ns);
+  task automatic done_against_reset(input real delay_ns, input bit aim);
     logic [31:0] value;
     longint limit;
     bit epoch;
+    bit all_pending;
+    longint up_frame;
 
-    $display("[%0d] resets: switch request, then a link reset %0.1f ns later", cycle, delay_ns);
+    // Hide the markers up to a frame from which the link comes up four slots after an MTP start, so that the
+    // spine swaps 60 beats after the link is up, later than every partition's next output MTP start. The lanes
+    // find the marker of the first frame that has one, confirm it on the next, and store the frame after that.
+    reg_read(REG_LINK_STATUS, value);
+    $display("[%0d] resets: switch request, then a link reset %0.1f ns later, at epoch %0d", cycle, delay_ns,
+             value[5]);
+    if (aim) begin
+      if (!value[5]) begin
+        fail("bench plan: the link reset aimed at a late spine swap must find the epoch at 1");
+      end
+      up_frame = gen_frame + 3;
+      while ((start_slot + SLOT_STEP * int'(up_frame % MTP_SLOTS)) % MTP_SLOTS != 4) begin
+        up_frame++;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        marker_miss_from[lane] = gen_frame;
+        marker_miss_to[lane] = up_frame - 2;
+        marker_miss_every[lane] = 1;
+      end
+      $display("[%0d] resets: markers hidden until frame %0d, the link comes up with frame %0d at slot 4", cycle,
+               up_frame - 2, up_frame);
+    end
     reg_write(REG_CLEAR, 32'h2);
     reg_write(REG_SWITCH, 32'd1);
     fork
@@ -1975,16 +2002,26 @@ module mstb_tb;
     end while (ahb_ops[1].error);
     ahb_ops.delete();
 
-    // Busy may clear only once the spine has swapped; the link is still down, so the epoch is the old one
+    // Busy may clear only once the spine has swapped; the link is still down, so the epoch is the old one.
+    // A partition clears its pending bit at its output swap, which follows the epoch change, so once every level
+    // reads pending, no read may show the spine pending and a partition clear.
     reg_read(REG_LINK_STATUS, value);
     epoch = value[5];
+    all_pending = 1'b0;
     limit = cycle + 20000;
     do begin
       reg_read(REG_STATUS, value);
+      if (all_pending && value[8] && value[12:9] != 4'hF) begin
+        fail($sformatf("resets: STATUS 0x%08h, a partition ended its switch before the spine swapped", value));
+      end
+      all_pending = all_pending || value[12:8] == 5'h1F;
       if (cycle > limit) begin
         fail("resets: switch after a link reset never ended");
       end
     end while (value[2]);
+    if (!all_pending) begin
+      fail("resets: switch after a link reset never read pending on every level");
+    end
     reg_read(REG_LINK_STATUS, value);
     if (value[5] == epoch) begin
       fail("resets: switch busy cleared after a link reset, but the spine has not swapped");

@@ -256,7 +256,14 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        may read clear only with link reset seen set. Link reset seen is then
        cleared and the switch requested again until the link side takes it.
        Busy must stay set until the spine has swapped, that is until the
-       LINK_STATUS epoch has changed.
+       LINK_STATUS epoch has changed. Once STATUS has shown the spine and
+       every partition pending, no read may show the spine pending with a
+       partition clear, since a partition ends its switch only at the
+       output MTP start after the epoch change. For these resets every PHY
+       is always ready. The second one comes at epoch 1, and the markers are
+       held back until the link comes up with a frame at slot 4, so that the
+       spine swaps 60 beats after the link is up and later than every
+       partition's next output MTP start.
      - L1, L2, L6, the reset rules of :doc:`interface`, switch done against
        a link reset, a fabric reset during a table switch
      - 31,200
@@ -346,6 +353,12 @@ survivors are listed below with what was found about each.
    * - 103
      - ``rs_decoder.sv``, lane 2's frame entry takes the marker check in
        every cycle but the frame end
-     - Not analysed in full. The marker check of a frame changes only at
-       its word 96, two words before the frame end, so the entry seems to
-       end with the same value.
+     - Equivalent. The lane registers a frame's marker check at word 96,
+       and the frame end is registered from word 98, so the entry that the
+       frame end fills was written with the frame's own check in the cycle
+       before. The other writes land in an entry that holds no frame, or
+       in the second entry while the link is up. The check is read only
+       while the link is down, to bring it up or drop the frame, and then a
+       lane holds at most one frame, because a frame waits at most 13
+       cycles for its results and 32 for the other lanes. A link loss
+       empties both entries before any of them is compared.

@@ -266,7 +266,7 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        partition's next output MTP start.
      - L1, L2, L6, the reset rules of :doc:`interface`, switch done against
        a link reset, a fabric reset during a table switch
-     - 31,200
+     - 34,600
    * - ``+test=ready``
      - Port 0 has random ready with back-to-back high cycles, port 1 the
        UHBR10 pattern (25%), port 2 UHBR13.5 (33.75%) and port 3 UHBR20 less
@@ -321,17 +321,22 @@ The sign-off command builds the bench with Verilator (``--binary --timing``)
 from the design's files and ``tb/*.sv``, and runs it from the top of the
 checkout once for each run above, with ``+period_ns=1`` added. You can add
 ``+seed=N`` to draw other tables, templates and error patterns. The ten
-runs together take about 28 seconds of simulation on RTL (27.6 s,
-sign-off's ``rtl_simulation_s``, and 30.1 s in an earlier run of the same
-bench on a loaded machine), against the 40 seconds that ``design.json``
-allows.
+runs together take about 26 seconds of simulation on RTL (25.8 s,
+sign-off's ``rtl_simulation_s`` in the partition's run, and 30.1 s in an
+earlier run of the bench on a loaded machine), against the 40 seconds that
+``design.json`` allows.
 
 Mutants that survive
 --------------------
 
 Sign-off's mutation check draws 30 mutants over the whole top and 20 more in
 its control logic. With this bench it catches 28 and 19 of them. The
-survivors are listed below with what was found about each.
+survivors are listed below with what was found about each. In the
+partition, which the same bench reaches through ``u_port1``, it catches 29
+of 30 and all 20. Mutant 106 there (``port_capture`` keeps its last epoch
+through a link reset) fails the resets run, and the one survivor, mutant 14
+(the SDP store's enable held at 1, so that the macro reads in every cycle),
+has not been analysed.
 
 .. list-table::
    :header-rows: 1

@@ -46,8 +46,8 @@ views are estimates.
 | cells | about 24,000 a partition, 18,000 spine | 43,841 and 53,354 at synthesis; 50,319 and 55,958 routed (the top's count holds its own cells only) | runs 22, 21 |
 | power | | partition 93.4 mW, top 433.1 mW (TT, workload activity, estimates) | runs 22, 21 |
 | coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% | runs 22, 21 |
-| mutants, top | 26 of 30 and 14 of 20 caught | 28 and 19 (two of the three survivors cannot be reached, Verification, Mutants that survive) | commit 7da272d |
-| mutants, partition | as above | 29 of 30 and 19 of 20 | run 22 |
+| mutants, top | 26 of 30 and 14 of 20 caught | 28 and 19 (two of the three survivors cannot be reached and the third is equivalent, Verification, Mutants that survive) | commit 15f846a |
+| mutants, partition | as above | 29 of 30 and 20 of 20 | commit 8203e4d |
 | DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | runs 21, 22 |
 | gate simulation | the bench on the final netlists | 20 of 20 on each level | runs 21, 22 |
 | scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (1,994 cycles), pass | run 21 |
@@ -130,10 +130,9 @@ It ends with a line that counts the steps that passed and failed.
   tested.
 - Three mutants survive at the top: the solver's silent flag and the
   saturation of LINK_DOWN_COUNT cannot be reached by a bench within its
-  time budget, and the lane decoder's frame entry still needs a better
-  test (Verification, Mutants that survive). In the partition, mutant 106
-  (`port_capture` `last_epoch` without its reset) survived run 22 and needs
-  a test.
+  time budget, and the lane decoder's frame entry is equivalent
+  (Verification, Mutants that survive). In the partition, mutant 14 (the
+  SDP store's enable held at 1) survives and has not been analysed.
 - `make xcheck-rtl` holds `fabric_rst_n` low for three cycles, below the
   interface's minimum of four; at power-up the link domain is in reset as
   well, so the outcome is the same.

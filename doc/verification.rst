@@ -256,10 +256,17 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        may read clear only with link reset seen set. Link reset seen is then
        cleared and the switch requested again until the link side takes it.
        Busy must stay set until the spine has swapped, that is until the
-       LINK_STATUS epoch has changed.
+       LINK_STATUS epoch has changed. Once STATUS has shown the spine and
+       every partition pending, no read may show the spine pending with a
+       partition clear, since a partition ends its switch only at the
+       output MTP start after the epoch change. For these resets every PHY
+       is always ready. The second one comes at epoch 1, and the markers are
+       held back until the link comes up with a frame at slot 4, so that the
+       spine swaps 60 beats after the link is up and later than every
+       partition's next output MTP start.
      - L1, L2, L6, the reset rules of :doc:`interface`, switch done against
        a link reset, a fabric reset during a table switch
-     - 31,200
+     - 34,600
    * - ``+test=ready``
      - Port 0 has random ready with back-to-back high cycles, port 1 the
        UHBR10 pattern (25%), port 2 UHBR13.5 (33.75%) and port 3 UHBR20 less
@@ -314,17 +321,22 @@ The sign-off command builds the bench with Verilator (``--binary --timing``)
 from the design's files and ``tb/*.sv``, and runs it from the top of the
 checkout once for each run above, with ``+period_ns=1`` added. You can add
 ``+seed=N`` to draw other tables, templates and error patterns. The ten
-runs together take about 28 seconds of simulation on RTL (27.6 s,
-sign-off's ``rtl_simulation_s``, and 30.1 s in an earlier run of the same
-bench on a loaded machine), against the 40 seconds that ``design.json``
-allows.
+runs together take about 26 seconds of simulation on RTL (25.8 s,
+sign-off's ``rtl_simulation_s`` in the partition's run, and 30.1 s in an
+earlier run of the bench on a loaded machine), against the 40 seconds that
+``design.json`` allows.
 
 Mutants that survive
 --------------------
 
 Sign-off's mutation check draws 30 mutants over the whole top and 20 more in
 its control logic. With this bench it catches 28 and 19 of them. The
-survivors are listed below with what was found about each.
+survivors are listed below with what was found about each. In the
+partition, which the same bench reaches through ``u_port1``, it catches 29
+of 30 and all 20. Mutant 106 there (``port_capture`` keeps its last epoch
+through a link reset) fails the resets run, and the one survivor, mutant 14
+(the SDP store's enable held at 1, so that the macro reads in every cycle),
+has not been analysed.
 
 .. list-table::
    :header-rows: 1
@@ -346,6 +358,12 @@ survivors are listed below with what was found about each.
    * - 103
      - ``rs_decoder.sv``, lane 2's frame entry takes the marker check in
        every cycle but the frame end
-     - Not analysed in full. The marker check of a frame changes only at
-       its word 96, two words before the frame end, so the entry seems to
-       end with the same value.
+     - Equivalent. The lane registers a frame's marker check at word 96,
+       and the frame end is registered from word 98, so the entry that the
+       frame end fills was written with the frame's own check in the cycle
+       before. The other writes land in an entry that holds no frame, or
+       in the second entry while the link is up. The check is read only
+       while the link is down, to bring it up or drop the frame, and then a
+       lane holds at most one frame, because a frame waits at most 13
+       cycles for its results and 32 for the other lanes. A link loss
+       empties both entries before any of them is compared.

@@ -109,3 +109,25 @@ marker, where it had skipped macros and so rerouted only the two nets.
 
 A route of the top from this run's clock tree database with those changes
 was started outside make (run 23).
+
+Run 23: the same top route with the fix
+---------------------------------------
+
+The route stage of commit 68eb014 was run outside make on run 22's clock
+tree database, 8 threads. It reproduced run 22's route (19,444 violations
+after the first iteration, one from the 7th) and ended at the 20th
+iteration. Its repair rerouted 14 nets, the marker's and those of the
+store's pins nearby, and held the same marker:
+
+.. code-block:: text
+
+   route: repair 1, 1 router violations, 14 nets routed again
+   route: repair 2, 2 router violations, 14 nets routed again
+   violation type: Lef58EolKeepOut
+     srcs: net:net8590 net:u_rx_pair0/g_lane\[1\].u_store.read_word\[57\]
+
+The run was stopped in its second repair at the session's end. The fix
+does not reach the cause. The marker sits at the store's output pin
+``read_word[57]`` on M4, next to ``net8590``, so the next step is to read
+that pin's neighbourhood (the other net's shape, a cell or a via at the
+macro's edge) before the route.

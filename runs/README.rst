@@ -238,3 +238,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 6,825
      - :doc:`22_clean_build`
+   * - 23
+     - ``mstb``
+     - detailed route of run 22's clock tree with the route fix of commit 68eb014, outside make; stopped, the marker held
+     - +10.5 (global route)
+     - 0
+     - -14.4 (global route, before repair)
+     - 0
+     - 2 when stopped
+     - 
+     - :doc:`22_clean_build`

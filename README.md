@@ -17,8 +17,10 @@ Status: the design is not signed off. The partition is signed off: the
 full build of run 22 (commit 9333316, `make -j2 signoff` from a clean
 checkout) gave SIGNOFF PASS on `mstb_port`. That build's top was stopped
 in detailed routing, where one end-of-line marker at a codeword store's pin
-held for 57 iterations; the route stage now ends earlier and its repair
-reroutes the macro pins' nets near a marker (commit 68eb014). The last top
+held for 57 iterations. The route stage now ends earlier and its repair
+reroutes the macro pins' nets near a marker (commit 68eb014), but a route
+with that fix (run 23) held the same marker, so its cause at the store's
+pin is still open. The last top
 signed off in full is that of run 21 (commit 80a61b5, the previous clean
 build), which misses func setup at SS by 4.7 ps on 2 endpoints in a lane
 receiver's RS decoder (`signoff/pending`); its slew, clock, power and IR
@@ -115,6 +117,10 @@ It ends with a line that counts the steps that passed and failed.
   The flow now gives that path the shift mode's 5 ns (commit 5fc1f45);
   run 22's top, which has it, read +30.6 ps after its clock tree but was
   stopped in detailed routing.
+- The top's detailed route holds one end-of-line keep-out on M4 at output
+  pin `read_word[57]` of lane 1's codeword store in `u_rx_pair0` (runs 22
+  and 23), and rerouting the nearby nets does not clear it. The pin's
+  neighbourhood has not yet been read.
 - DRT-1231 (a pin without access point, on a flop no repair touched) still
   stops ECO routes. Each attempt now restarts in a fresh session with the
   stopping pin's net rerouted, and the last one reroutes every signal net.

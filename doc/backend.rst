@@ -184,6 +184,20 @@ had counted capacity over the SRAM store and guided two clock gate root nets
 across it on M6, where detailed routing found no legal track and left 7,
 then 11 spacing violations to the straps (runs 16).
 
+At the top, the route stage obstructs M3 and M5 along each codeword
+store's pin edge before global routing, from the store's own M4
+obstruction 0.1 um inside the edge to 0.1 um outside it
+(``pin_escape_masters``, ``pin_escape_layers``, ``pin_escape_reach``,
+``pin_escape_inset``). The store's pins are 24 nm M4 squares at the edge,
+one every third track, and the M4 end-of-line keep-out of each reaches
+48 nm beyond the edge onto the tracks beside it. In runs 22 and 23 a spine
+net that ran down M5 on the first track outside the edge (0.062 um out)
+turned onto M4 there, and its via's M4 end lay 9 nm inside a pin's
+keep-out; the router held that violation from its 7th iteration to its
+64th and through every repair. With the strip obstructed, the nearest via
+to M4 lies about 0.2 um outside the edge, and the pins' own nets leave on
+M4, their access layer, and turn beyond the strip.
+
 M1 carries only cell pins. On M6 the floorplan defines two track patterns
 of three times the pitch, which leaves every third track (at 0.144 um plus
 a multiple of 0.192 um) free for chip buses. After detailed routing the

@@ -24,6 +24,82 @@ foreach {layer adjustment} $layer_adjustments {
 }
 block_macro_layers
 
+# Keep other nets' vias off the pin edge of the macros that the level names.
+# Their M4 pins are 24 nm squares at the edge, every third track, and each
+# pin's end-of-line keep-out reaches 48 nm beyond the edge onto the tracks
+# beside it. A net that comes down from M5 or up from M3 there ends its M4
+# wire inside that keep-out, and the router did not move such an end: on
+# run 22's top one held from the 7th iteration to the 64th and through the
+# repair below. Obstructions on M3 and M5 along the pin edge, from the
+# macro's own M4 obstruction to pin_escape_reach outside the edge, put every
+# such via beyond the keep-out; the pins' own nets leave them on M4, their
+# access layer, and turn beyond the strip
+proc block_pin_edges {} {
+  global pin_escape_masters pin_escape_layers pin_escape_reach pin_escape_inset
+  if {![info exists pin_escape_masters]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($pin_escape_reach * $dbu)}]
+  set inset [expr {round($pin_escape_inset * $dbu)}]
+  set layers [lmap name $pin_escape_layers {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "route: no layer $name for the pin edge obstructions"
+    }
+    set layer
+  }]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $pin_escape_masters} {
+      continue
+    }
+
+    # The signal pins' extent in the level's coordinates
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $pins] == 0} {
+      error "route: [$inst getName] has no signal pins"
+    }
+    set pin_x0 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 0}]]
+    set pin_y0 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+    set pin_x1 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]]
+    set pin_y1 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
+
+    # The edge that holds every pin: left or right, as the stores stand
+    set box [$inst getBBox]
+    if {$pin_x0 == [$box xMin]} {
+      set x0 [expr {[$box xMin] - $reach}]
+      set x1 [expr {[$box xMin] + $inset}]
+    } elseif {$pin_x1 == [$box xMax]} {
+      set x0 [expr {[$box xMax] - $inset}]
+      set x1 [expr {[$box xMax] + $reach}]
+    } else {
+      error "route: the pins of [$inst getName] are not all on its left or right edge"
+    }
+    set y0 [expr {$pin_y0 - $reach}]
+    set y1 [expr {$pin_y1 + $reach}]
+    foreach layer $layers {
+      odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "route: no instance of $pin_escape_masters for the pin edge obstructions"
+  }
+  puts [format "route: %s obstructed along the pin edges of %d macros, %.3f um outside" \
+    $pin_escape_layers $count $pin_escape_reach]
+}
+block_pin_edges
+
 # Stop on any overflow, keeping the database for a look at the congestion
 proc global_route_or_stop {args} {
   global out

@@ -98,3 +98,11 @@ set eco_keep_route_on_failure 1
 # repair takes what is left: run 22's route held one violation from its 7th
 # iteration to its 64th, and the repair's own route then held two
 set route_end_iteration 20
+
+# Codeword stores: M3 and M5 obstructed along each store's pin edge, from
+# its own M4 obstruction 0.1 um inside the edge to 0.1 um outside, so that
+# no via to M4 lands within a pin's end-of-line keep-out (route.tcl)
+set pin_escape_masters {fakeregfile_128x64}
+set pin_escape_layers {M3 M5}
+set pin_escape_reach 0.1
+set pin_escape_inset 0.1

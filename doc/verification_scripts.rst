@@ -76,9 +76,9 @@ sampled it. No SDF is read.
 Four-state reset check
 ----------------------
 
-``reset_xcheck.py`` starts ``mstb`` from all-X, holds ``link_rst_n`` and
-``fabric_rst_n`` low for three cycles of their clocks, releases them and
-runs 300 link cycles with the inputs idle (``up_valid`` 0, AHB idle,
+``reset_xcheck.py`` starts ``mstb`` from all-X, holds ``link_rst_n`` low
+for three ``link_clk`` cycles and ``fabric_rst_n`` for four ``fabric_clk``
+rising edges, the minimums of Interface, Resets, releases them and runs 300 link cycles with the inputs idle (``up_valid`` 0, AHB idle,
 ``dnP_ready`` 1). The bench is ``tests/xcheck/mstb_xcheck_tb.sv``.
 
 .. list-table::
@@ -106,7 +106,8 @@ runs 300 link cycles with the inputs idle (``up_valid`` 0, AHB idle,
    make xcheck-rtl
    python3 scripts/reset_xcheck.py --netlist build/mstb/6_final.v --netlist build/mstb_port/6_final.v
 
-``--reset-cycles`` and ``--run-cycles`` change the hold and the run.
+``--reset-cycles``, ``--fabric-reset-cycles`` and ``--run-cycles`` change
+the two holds and the run.
 ``--plant-fault`` removes the reset of the register behind ``dn0_valid`` in
 a copy of the elaborated RTL, and the check must then fail.
 

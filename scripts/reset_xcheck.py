@@ -223,7 +223,10 @@ def main():
     parser.add_argument("--netlist", action="append", default=[],
                         help="final netlist file (give the top and the partition); RTL when none is given")
     parser.add_argument("--build", default="build/verify/xcheck", help="scratch folder")
-    parser.add_argument("--reset-cycles", type=int, default=3, help="reset hold in clock cycles of each domain")
+    parser.add_argument("--reset-cycles", type=int, default=3,
+                        help="link_rst_n hold in link_clk cycles (Interface, Resets: at least three)")
+    parser.add_argument("--fabric-reset-cycles", type=int, default=4,
+                        help="fabric_rst_n hold in fabric_clk rising edges (Interface, Resets: at least four)")
     parser.add_argument("--run-cycles", type=int, default=300, help="link cycles to run after the release")
     parser.add_argument("--timeout", type=int, default=3600, help="limit in seconds for each tool run")
     parser.add_argument("--plant-fault", action="store_true",
@@ -260,7 +263,8 @@ def main():
             elif line.startswith("XCHECK_DONE"):
                 done.append(line)
 
-        simulate(NAME, ["vvp", "-n", image, f"+reset_cycles={args.reset_cycles}", f"+run_cycles={args.run_cycles}"],
+        simulate(NAME, ["vvp", "-n", image, f"+reset_cycles={args.reset_cycles}",
+                           f"+fabric_reset_cycles={args.fabric_reset_cycles}", f"+run_cycles={args.run_cycles}"],
                  build / "run.log", args.timeout, watch, done)
         summary = re.fullmatch(r"XCHECK_DONE errors=(\d+)", done[0].strip())
         if not summary:
@@ -285,7 +289,8 @@ def main():
     if errors:
         print(f"{NAME}: FAIL ({reported} errors, log {build / 'run.log'})", flush=True)
         return 1
-    print(f"{NAME}: PASS (no control output unknown, reset hold {args.reset_cycles} cycles, "
+    print(f"{NAME}: PASS (no control output unknown, reset hold {args.reset_cycles} link and "
+          f"{args.fabric_reset_cycles} fabric cycles, "
           f"{args.run_cycles} cycles after release)", flush=True)
     return 0
 

@@ -66,6 +66,7 @@ module mstb_xcheck_tb;
   );
 
   int reset_cycles;
+  int fabric_reset_cycles;
   int run_cycles;
   int errors;
   int link_cycle;
@@ -101,6 +102,9 @@ module mstb_xcheck_tb;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
       reset_cycles = 3;
     end
+    if (!$value$plusargs("fabric_reset_cycles=%d", fabric_reset_cycles)) begin
+      fabric_reset_cycles = 4;
+    end
     if (!$value$plusargs("run_cycles=%d", run_cycles)) begin
       run_cycles = 300;
     end
@@ -123,7 +127,8 @@ module mstb_xcheck_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    $display("XCHECK_START reset_cycles=%0d run_cycles=%0d", reset_cycles, run_cycles);
+    $display("XCHECK_START reset_cycles=%0d fabric_reset_cycles=%0d run_cycles=%0d", reset_cycles,
+             fabric_reset_cycles, run_cycles);
     $fflush();
   end
 
@@ -149,7 +154,7 @@ module mstb_xcheck_tb;
   // reset just after a fabric clock edge
   initial begin
     #0.1;
-    repeat (reset_cycles) @(posedge fabric_clk);
+    repeat (fabric_reset_cycles) @(posedge fabric_clk);
     #0.1;
     check_ahb_known();
     fabric_rst_n = 1'b1;

@@ -142,9 +142,6 @@ It ends with a line that counts the steps that passed and failed.
   time budget, and the lane decoder's frame entry is equivalent
   (Verification, Mutants that survive). In the partition, mutant 14 (the
   SDP store's enable held at 1) survives and has not been analysed.
-- `make xcheck-rtl` holds `fabric_rst_n` low for three cycles, below the
-  interface's minimum of four; at power-up the link domain is in reset as
-  well, so the outcome is the same.
 - CI took 52 minutes against its 20-minute aim.
 - A top ECO needs about 28 GB and the partition's detailed route about
   19 GB, so the two cannot run side by side on a 48 GB machine.

@@ -334,9 +334,11 @@ its control logic. With this bench it catches 28 and 19 of them. The
 survivors are listed below with what was found about each. In the
 partition, which the same bench reaches through ``u_port1``, it catches 29
 of 30 and all 20. Mutant 106 there (``port_capture`` keeps its last epoch
-through a link reset) fails the resets run, and the one survivor, mutant 14
+through a link reset) fails the resets run. The one survivor, mutant 14
 (the SDP store's enable held at 1, so that the macro reads in every cycle),
-has not been analysed.
+changes only ``sts_rdata`` in cycles without a reply, which the spine
+ignores. With ``scan_en`` at 0 no input sequence makes it visible at the
+top's pins. It is the last row below.
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +369,38 @@ has not been analysed.
        lane holds at most one frame, because a frame waits at most 13
        cycles for its results and 32 for the other lanes. A link loss
        empties both entries before any of them is compared.
+   * - 14 (partition)
+     - ``sdp_store.sv``, the store's enable (``ce_in``) held at 1, so that
+       the macro reads in every cycle
+     - Not visible at the top's pins. Writes are unchanged, because the
+       write enable already requires a configuration access. The read data
+       is used in two modules. The reload (``sdp_replacer``) loads a spare
+       template word from it in the cycle after it reads that word, so the
+       design reads there too and both give the same word. During a link
+       reset the spare and staging registers load in every cycle and the
+       mutant gives them another word, but SDPs of a stream are replaced
+       only once a template has been loaded for it since reset, and the
+       copy that loads its staging register takes 12 spare words that this
+       reload read. ``port_regs`` registers the read data as ``sts_rdata``
+       in every cycle while ``reply_class`` is the store's. In the reply,
+       three cycles after the command, it holds the word of the command's
+       own access, which the design reads too. ``reply_class`` follows
+       ``cfg_addr`` in every cycle and the spine holds ``cfg_addr`` after a
+       command, so after an SDP_STORE access ``sts_rdata`` goes on showing
+       the store's output. The design keeps the accessed word there until
+       the store's next read, and the mutant shows the word at the reload's
+       address from the cycle after the reply, with ``sts_valid`` low. The
+       spine masks ``sts_rdata`` with ``sts_valid`` (``reg_bridge``) and
+       the interface defines it only in the reply, so the difference
+       reaches no pin of the top, and a check of it would test behaviour
+       that the interface leaves open. Sign-off does not set the mutant
+       aside, because these reads reach an output. In a simulation of the
+       ten runs with and without the mutant, the top's pins matched in
+       every cycle, and ``sts_rdata`` differed in 7,275 cycles, summed over
+       the partitions, of the sdp, ahb and resets runs, all with
+       ``sts_valid`` low. With ``scan_en`` high the spare and staging
+       registers load in every cycle, so a replaced SDP would follow the
+       store's output, but ``scan_en`` is 0 in ``func``. The design itself
+       fails the sdp run with ``scan_en`` tied high (cycle 1,411, a beat of
+       a tag that the port does not select), and that case was not
+       simulated further.

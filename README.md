@@ -51,7 +51,7 @@ views are estimates.
 | power | | partition 93.4 mW, top 433.1 mW (TT, workload activity, estimates) | runs 22, 21 |
 | coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% | runs 22, 21 |
 | mutants, top | 26 of 30 and 14 of 20 caught | 28 and 19 (two of the three survivors cannot be reached and the third is equivalent, Verification, Mutants that survive) | commit 15f846a |
-| mutants, partition | as above | 29 of 30 and 20 of 20 | commit 8203e4d |
+| mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor reaches no pin of the top, Verification, Mutants that survive) | commit 8203e4d |
 | DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | runs 21, 22 |
 | gate simulation | the bench on the final netlists | 20 of 20 on each level | runs 21, 22 |
 | scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (1,994 cycles), pass | run 21 |
@@ -139,9 +139,10 @@ It ends with a line that counts the steps that passed and failed.
   tested.
 - Three mutants survive at the top: the solver's silent flag and the
   saturation of LINK_DOWN_COUNT cannot be reached by a bench within its
-  time budget, and the lane decoder's frame entry is equivalent
-  (Verification, Mutants that survive). In the partition, mutant 14 (the
-  SDP store's enable held at 1) survives and has not been analysed.
+  time budget, and the lane decoder's frame entry is equivalent. In the
+  partition, mutant 14 (the SDP store's enable held at 1) changes only
+  `sts_rdata` while `sts_valid` is low, which the spine masks
+  (Verification, Mutants that survive).
 - CI took 52 minutes against its 20-minute aim.
 - A top ECO needs about 28 GB and the partition's detailed route about
   19 GB, so the two cannot run side by side on a 48 GB machine.

@@ -16,15 +16,15 @@ mstb,timed_endpoints,35251
 mstb,wire_length_um,555752
 mstb_port,bench_cycles,19369
 mstb_port,bench_throughput_pct,58.64
-mstb_port,cell_area_um2,6902.17
+mstb_port,cell_area_um2,6825.23
 mstb_port,core_area_um2,17454
 mstb_port,die_area_um2,18065.2
 mstb_port,excepted_endpoints,0
 mstb_port,exceptions,2
-mstb_port,hold_slack_ns,0.003147
+mstb_port,hold_slack_ns,0.003886
 mstb_port,period_ns,1
-mstb_port,power_mw,93.4003
-mstb_port,setup_slack_ns,-0.001195
-mstb_port,synth_cells,43759
+mstb_port,power_mw,93.398
+mstb_port,setup_slack_ns,0.023904
+mstb_port,synth_cells,43841
 mstb_port,timed_endpoints,32668
-mstb_port,wire_length_um,283312
+mstb_port,wire_length_um,279643

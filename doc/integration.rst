@@ -674,7 +674,7 @@ reads the SDC column alone.
 
 .. port budgets begin
 
-From the routed top and partition of run18, derived at commit 2108890 with
+From the routed top and partition of run24, derived at commit 017fd90 with
 ``make port-budgets``.
 
 .. list-table:: Partition budgets, func mode (ps)
@@ -692,84 +692,84 @@ From the routed top and partition of run18, derived at commit 2108890 with
      - Partition slack
    * - ``pl_*`` in
      - setup (SS)
-     - 200
-     - 188
-     - 183
-     - 164
-     - 200
+     - 175
+     - 187
+     - 203
+     - 184
+     - 203
      - 650
-     - 450
-     - 461
+     - 447
+     - 471
    * - ``pl_*`` in
      - hold (FF)
+     - 8
      - 15
-     - 19
+     - 14
      - 18
-     - 7
-     - 7
+     - 8
      - -30
-     - 37
+     - 38
      - 42
    * - ``cfg_*`` in
      - setup (SS)
-     - 365
-     - 382
-     - 411
-     - 400
-     - 411
+     - 313
+     - 324
+     - 347
+     - 349
+     - 349
      - 650
-     - 239
-     - 288
+     - 301
+     - 373
    * - ``cfg_*`` in
      - hold (FF)
-     - 27
-     - 25
-     - 28
-     - 44
-     - 25
+     - 20
+     - 24
+     - 30
+     - 36
+     - 20
      - 0
-     - 25
-     - 40
+     - 20
+     - 38
    * - ``link_rst_n`` in
      - setup (SS)
-     - 661
-     - 587
-     - 490
-     - 480
-     - 661
+     - 466
+     - 659
+     - 495
+     - 420
+     - 659
      - 650
-     - -11
-     - 66
+     - -9
+     - 67
    * - ``link_rst_n`` in
      - hold (FF)
-     - 279
-     - 255
-     - 164
-     - 154
-     - 154
+     - 176
+     - 259
+     - 170
+     - 143
+     - 143
      - 0
-     - 154
-     - 184
+     - 143
+     - 172
    * - ``dn_ready`` in
      - setup (SS)
-     - 480
-     - 481
-     - 482
-     - 483
-     - 483
+     - 447
+     - 445
+     - 461
+     - 463
+     - 463
      - 450
-     - -33
-     - 51
+     - -13
+     - 33
    * - ``dn_ready`` in
      - hold (FF)
-     - -14
-     - -14
-     - -12
-     - -12
-     - -14
+     - -32
+     - -33
+     - -21
+     - -20
+     - -33
      - 0
-     - -14
-     - 7
+     - -33
+     - 22
    * - ``scan_en`` in
      - setup (SS)
      - held at 0 in func
@@ -802,54 +802,54 @@ From the routed top and partition of run18, derived at commit 2108890 with
      -
    * - ``scan_in`` in
      - hold (FF)
-     - 174
-     - 94
-     - 7
-     - 2
-     - 2
+     - 72
+     - 105
+     - 11
+     - 9
+     - 9
      - 0
-     - 2
-     - 10
+     - 9
+     - 36
    * - ``sts_*`` out
      - setup (SS)
-     - 302
-     - 347
-     - 572
-     - 559
-     - 572
+     - 353
+     - 357
+     - 577
+     - 590
+     - 590
      - 650
-     - 78
-     - 213
+     - 60
+     - 196
    * - ``sts_*`` out
      - hold (FF)
-     - -40
-     - -40
-     - -10
+     - -8
      - -11
-     - -40
+     - 10
+     - 5
+     - -11
      - 0
-     - -40
-     - 12
+     - -11
+     - 40
    * - ``dn_data``, ``dn_valid`` out
      - setup (SS)
+     - 465
+     - 467
+     - 449
      - 448
-     - 448
-     - 446
-     - 446
-     - 448
+     - 467
      - 450
-     - 2
-     - 268
+     - -17
+     - 231
    * - ``dn_data``, ``dn_valid`` out
      - hold (FF)
-     - 24
+     - 33
+     - 34
      - 23
      - 22
-     - 21
-     - 21
+     - 22
      - 0
-     - 21
-     - 74
+     - 22
+     - 77
    * - ``scan_out`` out
      - setup (SS)
      - setup cut in func (scan data)
@@ -862,14 +862,14 @@ From the routed top and partition of run18, derived at commit 2108890 with
      -
    * - ``scan_out`` out
      - hold (FF)
-     - 101
-     - 98
-     - 41
-     - 37
-     - 37
+     - 125
+     - 129
+     - 49
+     - 42
+     - 42
      - 0
-     - 37
-     - 116
+     - 42
+     - 117
 
 .. list-table:: Partition budgets, shift mode (ps)
    :header-rows: 1
@@ -886,54 +886,54 @@ From the routed top and partition of run18, derived at commit 2108890 with
      - Partition slack
    * - ``pl_*`` in
      - setup (SS)
-     - 201
+     - 178
      - 189
-     - 185
-     - 166
-     - 201
+     - 205
+     - 186
+     - 205
      - 650
-     - 449
-     - 9,461
+     - 445
+     - 9,471
    * - ``pl_*`` in
      - hold (FF)
+     - 8
+     - 15
      - 14
      - 18
-     - 17
-     - 6
-     - 6
+     - 8
      - -30
-     - 36
+     - 38
      - 42
    * - ``cfg_*`` in
      - setup (SS)
-     - 366
-     - 383
-     - 412
-     - 401
-     - 412
+     - 315
+     - 326
+     - 350
+     - 351
+     - 351
      - 650
-     - 238
-     - 9,288
+     - 299
+     - 9,374
    * - ``cfg_*`` in
      - hold (FF)
-     - 26
-     - 24
-     - 27
-     - 43
-     - 24
+     - 20
+     - 25
+     - 30
+     - 36
+     - 20
      - 0
-     - 24
-     - 40
+     - 20
+     - 38
    * - ``link_rst_n`` in
      - setup (SS)
-     - 450
-     - 382
-     - 279
-     - 268
-     - 450
+     - 293
+     - 486
+     - 306
+     - 231
+     - 486
      - 650
-     - 200
-     - 9,278
+     - 164
+     - 9,242
    * - ``link_rst_n`` in
      - hold (FF)
      - no hold check from the top's asynchronous reset
@@ -946,130 +946,125 @@ From the routed top and partition of run18, derived at commit 2108890 with
      -
    * - ``dn_ready`` in
      - setup (SS)
-     - 477
-     - 478
-     - 480
-     - 481
-     - 481
+     - 445
+     - 443
+     - 459
+     - 461
+     - 461
      - 450
-     - -31
-     - 9,054
+     - -11
+     - 9,037
    * - ``dn_ready`` in
      - hold (FF)
-     - -16
-     - -16
-     - -14
-     - -14
-     - -16
+     - -34
+     - -35
+     - -23
+     - -21
+     - -35
      - 0
-     - -16
-     - 6
+     - -35
+     - 20
    * - ``scan_en`` in
      - setup (SS)
-     - 584
-     - 652
-     - 362
-     - 371
-     - 652
+     - 641
+     - 617
+     - 420
+     - 340
+     - 641
      - 400
-     - -252
-     - 8,797
+     - -241
+     - 8,822
    * - ``scan_en`` in
      - hold (FF)
-     - 148
-     - 181
-     - 28
-     - 36
-     - 28
+     - 175
+     - 162
+     - 72
+     - 26
+     - 26
      - 0
-     - 28
-     - 34
+     - 26
+     - 38
    * - ``scan_in`` in
      - setup (SS)
-     - 5,441
-     - 5,301
-     - 5,126
-     - 5,139
-     - 5,441
+     - 5,355
+     - 5,353
+     - 5,127
+     - 5,128
+     - 5,355
      - 5,000
-     - -441
-     - 4,287
+     - -355
+     - 4,380
    * - ``scan_in`` in
      - hold (FF)
-     - 172
-     - 92
-     - 5
+     - 70
+     - 103
+     - 9
+     - 7
+     - 7
      - 0
-     - 0
-     - 0
-     - 0
-     - 23
+     - 7
+     - 34
    * - ``sts_*`` out
      - setup (SS)
-     - 301
-     - 346
-     - 9,571
-     - 9,558
-     - 9,571
+     - 351
+     - 354
+     - 9,575
+     - 9,588
+     - 9,588
      - 650
-     - -8,921
-     - 213
+     - -8,938
+     - 196
    * - ``sts_*`` out
      - hold (FF)
-     - -39
-     - -39
-     - -9
-     - -10
-     - -39
+     - -8
+     - -11
+     - 10
+     - 5
+     - -11
      - 0
-     - -39
-     - 12
+     - -11
+     - 40
    * - ``dn_data``, ``dn_valid`` out
      - setup (SS)
-     - 451
-     - 451
-     - 448
-     - 448
+     - 467
+     - 469
      - 451
      - 450
-     - -1
-     - 9,263
+     - 469
+     - 450
+     - -19
+     - 9,227
    * - ``dn_data``, ``dn_valid`` out
      - hold (FF)
-     - 26
-     - 26
-     - 24
+     - 35
+     - 36
+     - 25
      - 24
      - 24
      - 0
      - 24
-     - 76
+     - 79
    * - ``scan_out`` out
      - setup (SS)
-     - 5,186
-     - 5,213
-     - 5,085
-     - 5,085
-     - 5,213
+     - 5,264
+     - 5,291
+     - 5,117
+     - 5,115
+     - 5,291
      - 5,000
-     - -213
-     - 4,471
+     - -291
+     - 4,398
    * - ``scan_out`` out
      - hold (FF)
-     - 103
-     - 100
-     - 43
-     - 39
-     - 39
+     - 127
+     - 131
+     - 51
+     - 44
+     - 44
      - 0
-     - 39
-     - 128
+     - 44
+     - 119
 
 No path behind these figures starts or ends at an SRAM macro.
-
-In shift, the partition times no path at ``scan_in[3]`` and ``scan_out[2]``,
-which the top times, so the partition slack does not cover these ports.
-``scan_in[3]`` sets the setup budget of ``u_port0``. ``scan_out[2]`` sets
-the setup budget of ``u_port0`` and ``u_port1``.
 
 .. port budgets end

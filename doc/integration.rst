@@ -672,6 +672,16 @@ the view's checks and arcs. In the sign-off modes
 the tighter of its SDC budget and the derived one. The flow's own mode
 reads the SDC column alone.
 
+The partition of run 24 was built and signed off against the budgets
+derived from run 21's top, which ``constraints/mstb_port_budgets.tcl``
+holds at that build. The table below is derived from the same build
+(run 24). Its budgets differ from run 21's by up to 60 ps on ``cfg_*`` and
+26 ps on ``pl_*``, and by more on ``link_rst_n``, whose path runs through
+the test bypass. The partition slack columns show that the signed-off
+partition meets run 24's budgets in every copy. A partition that is
+hardened again should be built against the budgets of the top that it
+will meet, so run ``make port-budgets`` on that top first.
+
 .. port budgets begin
 
 From the routed top and partition of run24, derived at commit 017fd90 with

@@ -248,3 +248,23 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 2 when stopped
      - 
      - :doc:`22_clean_build`
+   * - 24
+     - ``mstb_port``
+     - sign-off, the same partition as run 22
+     - +23.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 6,825
+     - :doc:`24_clean_build`
+   * - 24
+     - ``mstb``
+     - sign-off, with the pin edge obstructions of commit bd33cd7
+     - +12.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 7,747
+     - :doc:`24_clean_build`

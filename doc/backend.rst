@@ -196,7 +196,8 @@ turned onto M4 there, and its via's M4 end lay 9 nm inside a pin's
 keep-out; the router held that violation from its 7th iteration to its
 64th and through every repair. With the strip obstructed, the nearest via
 to M4 lies about 0.2 um outside the edge, and the pins' own nets leave on
-M4, their access layer, and turn beyond the strip.
+M4, their access layer, and turn beyond the strip. Run 24's top, the first
+routed with the strips, reached 0 violations at its 7th iteration.
 
 M1 carries only cell pins. On M6 the floorplan defines two track patterns
 of three times the pitch, which leaves every third track (at 0.144 um plus

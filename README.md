@@ -137,7 +137,8 @@ It ends with a line that counts the steps that passed and failed.
   partition, mutant 14 (the SDP store's enable held at 1) changes only
   `sts_rdata` while `sts_valid` is low, which the spine masks
   (Verification, Mutants that survive).
-- CI took 33 minutes on its last run against its 20-minute aim.
+- CI took 33 minutes on its last landing and about 45 minutes by hand at
+  commit 50d3ac7, against its 20-minute aim.
 - A top ECO or detailed route needs about 26 to 28 GB and the partition's
   detailed route about 19 GB, so the two cannot run side by side on a
   48 GB machine.

@@ -36,27 +36,27 @@ the SRAMs' typical-only views are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +23.9 ps (func, SS); hold +3.9 ps (FF) in both modes; clock pin slew 41.1 ps at TT; port register skew 9.3 ps | run 24 |
-| link clock, top, routed | as above | setup +12.3 ps (func, SS), +164.0 ps (shift, SS); hold +14.2 ps (FF); clock pin slew 47.2 ps at TT; port register skew 23.1 ps | run 24 |
-| flat timing, both levels | as above | func SS: +12.3 ps between registers, +20.8 ps at a port; func FF: hold +4.4 ps between registers, +16.1 ps at a port; payload paths +470.4 ps setup (SS), +49.4 ps hold (FF); shift passes | run 24 |
-| throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | run 24 |
-| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL and final netlists) | run 24 |
-| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and final netlists | run 24 |
-| static IR drop, partition | 1% a rail | 0.54% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS 1.30% | run 24 |
-| static IR drop, top | 2% a rail | 1.48% (sign-off, TT, workload power); flat sum of both levels at most 1.92% against 3% (estimates) | run 24 |
-| partition utilization | 54% | 54.6% routed | run 24 |
-| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | run 24 |
-| SLVT share | at most 32% of cells per level | 0.2% (partition), 0.1% (top), final databases | run 24 |
-| cells | about 24,000 a partition, 18,000 spine | 43,841 and 53,335 at synthesis; 50,319 and 56,023 placed in the final databases (the top's count holds its own cells only) | run 24 |
-| power | | partition 93.4 mW, top 432.6 mW (TT, workload activity, estimates) | run 24 |
-| coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% | run 24 |
-| mutants, top | 26 of 30 and 14 of 20 caught | 28 and 19 (two of the three survivors cannot be reached and the third is equivalent, Verification, Mutants that survive) | run 24 |
-| mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor reaches no pin of the top, Verification, Mutants that survive) | run 24 |
-| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | run 24 |
-| gate simulation | the bench on the final netlists | 20 of 20 on each level | run 24 |
-| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (1,994 cycles), pass | run 24 |
-| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 24 |
-| port budgets | each partition port, every copy | the signed-off partition meets run 24's derived budgets in all four copies (`make port-budgets`) | run 24 |
+| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +23.9 ps (func, SS); hold +3.9 ps (FF) in both modes; clock pin slew 41.1 ps at TT; port register skew 9.3 ps | run 24, commit c1d823b |
+| link clock, top, routed | as above | setup +12.3 ps (func, SS), +164.0 ps (shift, SS); hold +14.2 ps (FF); clock pin slew 47.2 ps at TT; port register skew 23.1 ps | run 24, commit c1d823b |
+| flat timing, both levels | as above | func SS: +12.3 ps between registers, +20.8 ps at a port; func FF: hold +4.4 ps between registers, +16.1 ps at a port; payload paths +470.4 ps setup (SS), +49.4 ps hold (FF); shift passes | run 24, commit c1d823b |
+| throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | run 24, commit c1d823b |
+| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL and final netlists) | run 24, commit c1d823b |
+| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and final netlists | run 24, commit c1d823b |
+| static IR drop, partition | 1% a rail | 0.54% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS 1.30% | run 24, commit c1d823b |
+| static IR drop, top | 2% a rail | 1.48% (sign-off, TT, workload power); flat sum of both levels at most 1.92% against 3% (estimates) | run 24, commit c1d823b |
+| partition utilization | 54% | 54.6% routed | run 24, commit c1d823b |
+| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | run 24, commit c1d823b |
+| SLVT share | at most 32% of cells per level | 0.2% (partition), 0.1% (top), final databases | run 24, commit c1d823b |
+| cells | about 24,000 a partition, 18,000 spine | 43,841 and 53,335 at synthesis; 50,319 and 56,023 placed in the final databases (the top's count holds its own cells only) | run 24, commit c1d823b |
+| power | | partition 93.4 mW, top 432.6 mW (TT, workload activity, estimates) | run 24, commit c1d823b |
+| coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% | run 24, commit c1d823b |
+| mutants, top | 26 of 30 and 14 of 20 caught | 28 and 19 (two of the three survivors cannot be reached and the third is equivalent, Verification, Mutants that survive) | run 24, commit c1d823b |
+| mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor reaches no pin of the top, Verification, Mutants that survive) | run 24, commit c1d823b |
+| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | run 24, commit c1d823b |
+| gate simulation | the bench on the final netlists | 20 of 20 on each level | run 24, commit c1d823b |
+| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (1,994 cycles), pass | run 24, commit c1d823b |
+| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 24, commit c1d823b |
+| port budgets | each partition port, every copy | the signed-off partition meets run 24's derived budgets in all four copies (`make port-budgets`) | run 24, commit c1d823b |
 
 ## RTL freeze
 

@@ -93,7 +93,9 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command
 --only lock,design,bench,coverage,mutants` on both levels, the partition's
 flow through placement, `signoff run --early` on the placed partition and on
 the top's netlist, and the floorplan and scan check of the placed partition.
-It ends with a line that counts the steps that passed and failed.
+The steps run in four lanes side by side (`scripts/ci_steps.txt`), each
+step's log goes to `build/ci/`, and the last line counts the steps that
+passed, failed and never ran.
 
 ## Documents
 
@@ -137,8 +139,10 @@ It ends with a line that counts the steps that passed and failed.
   partition, mutant 14 (the SDP store's enable held at 1) changes only
   `sts_rdata` while `sts_valid` is low, which the spine masks
   (Verification, Mutants that survive).
-- CI took 33 minutes on its last landing and about 45 minutes by hand at
-  commit 50d3ac7, against its 20-minute aim.
+- CI ran its steps one after another and took 33 minutes on its last
+  landing at commit 4ce96a1. With the steps in lanes (commit 1b7cc8b) it
+  took about 14 minutes by hand with an empty HOME, beside a physical
+  build, against its 20-minute aim. No landing has run it yet.
 - A top ECO or detailed route needs about 26 to 28 GB and the partition's
   detailed route about 19 GB, so the two cannot run side by side on a
   48 GB machine.

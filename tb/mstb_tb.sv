@@ -118,6 +118,7 @@ module mstb_tb;
     logic [31:0] rdata;
     bit error;
     bit done;
+    int waits;
   } ahb_op_t;
 
   ahb_op_t ahb_ops [$];
@@ -201,6 +202,8 @@ module mstb_tb;
         if (ahb_data_index < 0 && address_index < 0) begin
           return;
         end
+      end else if (ahb_data_index >= 0) begin
+        ahb_ops[ahb_data_index].waits++;
       end
       @(posedge fabric_clk);
     end
@@ -236,6 +239,7 @@ module mstb_tb;
     op.rdata = '0;
     op.error = 1'b0;
     op.done = 1'b0;
+    op.waits = 0;
     ahb_ops.push_back(op);
   endfunction
 
@@ -577,6 +581,34 @@ module mstb_tb;
       ports[p] = 1'b1;
     end
     wait_delivery(ports, what);
+  endtask
+
+  // Request a switch with a STATUS read in each of the two transfers after it, back to back. The SWITCH must have
+  // no wait states, so that the first read's address phase is exactly the SWITCH data phase. Busy is set only at
+  // the end of that phase, so the first read must still show it clear and the second must show it set.
+  task automatic request_switch(input string what);
+    ahb_ops.delete();
+    ahb_queue(1'b1, REG_SWITCH, 32'd1);
+    ahb_queue(1'b0, REG_STATUS, 32'd0);
+    ahb_queue(1'b0, REG_STATUS, 32'd0);
+    ahb_run();
+    for (int i = 0; i < 3; i++) begin
+      ahb_expect(i, 1'b0);
+    end
+    if (ahb_ops[0].waits != 0) begin
+      fail($sformatf("%s: bench plan: the SWITCH data phase has %0d wait states", what, ahb_ops[0].waits));
+    end
+    $display("[%0d] %s: STATUS 0x%08h and 0x%08h in the two transfers after SWITCH", cycle, what, ahb_ops[1].rdata,
+             ahb_ops[2].rdata);
+    if ((ahb_ops[1].rdata & 32'h0000_1F04) != 0) begin
+      fail($sformatf("%s: STATUS 0x%08h in the transfer right after SWITCH, expected busy and the pending bits clear",
+                     what, ahb_ops[1].rdata));
+    end
+    if (!ahb_ops[2].rdata[2]) begin
+      fail($sformatf("%s: STATUS 0x%08h in the second transfer after SWITCH, expected busy set", what,
+                     ahb_ops[2].rdata));
+    end
+    ahb_ops.delete();
   endtask
 
   // Refused requests while a switch is busy
@@ -1720,6 +1752,17 @@ module mstb_tb;
     reset_after_switch(0);
     reset_after_switch(5);
 
+    // Free outcomes at edges 1 to 4, each moving every port's tag back or forth between the last two plans.
+    // Drive the first reset 0.05 ns after the fabric edge, before the next link edge at 0.13 ns, and the others at
+    // the usual 0.2 ns, so that at edge 1 the reset and the SWITCH reach the link side at one edge or at two.
+    for (int i = 0; i < 5; i++) begin
+      set_port(0, tags[i % 2], stream_of(0), 17);
+      set_port(1, tags[1 - i % 2], stream_of(1), 17);
+      set_port(2, tags[3 - i % 2], stream_of(2), 17);
+      set_port(3, tags[2 + i % 2], stream_of(3), 17);
+      reset_after_switch(i == 0 ? 1 : i, i == 0 ? 0.05 : 0.2);
+    end
+
     // Leave switch done toggled, then take short link resets at four phases of the fabric clock. Every PHY is
     // always ready, so that each partition starts an output MTP every 64 cycles.
     for (int p = 0; p < PORTS; p++) begin
@@ -1733,9 +1776,9 @@ module mstb_tb;
   endtask
 
   // Assert fabric_rst_n so that fabric edge n is the first to sample it low, n counted from the edge that ends
-  // the data phase of queued transfer index (n = 0), while the queue runs. It stays low for four edges, and the
-  // caller's next batch of transfers releases it.
-  task automatic fabric_reset_at(input int index, input int edge_number);
+  // the data phase of queued transfer index (n = 0), while the queue runs. It falls delay_ns after the edge
+  // before edge n, stays low for four edges, and the caller's next batch of transfers releases it.
+  task automatic fabric_reset_at(input int index, input int edge_number, input real delay_ns = 0.2);
     fork
       ahb_run();
       begin
@@ -1748,7 +1791,7 @@ module mstb_tb;
           end
           repeat (edge_number - 1) @(posedge fabric_clk);
         end
-        #0.2;
+        #(delay_ns);
         fabric_rst_n = 1'b0;
         if (edge_number == 0) begin
           @(negedge fabric_clk);
@@ -1762,9 +1805,9 @@ module mstb_tb;
     ahb_release_fabric = 1'b1;
   endtask
 
-  // Poll switch busy until it clears. Every STATUS read with busy clear must show the pending bits clear, and by
-  // then the spine's epoch has toggled if the switch ran, and no partition is left pending.
-  task automatic wait_switch_end(input bit epoch, input bit ran, input string what);
+  // Poll switch busy until it clears. Every STATUS read with busy clear must show the pending bits clear, and no
+  // partition may be left pending. Gives LINK_STATUS as read once busy is clear.
+  task automatic wait_busy_clear(input string what, output logic [31:0] link_status);
     logic [31:0] value;
     longint limit;
 
@@ -1778,15 +1821,86 @@ module mstb_tb;
         fail($sformatf("%s: switch busy still set after 20000 cycles", what));
       end
     end while (value[2]);
-    reg_read(REG_LINK_STATUS, value);
-    if (value[5] != (epoch ^ ran)) begin
-      fail($sformatf("%s: LINK_STATUS 0x%08h once switch busy reads 0, the epoch %s", what, value,
-                     ran ? "has not toggled" : "has toggled for a lost SWITCH"));
-    end
+    reg_read(REG_LINK_STATUS, link_status);
     for (int p = 0; p < PORTS; p++) begin
       reg_expect(reg_port_status(p), 32'h1, 32'h0);
     end
   endtask
+
+  // Wait for switch busy to clear, by which time the spine's epoch has toggled if the switch ran
+  task automatic wait_switch_end(input bit epoch, input bit ran, input string what);
+    logic [31:0] value;
+
+    wait_busy_clear(what, value);
+    if (value[5] != (epoch ^ ran)) begin
+      fail($sformatf("%s: LINK_STATUS 0x%08h once switch busy reads 0, the epoch %s", what, value,
+                     ran ? "has not toggled" : "has toggled for a lost SWITCH"));
+    end
+  endtask
+
+  // Tag that a port takes only in the shadow tables (0: none)
+  function automatic int added_tag(int port);
+    for (int t = 1; t < TAGS; t++) begin
+      if (sel_new[port][t][2] && !sel_now[port][t][2]) begin
+        return t;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Note the last beat of its added tag that each port has delivered
+  function automatic void note_added(output longint last [PORTS]);
+    for (int p = 0; p < PORTS; p++) begin
+      last[p] = segment_last[p][added_tag(p)];
+    end
+  endfunction
+
+  // Wait until every port has delivered a beat of its added tag since the note
+  task automatic wait_added(input longint last [PORTS], input string what);
+    bit all_moved;
+    longint limit;
+
+    limit = cycle + 5000;
+    forever begin
+      all_moved = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (segment_last[p][added_tag(p)] == last[p]) begin
+          all_moved = 1'b0;
+        end
+      end
+      if (all_moved) begin
+        break;
+      end
+      if (cycle > limit) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (segment_last[p][added_tag(p)] == last[p]) begin
+            fail($sformatf("%s: the switch ran, but port %0d delivered no beat of its new tag %0d in 5000 cycles",
+                           what, p, added_tag(p)));
+          end
+        end
+      end
+      wait_cycles(20);
+    end
+  endtask
+
+  // Return the sinks to the active tables after a lost SWITCH, keeping the firmware's shadow copies
+  function automatic void keep_active_tables();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int t = 0; t < TAGS; t++) begin
+        tag_ok[p][t] = sel_now[p][t][2];
+        first_at_mtp[p][t] = 1'b0;
+        sel_before[p][t] = sel_now[p][t];
+        sel_view[p][t] = sel_now[p][t];
+      end
+      for (int s = 0; s < 4; s++) begin
+        order_on[p][s] = 1'b0;
+      end
+      for (int s = 0; s < slot_end; s++) begin
+        out_before[p][s] = out_now[p][s];
+        out_view[p][s] = out_now[p][s];
+      end
+    end
+  endfunction
 
   // Request a switch while the link is down, take a fabric reset once the spine shows it pending, and check that
   // switch busy holds from the first transfer after the release until every level has swapped
@@ -1863,50 +1977,48 @@ module mstb_tb;
     // A new SWITCH is accepted, and busy clears only once its own swaps are done
     reg_read(REG_LINK_STATUS, value);
     epoch = value[5];
-    ahb_ops.delete();
-    ahb_queue(1'b1, REG_SWITCH, 32'd1);
-    ahb_queue(1'b0, REG_STATUS, 32'd0);
-    ahb_queue(1'b0, REG_STATUS, 32'd0);
-    ahb_run();
-    for (int i = 0; i < 3; i++) begin
-      ahb_expect(i, 1'b0);
-    end
-    if (!ahb_ops[2].rdata[2]) begin
-      fail($sformatf("%s: STATUS 0x%08h in the second transfer after the next SWITCH, expected busy set", label,
-                     ahb_ops[2].rdata));
-    end
-    ahb_ops.delete();
+    request_switch({label, ": the next SWITCH"});
     wait_switch_end(epoch, 1'b1, "resets: switch after the one across a fabric reset");
   endtask
 
   // Take a fabric reset at edge n after a SWITCH under traffic: at n = 0 the SWITCH is lost and nothing swaps;
   // from n = 5 on it is completed on every level, with the shadow writes queued ahead of it. Ports 0 and 2 have
-  // their shadow entries written beforehand, ports 1 and 3 in the burst that ends with SWITCH.
-  task automatic reset_after_switch(input int edge_number);
+  // their shadow entries written beforehand, ports 1 and 3 in the burst that ends with SWITCH. From n = 1 to 4
+  // the outcome is free: the epoch tells which one came, and every port must agree with it.
+  task automatic reset_after_switch(input int edge_number, input real delay_ns = 0.2);
     logic [31:0] value;
+    logic [31:0] status_first;
+    logic [31:0] link_first;
     bit epoch;
+    bit free;
     bit ran;
+    longint added_last [PORTS];
     string label;
+    string outcome;
 
+    free = edge_number >= 1 && edge_number <= 4;
     ran = edge_number >= 5;
-    label = $sformatf("resets: fabric reset at edge %0d after SWITCH", edge_number);
+    label = $sformatf("resets: fabric reset at edge %0d after SWITCH, %0.2f ns after the edge", edge_number, delay_ns);
     $display("[%0d] %s", cycle, label);
     ahb_ops.delete();
     queue_shadow(0, 1'b1);
     queue_shadow(2, 1'b1);
     run_writes();
-    if (ran) begin
+    if (ran || free) begin
       accept_both_tables();
     end
+    note_added(added_last);
     reg_read(REG_LINK_STATUS, value);
     epoch = value[5];
     ahb_ops.delete();
-    if (ran) begin
+    if (ran || free) begin
       queue_shadow(1, 1'b1);
       queue_shadow(3, 1'b1);
     end
     ahb_queue(1'b1, REG_SWITCH, 32'd1);
-    fabric_reset_at(ahb_ops.size() - 1, edge_number);
+    fabric_reset_at(ahb_ops.size() - 1, edge_number, delay_ns);
+    $display("[%0d] %s: %0d transfers, the SWITCH data phase with %0d wait states", cycle, label, ahb_ops.size(),
+             ahb_ops[ahb_ops.size() - 1].waits);
     ahb_ops.delete();
 
     // STATUS in the first transfer after the release; then the switch ends, or never began
@@ -1915,21 +2027,76 @@ module mstb_tb;
     ahb_run();
     ahb_expect(0, 1'b0);
     ahb_expect(1, 1'b0);
-    value = ahb_ops[0].rdata;
-    $display("[%0d] %s: first STATUS after the release 0x%08h, LINK_STATUS 0x%08h", cycle, label, value,
-             ahb_ops[1].rdata);
-    if (value[1:0] != 0 || (!ran && (value[2] || value[12:8] != 0)) || (!value[2] && value[12:8] != 0) ||
-        (!value[2] && ahb_ops[1].rdata[5] != (epoch ^ ran))) begin
-      fail($sformatf("%s: STATUS 0x%08h and LINK_STATUS 0x%08h in the first transfers after the release", label,
-                     value, ahb_ops[1].rdata));
-    end
+    status_first = ahb_ops[0].rdata;
+    link_first = ahb_ops[1].rdata;
     ahb_ops.delete();
-    wait_switch_end(epoch, ran, label);
-    wait_cycles(DRAIN_CYCLES);
+    $display("[%0d] %s: first STATUS after the release 0x%08h, LINK_STATUS 0x%08h", cycle, label, status_first,
+             link_first);
+    // The partitions take the SWITCH command before the spine arms and swap after it, so a read long after both
+    // that shows the spine pending shows every partition pending.
+    if (status_first[1:0] != 0 || (!ran && !free && (status_first[2] || status_first[12:8] != 0)) ||
+        (!status_first[2] && status_first[12:8] != 0) || (status_first[8] && status_first[12:9] != 4'hF) ||
+        (!free && !status_first[2] && link_first[5] != (epoch ^ ran))) begin
+      fail($sformatf("%s: STATUS 0x%08h and LINK_STATUS 0x%08h in the first transfers after the release", label,
+                     status_first, link_first));
+    end
+
+    if (!free) begin
+      wait_switch_end(epoch, ran, label);
+      wait_cycles(DRAIN_CYCLES);
+      if (ran) begin
+        take_new_tables(label, 1'b1);
+      end else begin
+        reg_expect(REG_LINK_STATUS, 32'h20, 32'(epoch) << 5);
+      end
+      wait_all_ports(label);
+      show_ports(label);
+      return;
+    end
+
+    // Find the outcome from the epoch once busy reads clear. Busy read in the first transfer means the switch had
+    // reached the link side; clear busy there means nothing may change after it.
+    wait_busy_clear(label, value);
+    ran = value[5] != epoch;
+    outcome = ran ? "the switch ran, the epoch has toggled once" : "the SWITCH was lost, the epoch has not toggled";
+    $display("[%0d] %s: %s", cycle, label, outcome);
+    if ((status_first[2] && !ran) || (!status_first[2] && link_first[5] != value[5])) begin
+      fail($sformatf("%s: STATUS 0x%08h and LINK_STATUS 0x%08h after the release, but 0x%08h once busy is clear",
+                     label, status_first, link_first, value));
+    end
+
+    // Every port takes its new tag if the switch ran, and none does if it was lost
     if (ran) begin
+      wait_added(added_last, label);
       take_new_tables(label, 1'b1);
     end else begin
-      reg_expect(REG_LINK_STATUS, 32'h20, 32'(epoch) << 5);
+      for (int p = 0; p < PORTS; p++) begin
+        if (segment_last[p][added_tag(p)] != added_last[p]) begin
+          fail($sformatf("%s: the SWITCH was lost, but port %0d delivered tag %0d of the shadow tables", label, p,
+                         added_tag(p)));
+        end
+      end
+      keep_active_tables();
+      wait_all_ports(label);
+
+      // Write the shadow entries again, since some of the burst may have been lost with the FIFO
+      ahb_ops.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        queue_shadow(p, 1'b1);
+      end
+      run_writes();
+      accept_both_tables();
+      note_added(added_last);
+    end
+
+    // A SWITCH written once busy reads clear is accepted and completes
+    reg_read(REG_LINK_STATUS, value);
+    epoch = value[5];
+    request_switch({label, ": the next SWITCH"});
+    wait_switch_end(epoch, 1'b1, {label, ": the next SWITCH"});
+    if (!ran) begin
+      wait_added(added_last, {label, ": the next SWITCH"});
+      take_new_tables({label, ": the next SWITCH"}, 1'b1);
     end
     wait_all_ports(label);
     show_ports(label);
@@ -2343,7 +2510,7 @@ module mstb_tb;
     open_gap();
     marker_corrupt = 1'b1;
     wait_bit(REG_STATUS, 3, 1'b0, 3000, "link down on missing markers");
-    reg_write(REG_SWITCH, 32'd1);
+    request_switch("ahb: switch on a down link");
     wait_bit(REG_STATUS, 8, 1'b1, 500, "spine switch pending");
     busy_refusals();
     reg_write(reg_sdp_ctrl(1), 32'h0000_0005);
@@ -2937,7 +3104,7 @@ module mstb_tb;
     $display("mstb_tb: run %s, STREAMS %0d", run_name, STREAMS);
 
     case (run_name)
-      "lock", "switch": watchdog_ns = 70000.0;
+      "lock", "switch", "resets": watchdog_ns = 70000.0;
       default: watchdog_ns = 40000.0;
     endcase
     fork

@@ -483,7 +483,7 @@ address phase. Link-side writes are posted.
        SWITCH data phase and busy is set at the end of it. Poll busy from
        the second transfer after SWITCH on.
      - STATUS bit 2
-     - none
+     - ``+test=resets`` and ``+test=ahb``, ``request_switch``
    * - CLEAR, then STATUS read in the next transfer
      - The read still shows link reset seen as it was before the CLEAR.
      - STATUS bit 1
@@ -614,7 +614,8 @@ shadow.
        gives the timing.
      - STATUS bits 2, 8 and 12:9, SWITCH
      - ``+test=resets``, a switch pending on a down link, and a reset at
-       n = 0 and at n = 5; messages model (:doc:`model_check`)
+       n = 0 to 5, at n = 1 with either outcome; messages model
+       (:doc:`model_check`)
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~

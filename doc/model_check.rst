@@ -262,7 +262,8 @@ none does yet.
        switch that outlives the reset keeps busy set and a new SWITCH gets
        ERROR until its own done toggle clears busy. The reset is held for
        at least four fabric edges so that the copy has crossed.
-     - none yet
+     - ``+test=resets``, a switch pending on a down link across a fabric
+       reset
    * - A fabric reset reaches the link side in the cycle in which it takes
        a SWITCH command. The spine arms, but the command registers take the
        reset and no partition gets the command, so the partitions see an
@@ -271,7 +272,10 @@ none does yet.
        on ``link_clk`` and takes no command in a cycle in which its side of
        the crossing is in reset, so a command is carried out whole or not
        at all.
-     - none yet
+     - ``+test=resets``, a fabric reset at edge 1 after SWITCH, driven
+       0.2 ns after the fabric edge, where the link side takes the SWITCH
+       after ``fabric_rst_n`` has fallen and before its synchronizer passes
+       the reset on
 
 Decisions
 ---------

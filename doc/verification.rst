@@ -103,8 +103,8 @@ sinks.
 Runs
 ----
 
-Every run starts with both resets, has a watchdog (40 us, 70 us for lock and
-switch) and ends with ``BENCH PASS``. A failed check prints ``BENCH FAIL``
+Every run starts with both resets, has a watchdog (40 us, 70 us for lock,
+switch and resets) and ends with ``BENCH PASS``. A failed check prints ``BENCH FAIL``
 with the cycle, the port and the beat, and stops the run. Every run prints
 ``FIGURE cycles``.
 
@@ -242,7 +242,9 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        the epoch has toggled and no partition is pending, and every port
        must then deliver only its new tag. A SWITCH written next must be
        accepted, read busy in the second transfer after it, and clear busy
-       only after its own epoch change. The second SWITCH follows the
+       only after its own epoch change. It is written with a STATUS read in
+       each of the next two transfers (``request_switch``), and the first
+       must read busy and the pending bits clear. The second SWITCH follows the
        shadow writes of ports 0 and 2, and the reset is first sampled low at
        the edge that ends its data phase (n = 0). Busy and the pending bits
        must then read 0 from the first transfer after the release, the
@@ -250,7 +252,21 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        the shadow writes of ports 1 and 3 queued ahead of it in the same
        burst and the reset first sampled low at edge 5. It must complete on
        every level, with each moved tag continuing on its new port with the
-       next beat. Last, four times at different
+       next beat.
+
+       Five more switches meet a fabric reset at edges 1, 1, 2, 3 and 4,
+       where the outcome is free, and each moves every port's tag. At the
+       first the reset is driven 0.05 ns after the fabric edge, before the
+       next link clock edge, and the design loses the SWITCH. At the others
+       it is driven 0.2 ns after the edge, and the design runs the switch.
+       The bench accepts either outcome in every case and takes it from the
+       epoch once busy reads clear. Busy read in the first transfer after
+       the release means that the switch ran, and a first read with busy
+       clear allows no later epoch change. A first read that shows the
+       spine pending must show every partition pending. If the switch ran,
+       every port must deliver its new tag. If it was lost, no port may,
+       the shadow entries are written again, and the next SWITCH must
+       complete. Last, four times at different
        phases of the fabric clock, a switch is requested after switch done
        has toggled, and a link reset of three cycles follows at once. Busy
        may read clear only with link reset seen set. Link reset seen is then
@@ -265,8 +281,9 @@ with the cycle, the port and the beat, and stops the run. Every run prints
        spine swaps 60 beats after the link is up and later than every
        partition's next output MTP start.
      - L1, L2, L6, the reset rules of :doc:`interface`, switch done against
-       a link reset, a fabric reset during a table switch
-     - 34,600
+       a link reset, a fabric reset during a table switch at edges 0 to 5,
+       STATUS in the two transfers after SWITCH
+     - 37,800
    * - ``+test=ready``
      - Port 0 has random ready with back-to-back high cycles, port 1 the
        UHBR10 pattern (25%), port 2 UHBR13.5 (33.75%) and port 3 UHBR20 less
@@ -304,7 +321,8 @@ with the cycle, the port and the beat, and stops the run. Every run prints
    * - ``+test=ahb``
      - ID, sizes other than a word, unaligned and unmapped addresses,
        read-back of every RW register kind, ignored writes to read-only
-       registers, CLEAR, requests while a switch is busy, a fabric reset
+       registers, CLEAR, STATUS in the two transfers after a SWITCH (busy
+       clear, then set), requests while a switch is busy, a fabric reset
        followed by a link reset while the first write after it waits for the
        crossing (the write ends with ERROR), and link-side accesses during
        that link reset, all under traffic on every port.

@@ -24,8 +24,11 @@ run 21's, and the top's on `levels` with it. The figures were then
 recorded from this build and the release runs followed
 (`runs/24_clean_build.rst`). Release 1.0 is not yet named: it waits for
 one `make signoff` from a clean checkout at a single commit. From commit
-c1d823b on, no flow, constraint, RTL, bench or sign-off configuration file
-has changed. The runs are in `runs/`.
+c1d823b on, no flow, constraint, RTL or sign-off configuration file
+has changed. The bench changed once since, at commit 0ec4dd7, which adds
+checks of the STATUS reads after a SWITCH and of fabric resets at edges 1
+to 4 after one, so run 24's sign-off ran the bench from before that
+change. The runs are in `runs/`.
 
 ## Targets and results
 
@@ -127,10 +130,17 @@ It ends with a line that counts the steps that passed and failed.
   run 21's top. It meets those derived from run 24's top in every copy
   (`make port-budgets`), but they are not yet its constraints.
 - A STATUS read in the transfer right after a SWITCH write still shows
-  switch busy 0 (Interface, Concurrent requests): software must poll from
-  the second transfer on, and no bench run checks that first read. The
-  free outcome of a fabric reset at edges 1 to 4 after a SWITCH is not
-  tested.
+  switch busy 0 (Interface, Concurrent requests), so software must poll
+  from the second transfer on. The resets and ahb runs now check both
+  reads. The resets run also takes a fabric reset at edges 1 to 4 after a
+  SWITCH, where the outcome is free, and accepts either outcome. The design
+  loses the SWITCH only at edge 1 with the reset driven before the next
+  link clock edge, so the lost outcome at edges 2 to 4 is never seen. Two
+  of these checks have not been seen to fail on a mutated design: a first
+  STATUS with busy clear followed by an epoch change, and a port that takes
+  its new tag after a lost SWITCH. The partitions swap only on the spine's
+  epoch change, and no single fault was found that reaches either check
+  before the others fail.
 - Three mutants survive at the top: the solver's silent flag and the
   saturation of LINK_DOWN_COUNT cannot be reached by a bench within its
   time budget, and the lane decoder's frame entry is equivalent. In the

@@ -342,7 +342,8 @@ checkout once for each run above, with ``+period_ns=1`` added. You can add
 runs together take about 26 seconds of simulation on RTL (25.8 s,
 sign-off's ``rtl_simulation_s`` in the partition's run, and 30.1 s in an
 earlier run of the bench on a loaded machine), against the 40 seconds that
-``design.json`` allows.
+``design.json`` allows. With the fabric resets at edges 1 to 4 added to the
+resets run, the top's bench group gave 25.0 s (commit 0ec4dd7).
 
 Mutants that survive
 --------------------

@@ -104,9 +104,9 @@ Runs
 ----
 
 Every run starts with both resets, has a watchdog (40 us, 70 us for lock,
-switch and resets) and ends with ``BENCH PASS``. A failed check prints ``BENCH FAIL``
-with the cycle, the port and the beat, and stops the run. Every run prints
-``FIGURE cycles``.
+switch and resets) and ends with ``BENCH PASS``. A failed check prints
+``BENCH FAIL`` with the cycle, the port and the beat, and stops the run.
+Every run prints ``FIGURE cycles``.
 
 .. list-table::
    :header-rows: 1

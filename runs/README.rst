@@ -268,3 +268,23 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 7,747
      - :doc:`24_clean_build`
+   * - 25
+     - ``mstb_port``
+     - sign-off and release, clean checkout at commit 062e951
+     - +23.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 6,825
+     - :doc:`25_clean_build`
+   * - 25
+     - ``mstb``
+     - sign-off and release, clean checkout at commit 062e951 (release 1.0)
+     - +12.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 7,747
+     - :doc:`25_clean_build`

@@ -11,55 +11,53 @@ rebuild those streams for four downstream links. The spine is the top level
 ![Routed top level of run 24](runs/mstb_final.png)
 
 The routed top level of run 24 is above; the routed partition, the same in
-runs 22 and 24, is in `runs/mstb_port_route.png`.
+runs 22 and 24, is in `runs/mstb_port_route.png`. Run 25 repeated every
+sign-off figure of run 24 on both levels; its layout was not drawn again.
 
-Status: both levels are signed off on the full build of run 24.
-`signoff run --release` gave SIGNOFF PASS on `mstb_port` (29 checks) and
-on `mstb` (30 checks), and every target of `make verify` passed. Run 24 is
-`make -j2 signoff` from a clean checkout at commit 688ad54; the checkout
-was moved to the route fix of commit bd33cd7 before the top's route stage,
-and to commit c1d823b before the top's sign-off. Inside that `make
-signoff` both sign-offs failed only on `record`, whose figures were still
-run 21's, and the top's on `levels` with it. The figures were then
-recorded from this build and the release runs followed
-(`runs/24_clean_build.rst`). Release 1.0 is not yet named: it waits for
-one `make signoff` from a clean checkout at a single commit. From commit
-c1d823b on, no flow, constraint, RTL or sign-off configuration file
-has changed. The bench changed once since, at commit 0ec4dd7, which adds
-checks of the STATUS reads after a SWITCH and of fabric resets at edges 1
-to 4 after one, so run 24's sign-off ran the bench from before that
-change. The runs are in `runs/`.
+Status: release 1.0 is commit 062e951, tagged `v1.0`, and both levels are
+signed off on its build. Run 25 is `make -j2 signoff` from a clean checkout
+at that commit, left alone from start to end. Inside it `signoff run` gave
+SIGNOFF PASS on `mstb_port` (29 checks) and on `mstb` (30 checks), record
+included, and every target of `make verify` passed. `signoff run --release`
+on the same build then gave SIGNOFF PASS on both levels
+(`runs/25_clean_build.rst`). No item is open in `signoff/pending`.
+
+After the release, the bench gained checks of the STATUS reads after a
+SWITCH and of fabric resets at edges 1 to 4 after one (commit 0ec4dd7,
+merged in 914f235). No RTL, flow, constraint or sign-off configuration file
+has changed since the release. The runs are in `runs/`.
 
 ## Targets and results
 
-Figures come from the sign-off of each level's final database in run 24
-(`signoff run --release`, `runs/signoff.csv`, commit ccb833e) and from `make verify` on
-run 24's final netlists, unless a row says otherwise. Figures that rest on
+Figures come from the sign-off of each level's final database in run 25
+(`signoff run --release` at commit 062e951, the release; `runs/signoff.csv`
+holds the same figures, recorded from run 24 at commit ccb833e) and from
+`make verify` on run 25's final netlists, unless a row says otherwise. Figures that rest on
 the SRAMs' typical-only views are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +23.9 ps (func, SS); hold +3.9 ps (FF) in both modes; clock pin slew 41.1 ps at TT; port register skew 9.3 ps | run 24, commit c1d823b |
-| link clock, top, routed | as above | setup +12.3 ps (func, SS), +164.0 ps (shift, SS); hold +14.2 ps (FF); clock pin slew 47.2 ps at TT; port register skew 23.1 ps | run 24, commit c1d823b |
-| flat timing, both levels | as above | func SS: +12.3 ps between registers, +20.8 ps at a port; func FF: hold +4.4 ps between registers, +16.1 ps at a port; payload paths +470.4 ps setup (SS), +49.4 ps hold (FF); shift passes | run 24, commit c1d823b |
-| throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | run 24, commit c1d823b |
-| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL and final netlists) | run 24, commit c1d823b |
-| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and final netlists | run 24, commit c1d823b |
-| static IR drop, partition | 1% a rail | 0.54% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS 1.30% | run 24, commit c1d823b |
-| static IR drop, top | 2% a rail | 1.48% (sign-off, TT, workload power); flat sum of both levels at most 1.92% against 3% (estimates) | run 24, commit c1d823b |
-| partition utilization | 54% | 54.6% routed | run 24, commit c1d823b |
-| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | run 24, commit c1d823b |
-| SLVT share | at most 32% of cells per level | 0.2% (partition), 0.1% (top), final databases | run 24, commit c1d823b |
-| cells | about 24,000 a partition, 18,000 spine | 43,841 and 53,335 at synthesis; 50,319 and 56,023 placed in the final databases (the top's count holds its own cells only) | run 24, commit c1d823b |
-| power | | partition 93.4 mW, top 432.6 mW (TT, workload activity, estimates) | run 24, commit c1d823b |
-| coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% | run 24, commit c1d823b |
-| mutants, top | 26 of 30 and 14 of 20 caught | 28 and 19 (two of the three survivors cannot be reached and the third is equivalent, Verification, Mutants that survive) | run 24, commit c1d823b |
-| mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor reaches no pin of the top, Verification, Mutants that survive) | run 24, commit c1d823b |
-| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | run 24, commit c1d823b |
-| gate simulation | the bench on the final netlists | 20 of 20 on each level | run 24, commit c1d823b |
-| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (1,994 cycles), pass | run 24, commit c1d823b |
-| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 24, commit c1d823b |
-| port budgets | each partition port, every copy | the signed-off partition meets run 24's derived budgets in all four copies (`make port-budgets`) | run 24, commit c1d823b |
+| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +23.9 ps (func, SS); hold +3.9 ps (FF) in both modes; clock pin slew 41.1 ps at TT; port register skew 9.3 ps | run 25, commit 062e951 |
+| link clock, top, routed | as above | setup +12.3 ps (func, SS), +164.0 ps (shift, SS); hold +14.2 ps (FF); clock pin slew 47.2 ps at TT; port register skew 23.1 ps | run 25, commit 062e951 |
+| flat timing, both levels | as above | func SS: +12.3 ps between registers, +20.8 ps at a port; func FF: hold +4.4 ps between registers, +16.1 ps at a port; payload paths +470.4 ps setup (SS), +49.4 ps hold (FF); shift passes | run 25, commit 062e951 |
+| throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | run 25, commit 062e951 |
+| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL and final netlists) | run 25, commit 062e951 |
+| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and final netlists | run 25, commit 062e951 |
+| static IR drop, partition | 1% a rail | 0.54% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS 1.30% | run 25, commit 062e951 |
+| static IR drop, top | 2% a rail | 1.48% (sign-off, TT, workload power); flat sum of both levels at most 1.92% against 3% (estimates) | run 25, commit 062e951 |
+| partition utilization | 54% | 54.6% routed | run 25, commit 062e951 |
+| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | run 25, commit 062e951 |
+| SLVT share | at most 32% of cells per level | 0.2% (partition), 0.1% (top), final databases | run 25, commit 062e951 |
+| cells | about 24,000 a partition, 18,000 spine | 43,841 and 53,335 at synthesis; 50,319 and 56,023 placed in the final databases (the top's count holds its own cells only) | run 25, commit 062e951 |
+| power | | partition 93.4 mW, top 432.6 mW (TT, workload activity, estimates) | run 25, commit 062e951 |
+| coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% | run 25, commit 062e951 |
+| mutants, top | 26 of 30 and 14 of 20 caught | 28 and 19 (two of the three survivors cannot be reached and the third is equivalent, Verification, Mutants that survive) | run 25, commit 062e951 |
+| mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor reaches no pin of the top, Verification, Mutants that survive) | run 25, commit 062e951 |
+| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | run 25, commit 062e951 |
+| gate simulation | the bench on the final netlists | 20 of 20 on each level | run 25, commit 062e951 |
+| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (1,994 cycles), pass | run 25, commit 062e951 |
+| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 25, commit 062e951 |
+| port budgets | each partition port, every copy | the signed-off partition meets run 24's derived budgets in all four copies (`make port-budgets`) | run 25, commit 062e951 |
 
 ## RTL freeze
 
@@ -115,19 +113,11 @@ passed, failed and never ran.
 
 ## Open problems
 
-- A change to `flow/scripts/route.tcl` restamps the route stage of both
-  levels. In run 24 the checkout took the top's route fix after the
-  partition's route, so `make verify`, whose drop targets depend on the
-  partition's final database, started the partition's route again. It was
-  stopped before it wrote a database, and the drop steps were run by hand
-  with the make recipes' commands (`runs/24_clean_build.rst`). The stamps
-  did what they should; the mix came from moving the checkout during the
-  build, and no build from a clean checkout of the release has been run.
 - DRT-1231 (a pin without access point, on a flop no repair touched) has
   stopped ECO routes before. Each attempt restarts in a fresh session with
   the stopping pin's net rerouted, and the last one reroutes every signal
-  net. Run 21's top needed three attempts and run 22's partition two; run
-  24's top routed in its first. The cause inside the router is not known.
+  net. Run 21's top needed three attempts, and the partition two in runs 22
+  and 25; the top routed in its first in runs 24 and 25. The cause inside the router is not known.
 - The partition of run 24 was built against the budgets derived from
   run 21's top. It meets those derived from run 24's top in every copy
   (`make port-budgets`), but they are not yet its constraints.
@@ -142,7 +132,9 @@ passed, failed and never ran.
   STATUS with busy clear followed by an epoch change, and a port that takes
   its new tag after a lost SWITCH. The partitions swap only on the spine's
   epoch change, and no single fault was found that reaches either check
-  before the others fail.
+  before the others fail. These cases move tags by SELECT alone, never by
+  OUT_TABLE, so no run checks that busy stays set until a partition's
+  output table has swapped after such a reset.
 - Three mutants survive at the top: the solver's silent flag and the
   saturation of LINK_DOWN_COUNT cannot be reached by a bench within its
   time budget, and the lane decoder's frame entry is equivalent. In the

@@ -167,6 +167,7 @@ run 24.
 Not run
 -------
 
-The layout pictures in ``runs/`` were not drawn again: they are run 24's,
-whose figures this build repeats. ``make port-budgets`` was not run on
+``flow/scripts/image.py`` drew both levels' final databases after the
+build, and the pictures equal ``runs/mstb_final.png`` and
+``runs/mstb_port_route.png`` (drawn from run 24) byte for byte. ``make port-budgets`` was not run on
 this build. CI was not run on commit 062e951 itself.

@@ -8,11 +8,12 @@ streams. Four copies of one hardened port partition select, buffer and
 rebuild those streams for four downstream links. The spine is the top level
 `mstb`; the partition is `mstb_port`, placed as `u_port0` to `u_port3`.
 
-![Routed top level of run 24](runs/mstb_final.png)
+![Routed top level of run 25](runs/mstb_final.png)
 
-The routed top level of run 24 is above; the routed partition, the same in
-runs 22 and 24, is in `runs/mstb_port_route.png`. Run 25 repeated every
-sign-off figure of run 24 on both levels; its layout was not drawn again.
+The routed top level of run 25 is above; the routed partition is in
+`runs/mstb_port_route.png`. Both pictures, drawn by `flow/scripts/image.py`
+from run 25's final databases, are byte for byte the ones drawn from run
+24's.
 
 Status: release 1.0 is commit 062e951, tagged `v1.0`, and both levels are
 signed off on its build. Run 25 is `make -j2 signoff` from a clean checkout

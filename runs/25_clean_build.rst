@@ -169,5 +169,39 @@ Not run
 
 ``flow/scripts/image.py`` drew both levels' final databases after the
 build, and the pictures equal ``runs/mstb_final.png`` and
-``runs/mstb_port_route.png`` (drawn from run 24) byte for byte. ``make port-budgets`` was not run on
-this build. CI was not run on commit 062e951 itself.
+``runs/mstb_port_route.png`` (drawn from run 24) byte for byte. CI was not run on commit 062e951 itself.
+
+Port budgets
+------------
+
+``make port-budgets BUDGETS_RUN=run25`` ran on this build after the
+release runs and passed. The signed-off partition meets the budgets
+derived from this top in every copy, mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Ports timed
+     - Worst slack (ps)
+     - Port
+   * - func, SS
+     - 778
+     - +23.7
+     - ``pl_data[89]``
+   * - func, FF
+     - 778
+     - +4.0
+     - ``pl_data[0]``
+   * - shift, SS
+     - 780
+     - +196.1
+     - ``sts_flags[1]``
+   * - shift, FF
+     - 780
+     - +4.0
+     - ``pl_data[0]``
+
+The derived constraints and the integration table it wrote were not
+committed, since the partition was built against run 21's budgets and new
+constraints would need a new build.

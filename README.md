@@ -58,7 +58,7 @@ the SRAMs' typical-only views are estimates.
 | gate simulation | the bench on the final netlists | 20 of 20 on each level | run 25, commit 062e951 |
 | scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (1,994 cycles), pass | run 25, commit 062e951 |
 | bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 25, commit 062e951 |
-| port budgets | each partition port, every copy | the signed-off partition meets run 24's derived budgets in all four copies (`make port-budgets`) | run 25, commit 062e951 |
+| port budgets | each partition port, every copy | the signed-off partition meets the budgets derived from run 25's top in all four copies, at least +4.0 ps (hold, FF) and +23.7 ps (setup, SS) (`make port-budgets`) | run 25, commit 062e951 |
 
 ## RTL freeze
 
@@ -119,9 +119,10 @@ passed, failed and never ran.
   the stopping pin's net rerouted, and the last one reroutes every signal
   net. Run 21's top needed three attempts, and the partition two in runs 22
   and 25; the top routed in its first in runs 24 and 25. The cause inside the router is not known.
-- The partition of run 24 was built against the budgets derived from
-  run 21's top. It meets those derived from run 24's top in every copy
-  (`make port-budgets`), but they are not yet its constraints.
+- The partition of runs 24 and 25 was built against the budgets derived
+  from run 21's top. It meets those derived from run 25's top in every
+  copy (`make port-budgets`), but they are not yet its constraints, and
+  the budget table in Integration, Port budgets is still run 24's.
 - A STATUS read in the transfer right after a SWITCH write still shows
   switch busy 0 (Interface, Concurrent requests), so software must poll
   from the second transfer on. The resets and ahb runs now check both

@@ -684,7 +684,7 @@ will meet, so run ``make port-budgets`` on that top first.
 
 .. port budgets begin
 
-From the routed top and partition of run24, derived at commit 017fd90 with
+From the routed top and partition of run25, derived at commit 062e951 with
 ``make port-budgets``.
 
 .. list-table:: Partition budgets, func mode (ps)

@@ -202,6 +202,10 @@ derived from this top in every copy, mode and corner:
      - +4.0
      - ``pl_data[0]``
 
-The derived constraints and the integration table it wrote were not
+The integration table that it wrote differs from run 24's only in its
+heading, which now names this run. The derived constraints were not
 committed, since the partition was built against run 21's budgets and new
 constraints would need a new build.
+
+The bus plan table of ``make verify`` read a top database whose sha256
+(c0206a91f45993ec) equals run 24's.

@@ -122,7 +122,7 @@ passed, failed and never ran.
 - The partition of runs 24 and 25 was built against the budgets derived
   from run 21's top. It meets those derived from run 25's top in every
   copy (`make port-budgets`), but they are not yet its constraints, and
-  the budget table in Integration, Port budgets is still run 24's.
+  the table in Integration, Port budgets gives run 25's derived budgets.
 - A STATUS read in the transfer right after a SWITCH write still shows
   switch busy 0 (Interface, Concurrent requests), so software must poll
   from the second transfer on. The resets and ahb runs now check both

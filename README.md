@@ -143,10 +143,13 @@ passed, failed and never ran.
   partition, mutant 14 (the SDP store's enable held at 1) changes only
   `sts_rdata` while `sts_valid` is low, which the spine masks
   (Verification, Mutants that survive).
-- CI ran its steps one after another and took 33 minutes on its last
-  landing at commit 4ce96a1. With the steps in lanes (commit 1b7cc8b) it
-  took about 14 minutes by hand with an empty HOME, beside a physical
-  build, against its 20-minute aim. No landing has run it yet.
+- CI misses its 20-minute aim. At commit 914f235, by hand with an empty
+  HOME, `.ci/run` passed all 11 steps in 41 minutes, beside `make
+  port-budgets` on another build, so that about 20 threads shared 15
+  cores. The partition's quick sign-off took 40 of them: its bench and
+  mutant builds spent 12 and 25 minutes in the C++ compiler. With the
+  steps one after another it took 33 minutes on the landing of commit
+  4ce96a1.
 - A top ECO or detailed route needs about 26 to 28 GB and the partition's
   detailed route about 19 GB, so the two cannot run side by side on a
   48 GB machine.

@@ -169,7 +169,9 @@ Not run
 
 ``flow/scripts/image.py`` drew both levels' final databases after the
 build, and the pictures equal ``runs/mstb_final.png`` and
-``runs/mstb_port_route.png`` (drawn from run 24) byte for byte. CI was not run on commit 062e951 itself.
+``runs/mstb_port_route.png`` (drawn from run 24) byte for byte. CI was not run on commit 062e951 itself. It ran by hand at commit
+914f235 (the release plus the bench change that followed it) with an empty
+HOME and passed all 11 steps in 41 minutes (README, Open problems).
 
 Port budgets
 ------------

@@ -65,6 +65,7 @@ module ahb_slave
   logic        link_access;
   logic        refused;
   logic        switch_accepted;
+  logic        clear_accepted;
   logic        switch_busy;
   logic        switch_busy_next;
   logic        link_reset_seen;
@@ -155,8 +156,13 @@ module ahb_slave
                 || ((link_access || (ahb_hwrite && switch_register)) && link_in_reset);
 
   // Read the fabric registers
+  // A STATUS read whose address phase is the data phase of an accepted
+  // SWITCH or CLEAR shows busy and link reset seen as that write leaves them,
+  // so that firmware may poll in the very next transfer.
+  assign clear_accepted = state == WRITE_CLEAR && ahb_hreadyout && ahb_hwdata[1] && !link_in_reset;
   assign status_value = {19'd0, port_pending_synced, spine_pending_synced, lane_locked_synced,
-                         link_up_synced, switch_busy, link_reset_seen, link_in_reset};
+                         link_up_synced, switch_busy || switch_accepted,
+                         link_reset_seen && !clear_accepted, link_in_reset};
 
   always_comb begin
     case (offset[3:2])

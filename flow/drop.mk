@@ -6,7 +6,7 @@
 
 # The partition's final database, fed where the top's M7 straps cross its M6
 # straps, which the top's grid database gives
-PORT_DROP_GRID := $(TOP_DIR)/3_pdn.odb
+PORT_DROP_GRID ?= $(TOP_DIR)/3_pdn.odb
 drop-port-final: $(PORT_DIR)/reports/drop_port_6_final.rpt
 
 $(PORT_DIR)/drop_final.inputs: $(PORT_DIR)/6_final.odb $(PORT_DROP_GRID) FORCE

@@ -8,6 +8,22 @@ synth = "build/mstb/1_synth.v"
 odb = "build/mstb/6_final.odb"
 gds = "build/mstb/6_final.gds"
 
+# Release 1.1: release 1.0's routed top (commit 062e951, built from that
+# commit's files by flow/release.mk) with the STATUS read cones of the new
+# RTL copied in by a functional ECO (flow/scripts/eco_patch.py,
+# flow/scripts/eco_functional.tcl)
+[frozen]
+start = "build/mstb/start.odb"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+  "FILLER_*",
+  "u_ahb_slave/_638_", "u_ahb_slave/_639_", "u_ahb_slave/_640_", "u_ahb_slave/_641_",
+  "u_ahb_slave/_642_", "u_ahb_slave/_644_", "u_ahb_slave/_645_", "u_ahb_slave/_646_",
+  "u_ahb_slave/_647_", "u_ahb_slave/_648_",
+  "u_reg_bridge/_2936_", "u_reg_bridge/_2937_", "u_reg_bridge/_2939_", "u_reg_bridge/_2940_",
+]
+reason = "fill cells give way where the new gates are placed and are filled in again around them; the 14 gates named are the old cones of ahb_hrdata[1] and [2], left without a load by the patch and swept (build/mstb/reports/7_patch.txt lists them)"
+
 # codeword stores, one per lane
 [[macro]]
 name = "fakeregfile_128x64"

@@ -10,7 +10,12 @@ foreach lib [concat $ss_libs $macro_libs $block_libs] {
 foreach lib [concat $ff_libs $macro_libs $block_ff_libs] {
   read_liberty -corner ff $lib
 }
-read_db $out/5_4_eco.odb
+# The top of a functional ECO ends on the patched database
+set finish_input 5_4_eco.odb
+if {[info exists ::env(FINISH_INPUT)]} {
+  set finish_input $::env(FINISH_INPUT)
+}
+read_db $out/$finish_input
 use_block_abstracts
 set ::clock_tree_built 1
 read_sdc $sdc_file

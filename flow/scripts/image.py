@@ -1,4 +1,5 @@
 # Placement picture of a level
+import fnmatch
 import struct
 import sys
 import zlib
@@ -16,6 +17,7 @@ FENCE = (230, 120, 0)
 PIN_IN = (0, 150, 0)
 PIN_OUT = (200, 0, 0)
 PIN_CLOCK = (0, 0, 220)
+MARKED = (0, 0, 0)
 UNIT_COLOURS = [
     (31, 119, 180), (214, 39, 40), (44, 160, 44), (148, 103, 189), (255, 127, 14),
     (23, 190, 207), (140, 86, 75), (227, 119, 194), (188, 189, 34), (255, 187, 120),
@@ -67,9 +69,15 @@ def draw_text(image, x, y, text, colour, scale=2):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("image.py: usage: image.py DATABASE PNG")
-    database, png = sys.argv[1:]
+    if len(sys.argv) not in (3, 5) or len(sys.argv) == 5 and sys.argv[3] != "--mark":
+        sys.exit("image.py: usage: image.py DATABASE PNG [--mark PATTERNS]")
+    database, png = sys.argv[1:3]
+    marked_patterns = []
+    if len(sys.argv) == 5:
+        with open(sys.argv[4]) as handle:
+            marked_patterns = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+        if not marked_patterns:
+            sys.exit(f"image.py: no pattern in {sys.argv[4]}")
     db = odb.read_db(odb.dbDatabase.create(), database)
     if db is None or db.getChip() is None:
         sys.exit(f"image.py: cannot read {database}")
@@ -169,6 +177,22 @@ def main():
                 cy = (y0 + y1) // 2
                 image[max(cy - 1, 0):cy + 2, max(cx - 2, 0):min(cx + 3, width)] = colour
 
+    # Mark the named cells with a ring each, a changed gate or an ECO's
+    marked = 0
+    if marked_patterns:
+        for inst in block.getInsts():
+            name = inst.getName().replace("\\", "")
+            if inst.getMaster().getType() != "CORE" or not any(fnmatch.fnmatchcase(name, p) for p in marked_patterns):
+                continue
+            x0, y0, x1, y1 = pixel_box(inst.getBBox())
+            cx = (x0 + x1) // 2
+            cy = (y0 + y1) // 2
+            image[max(cy - 3, 0):cy + 4, [max(cx - 3, 0), min(cx + 3, width - 1)]] = MARKED
+            image[[max(cy - 3, 0), min(cy + 3, height - 1)], max(cx - 3, 0):cx + 4] = MARKED
+            marked += 1
+        if marked == 0:
+            sys.exit("image.py: no cell matches the patterns to mark")
+
     # Die outline and legend
     image[:, [0, width - 1]] = BLACK
     image[[0, height - 1], :width] = BLACK
@@ -190,6 +214,11 @@ def main():
                           ("PIN IN", PIN_IN), ("PIN OUT", PIN_OUT), ("CLOCK PIN", PIN_CLOCK)):
         image[y:y + 10, x:x + 10] = colour
         draw_text(image, x + 14, y, label, BLACK)
+        y += 16
+    if marked:
+        image[y:y + 10, [x, x + 9]] = MARKED
+        image[[y, y + 9], x:x + 10] = MARKED
+        draw_text(image, x + 14, y, f"ECO CELL ({marked})", BLACK)
         y += 16
     draw_text(image, x, y + 8, "FULL SHADE 80% CELLS", BLACK)
     write_png(png, image)

@@ -138,6 +138,13 @@ Partition ports (``mstb_port``)
 Every functional input but ``dn_ready`` is captured in a register at the
 pin, and every output is driven by a register.
 
+The spine reads only ``sts_flags[0]`` (switch pending) of each partition.
+It ends a table switch on it and shows it in STATUS bits 12:9.
+``sts_flags[1]`` to ``sts_flags[3]`` (overflow seen, underflow seen and
+reload busy) are spare outputs of the partition with no load at the top.
+You read the same flags in PORT_STATUS bits 1 to 3 over the configuration
+bus, since PORT_STATUS returns the register that drives ``sts_flags``.
+
 Beat kinds and the payload sideband
 -----------------------------------
 
@@ -420,7 +427,9 @@ In every case the following holds after the release:
   while a switch held pending by a down link outlives the reset. Otherwise
   it is accepted and run as usual, and its busy clears only when its own
   swaps are done. An accepted SWITCH or link-side write gets wait states
-  until the crossing leaves reset, as given in Register crossing, below.
+  until the crossing leaves reset, as given in Register crossing, below. A
+  STATUS read in the transfer after an accepted SWITCH shows busy 1 here
+  too, since it is sampled in the last cycle of the SWITCH data phase.
 * Link reset seen reads 0 until a link reset, since the fabric reset
   clears it. A link reset during the switch acts as given in Shadow tables
   and the table switch, below.
@@ -452,6 +461,16 @@ AHB port and fabric registers
 ID and STATUS are answered at once, and STATUS is sampled in the read's
 address phase. Link-side writes are posted.
 
+A transfer's address phase is the data phase of the transfer before it. A
+STATUS read right after a SWITCH or CLEAR is therefore sampled in the last
+cycle of the write's data phase, the cycle in which ``ahb_hreadyout`` is
+high, and STATUS already shows switch busy and link reset seen as that write
+leaves them. Wait states on the write hold the read's address phase until
+that cycle. With idle cycles between the two, the write has taken effect
+before the read starts. Up to release 1.0 a read back to back with the
+write showed both bits as they were before it. A read after idle cycles
+shows the same as it did then.
+
 .. list-table::
    :header-rows: 1
 
@@ -479,17 +498,45 @@ address phase. Link-side writes are posted.
      - ID, STATUS
      - none
    * - SWITCH, then STATUS read in the next transfer
-     - The read still shows switch busy 0, because its address phase is the
-       SWITCH data phase and busy is set at the end of it. Poll busy from
-       the second transfer after SWITCH on.
+     - The read shows switch busy 1 when the SWITCH is accepted. Back to
+       back, the read's address phase is the SWITCH data phase. With wait
+       states on the SWITCH (command FIFO full), it is sampled in the last
+       cycle of that data phase. With idle cycles between, busy is already
+       set. You may poll busy from the first transfer after SWITCH on. If
+       the link domain enters reset in the last cycle of the SWITCH data
+       phase, the SWITCH ends OKAY but is lost, and the read shows busy 0
+       with bit 0 set.
      - STATUS bit 2
-     - ``+test=resets`` and ``+test=ahb``, ``request_switch``
-   * - CLEAR, then STATUS read in the next transfer
-     - The read still shows link reset seen as it was before the CLEAR.
-     - STATUS bit 1
+     - ``+test=resets`` and ``+test=ahb``, first STATUS read after SWITCH
+   * - refused SWITCH, then STATUS read in the next transfer
+     - The SWITCH gets the two-cycle ERROR response and changes nothing. If
+       the master goes on with the read, its address phase is the second
+       ERROR cycle, and it shows busy as if the SWITCH had not been written.
+       That is 1 while the switch that caused the refusal runs, and 0 while
+       the link domain is in reset.
+     - STATUS bits 0 and 2
+     - ``+test=resets`` and ``+test=ahb``, first STATUS read after a refused
+       SWITCH
+   * - SWITCH with bit 0 clear, then STATUS read in the next transfer
+     - The SWITCH ends OKAY and requests nothing, so the read shows busy as
+       it was. While a switch is busy the SWITCH is refused instead, as in
+       the row above.
+     - STATUS bit 2
      - none
+   * - CLEAR, then STATUS read in the next transfer
+     - The read shows link reset seen as the CLEAR leaves it, 0 after a
+       CLEAR with bit 1 set unless the link domain is in reset (next row).
+       A CLEAR has no wait states, so back to back the read's address phase
+       is always the CLEAR data phase. With idle cycles between, the CLEAR
+       has already taken effect.
+     - STATUS bit 1
+     - ``+test=resets`` and ``+test=ahb``, first STATUS read after CLEAR
    * - CLEAR while the link domain is in reset
-     - Link reset seen stays set, since the reset wins.
+     - The CLEAR ends OKAY but link reset seen stays set, since the reset
+       wins. This holds when the fabric side sees the link domain in reset
+       (STATUS bit 0) in the CLEAR data phase, and the read in the next
+       transfer then shows bits 0 and 1 set. Write CLEAR again once bit 0
+       reads 0.
      - STATUS bits 0 and 1
      - none
 
@@ -530,10 +577,11 @@ late. One read is outstanding at most, so the response FIFO never fills.
 Shadow tables and the table switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Switch busy (STATUS bit 2) is set at the end of the SWITCH write's data
-phase and clears once the spine and every partition have swapped. Reads of
-ALLOC, SELECT and OUT_TABLE are served while a switch runs and return the
-shadow.
+An accepted SWITCH sets switch busy (STATUS bit 2) at the end of its data
+phase, and a STATUS read whose address phase is that data phase already
+shows it, as given in AHB port and fabric registers, above. Busy clears once
+the spine and every partition have swapped. Reads of ALLOC, SELECT and
+OUT_TABLE are served while a switch runs and return the shadow.
 
 .. list-table::
    :header-rows: 1

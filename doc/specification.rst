@@ -249,7 +249,9 @@ lost or repeated.
 1. Firmware writes the shadow tables: ALLOC in the spine, SELECT and
    OUT_TABLE in each partition.
 2. Firmware writes SWITCH. The fabric side sets switch busy; from then on,
-   shadow writes and another SWITCH get ERROR until busy clears.
+   shadow writes and another SWITCH get ERROR until busy clears. A STATUS
+   read in the next transfer already shows busy, so firmware polls from
+   there on.
 3. The link side sends a SWITCH command to all four partitions at once, each
    of which sets its switch pending bit, and four cycles later sets the
    spine's pending bit.

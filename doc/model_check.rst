@@ -85,6 +85,11 @@ addresses, table contents beyond one value a table, a run with both a link
 and a fabric reset, and table writes after a fabric reset other than
 refused ones.
 
+The fabric side sets busy in the step that takes the SWITCH and clears link
+reset seen in the step of the CLEAR, so the model never held the lag of one
+transfer that release 1.0 showed in a STATUS read right after either write,
+and the change of the STATUS read path at commit d2b53de leaves it as it is.
+
 Pipeline model
 --------------
 

@@ -35,6 +35,17 @@ if {$mode ni {func shift}} {
 }
 puts "flat_timing: mode $mode, corner $corner"
 
+# Open the path excerpt now, so that an unwritable file fails before the long steps
+source [file join [file dirname [info script]] path_excerpt.tcl]
+set paths_file [setting FLAT_PATHS_FILE build/verify/flat_timing/${mode}_${corner}_paths.txt]
+set stage_count [setting FLAT_PATH_STAGES 3]
+if {![string is integer -strict $stage_count] || $stage_count < 1} {
+  fail "FLAT_PATH_STAGES $stage_count, want a positive count"
+}
+if {[catch {open $paths_file w} paths_channel]} {
+  fail "path excerpt: $paths_channel"
+}
+
 # Read the corner's cell and SRAM Liberty, one corner a session
 set lib_dir [setting FLOW_HOME ""]/platforms/asap7/lib/NLDM
 set corner_name [string toupper $corner]
@@ -395,6 +406,24 @@ foreach check {max min} {
 foreach entry $failing_buses {
   puts "flat_timing: port $entry below zero"
 }
+
+# Write the worst setup and hold paths with their largest stages, the same
+# paths that the slack check below judges
+set excerpt_text ""
+foreach check {max min} {
+  if {[catch {path_excerpt::worst $check $stage_count} excerpt]} {
+    fail "path excerpt: $excerpt"
+  }
+  set judged [lindex [dict get $overall $check] 0]
+  if {abs([dict get $excerpt slack] - $judged) > 0.001} {
+    fail [format "path excerpt: worst %s slack %.3f ps, the check's %.3f ps" [dict get $excerpt label] [dict get $excerpt slack] $judged]
+  }
+  append excerpt_text [path_excerpt::block "$mode $corner_name" $excerpt]
+}
+if {[catch {path_excerpt::write $paths_channel $excerpt_text} message]} {
+  fail "path excerpt: $message"
+}
+puts "flat_timing: worst setup and hold paths written to $paths_file"
 set problems {}
 foreach check {max min} {
   lassign [dict get $overall $check] slack start end

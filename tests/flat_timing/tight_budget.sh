@@ -8,7 +8,7 @@ mkdir -p "$(dirname "$log")"
 
 # Run flat timing with the tightened budget
 echo "tight_budget: flat timing in func at ss with tests/cases/flat_timing_tight.sdc, log $log"
-FLAT_MODE=func FLAT_CORNER=ss FLAT_SDC=tests/cases/flat_timing_tight.sdc \
+FLAT_MODE=func FLAT_CORNER=ss FLAT_SDC=tests/cases/flat_timing_tight.sdc FLAT_PATHS_FILE=${log%.log}_paths.txt \
   timeout "${FLAT_TEST_TIME_LIMIT:-2h}" sta -no_splash -exit scripts/flat_timing.tcl > "$log" 2>&1
 code=$?
 grep '^flat_timing:' "$log"

@@ -1,0 +1,9 @@
+# Path excerpt case constraints
+
+create_clock -name clk -period 200 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_input_delay 20 -clock clk [get_ports d]
+set_input_delay -max 20 -clock clk [get_ports s]
+set_input_delay -min 80 -clock clk [get_ports s]
+set_output_delay -max 20 -clock clk [get_ports {q t}]
+set_output_delay -min 0 -clock clk [get_ports {q t}]

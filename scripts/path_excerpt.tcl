@@ -23,12 +23,67 @@ proc path_excerpt::clock_name {clock} {
   return [get_name $clock]
 }
 
+# Parse a full report of one path end strictly. A line of any other form,
+# or a path group, path type or slack that is missing or repeated, is an error
+proc path_excerpt::parse_report {text label} {
+  variable lines
+  set groups {}
+  set types {}
+  set rows {}
+  set slacks {}
+  set section header
+  foreach line [split $text "\n"] {
+    switch $section {
+      header {
+        if {[regexp {^Path Group: (\S+)$} $line -> value]} {
+          lappend groups $value
+        } elseif {[regexp {^Path Type: (\S+)$} $line -> value]} {
+          lappend types $value
+        } elseif {[regexp {^\s*Delay\s+Time\s+Description$} $line]} {
+          set section rule
+        }
+      }
+      rule {
+        if {![regexp {^-+$} $line]} {
+          error "no rule under the header of the $label path report"
+        }
+        set section data
+      }
+      data {
+        if {[regexp [dict get $lines arrival] $line]} {
+          set section required
+        } elseif {[regexp [dict get $lines pin] $line -> increment time pin cell]} {
+          lappend rows [list $pin $cell $increment]
+        } elseif {![regexp [dict get $lines label] $line]} {
+          error "unreadable line in the $label path report: '[string trim $line]'"
+        }
+      }
+      required {
+        if {[regexp [dict get $lines slack] $line -> value]} {
+          lappend slacks $value
+        }
+      }
+    }
+  }
+  if {$section ne "required"} {
+    error "the $label path report ends before its data arrival time"
+  }
+  foreach {found name} [list $groups "path group" $types "path type" $slacks slack] {
+    if {[llength $found] != 1} {
+      error "the $label path report has [llength $found] $name lines, want 1"
+    }
+  }
+  if {[llength $rows] < 2} {
+    error "the $label path report has [llength $rows] pins, want at least two"
+  }
+  return [dict create group [lindex $groups 0] type [lindex $types 0] slack [lindex $slacks 0] rows $rows]
+}
+
 # Read the worst path of a check (max for setup, min for hold), with the
-# stage_count stages of largest delay. Any field that cannot be read is an
-# error, never a blank
+# stage_count stages of largest delay, or every stage of a shorter path.
+# Any field that cannot be read is an error, never a blank
 proc path_excerpt::worst {check stage_count} {
   variable tolerance
-  variable lines
   set label [expr {$check eq "max" ? "setup" : "hold"}]
   set scale [sta::unit_scale time]
   if {![string is double -strict $scale] || abs($scale / 1e-12 - 1) > 1e-6} {
@@ -86,57 +141,15 @@ proc path_excerpt::worst {check stage_count} {
     error "report of the worst $label path: $message"
   }
 
-  # Parse the report strictly; a line of any other form is an error
-  set groups {}
-  set types {}
-  set rows {}
-  set slacks {}
-  set section header
-  foreach line [split $text "\n"] {
-    switch $section {
-      header {
-        if {[regexp {^Path Group: (\S+)$} $line -> value]} {
-          lappend groups $value
-        } elseif {[regexp {^Path Type: (\S+)$} $line -> value]} {
-          lappend types $value
-        } elseif {[regexp {^\s*Delay\s+Time\s+Description$} $line]} {
-          set section rule
-        }
-      }
-      rule {
-        if {![regexp {^-+$} $line]} {
-          error "no rule under the header of the $label path report"
-        }
-        set section data
-      }
-      data {
-        if {[regexp [dict get $lines arrival] $line]} {
-          set section required
-        } elseif {[regexp [dict get $lines pin] $line -> increment time pin cell]} {
-          lappend rows [list $pin $cell $increment]
-        } elseif {![regexp [dict get $lines label] $line]} {
-          error "unreadable line in the $label path report: '[string trim $line]'"
-        }
-      }
-      required {
-        if {[regexp [dict get $lines slack] $line -> value]} {
-          lappend slacks $value
-        }
-      }
-    }
+  # Check the report against the path end
+  set report [parse_report $text $label]
+  if {[dict get $report type] ne $check} {
+    error "the $label path report has path type [dict get $report type], want $check"
   }
-  if {$section ne "required"} {
-    error "the $label path report ends before its data arrival time"
+  if {abs([dict get $report slack] - $slack) > $tolerance} {
+    error "the $label path report gives slack [dict get $report slack] ps, the path [format %.3f $slack] ps"
   }
-  if {[llength $groups] != 1 || [llength $types] != 1 || [llength $slacks] != 1} {
-    error "the $label path report has [llength $groups] path groups, [llength $types] path types and [llength $slacks] slacks, want one each"
-  }
-  if {[lindex $types 0] ne $check} {
-    error "the $label path report has path type [lindex $types 0], want $check"
-  }
-  if {abs([lindex $slacks 0] - $slack) > $tolerance} {
-    error "the $label path report gives slack [lindex $slacks 0] ps, the path [format %.3f $slack] ps"
-  }
+  set rows [dict get $report rows]
 
   # Match the report's pins to the points from the startpoint on, and
   # check each increment against the arrivals
@@ -163,12 +176,9 @@ proc path_excerpt::worst {check stage_count} {
     incr position
     lappend stages [list $position $pin $cell $increment]
   }
-  if {[llength $stages] < $stage_count} {
-    error "the worst $label path $start -> $end has [llength $stages] stages, fewer than the $stage_count asked"
-  }
   set largest [lrange [lsort -real -decreasing -index 3 $stages] 0 [expr {$stage_count - 1}]]
 
-  return [dict create check $check label $label role $role slack $slack group [lindex $groups 0] \
+  return [dict create check $check label $label role $role slack $slack group [dict get $report group] \
     launch $launch capture $capture start $start end $end count [llength $stages] largest $largest]
 }
 
@@ -181,7 +191,12 @@ proc path_excerpt::block {title excerpt} {
     append text [format "  %-11s %s launches, %s captures\n" clocks $launch $capture]
     append text [format "  %-11s %s\n" startpoint $start]
     append text [format "  %-11s %s\n" endpoint $end]
-    append text [format "  %5s %9s  %s\n" stage delay_ps "pin (cell), [llength $largest] largest of $count stages"]
+    if {[llength $largest] < $count} {
+      set heading "pin (cell), [llength $largest] largest of $count stages"
+    } else {
+      set heading "pin (cell), all $count stages"
+    }
+    append text [format "  %5s %9s  %s\n" stage delay_ps $heading]
     foreach stage $largest {
       lassign $stage position pin cell delay
       append text [format "  %5d %9.1f  %s (%s)\n" $position $delay $pin $cell]

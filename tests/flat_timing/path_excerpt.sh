@@ -46,9 +46,34 @@ if [ "$rows" -ne 6 ]; then
   failures=$((failures + 1))
 fi
 
-# A worst hold path of two stages, fewer than the three asked
-run "short path" 1 tests/cases/path_excerpt_short.sdc "$work/short.txt"
-expect_line "$last_log" '^path_excerpt: FAIL \(path excerpt: the worst hold path s -> r3/D has 2 stages, fewer than the 3 asked\)$'
+# A worst hold path of two stages, listed whole
+run "short path" 0 tests/cases/path_excerpt_short.sdc "$work/short.txt"
+expect_line "$work/short.txt" '^case SS hold: slack -[0-9]+\.[0-9] ps$'
+expect_line "$work/short.txt" '^  stage  delay_ps  pin \(cell\), all 2 stages$'
+expect_line "$work/short.txt" '^      1 +[0-9]+\.[0-9]  s \(in\)$'
+expect_line "$work/short.txt" '^      2 +[0-9]+\.[0-9]  r3/D \(DFFHQNx1_ASAP7_75t_R\)$'
+
+# Stored reports: the genuine one is read, a line without its cell and a
+# report without its slack are refused
+run_report() {
+  local name=$1 expected=$2 report=$3
+  last_log=$work/$(echo "$name" | tr ' ' '_').log
+  EXCERPT_REPORT=$report timeout 300 sta -no_splash -exit tests/flat_timing/path_excerpt_case.tcl > "$last_log" 2>&1
+  local status=$?
+  if [ "$status" -eq "$expected" ]; then
+    echo "path_excerpt test: $name: ok (exit status $status)"
+  else
+    echo "path_excerpt test: $name: WRONG (exit status $status, expected $expected)"
+    grep -v '^Warning' "$last_log" | sed 's/^/  /'
+    failures=$((failures + 1))
+  fi
+}
+run_report "stored report" 0 tests/cases/path_excerpt_setup.rpt
+expect_line "$last_log" '^path_excerpt: tests/cases/path_excerpt_setup.rpt read, path group clk, 6 pins, slack 46.748 ps$'
+run_report "pin without cell" 1 tests/cases/path_excerpt_no_cell.rpt
+expect_line "$last_log" "^path_excerpt: FAIL \(path excerpt: unreadable line in the setup path report: '32.911  125.557 v chain_buffer_1/Y'\)$"
+run_report "report without slack" 1 tests/cases/path_excerpt_no_slack.rpt
+expect_line "$last_log" '^path_excerpt: FAIL \(path excerpt: the setup path report has 0 slack lines, want 1\)$'
 
 # An output in a missing folder, refused before the design is read
 run "missing folder" 1 tests/cases/path_excerpt_case.sdc "$work/missing/paths.txt"
@@ -66,4 +91,4 @@ if [ $failures -ne 0 ]; then
   echo "path_excerpt test: FAIL ($failures wrong)"
   exit 1
 fi
-echo "path_excerpt test: PASS (good case written, short path and unwritable files refused)"
+echo "path_excerpt test: PASS (both cases written, unreadable reports and unwritable files refused)"

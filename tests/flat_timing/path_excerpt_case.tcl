@@ -7,6 +7,19 @@ proc fail {message} {
   exit 1
 }
 
+# Parse a stored report alone when one is given
+if {[info exists ::env(EXCERPT_REPORT)]} {
+  set stream [open $::env(EXCERPT_REPORT)]
+  set text [read $stream]
+  close $stream
+  if {[catch {path_excerpt::parse_report $text setup} report]} {
+    fail "path excerpt: $report"
+  }
+  puts "path_excerpt: $::env(EXCERPT_REPORT) read, path group [dict get $report group], [llength [dict get $report rows]] pins, slack [dict get $report slack] ps"
+  puts "path_excerpt: PASS"
+  exit 0
+}
+
 # Open the excerpt first, as flat timing does
 set paths_file $::env(EXCERPT_FILE)
 if {[catch {open $paths_file w} channel]} {

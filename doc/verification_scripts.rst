@@ -298,7 +298,8 @@ that sign-off's modes apply. The script fails on any negative slack, on a
 register that gets no clock edge and on a missing or unreadable input. It
 prints the worst path of each path group, the worst setup and hold path
 from or to each port bus, and the payload paths through each partition's
-``pl_`` pins (setup, and at FF also hold).
+``pl_`` pins (setup, and at FF also hold). It also writes the worst setup
+and hold path as a short excerpt, described below.
 
 .. code-block:: sh
 
@@ -409,6 +410,87 @@ It takes the same ``FLAT_*`` inputs.
 .. code-block:: sh
 
    tests/flat_timing/tight_budget.sh
+
+Worst path excerpt
+~~~~~~~~~~~~~~~~~~
+
+For each mode and corner the script writes the worst setup path and the
+worst hold path, the two paths that the zero-slack judgement takes, to the
+file that ``FLAT_PATHS_FILE`` names. ``make flat-timing`` gives each mode and
+corner its own file (``build/verify/flat_timing/func_ss_paths.txt`` and so
+on) and joins the four into ``build/verify/flat_timing/worst_paths.txt``
+(``VERIFY_PATHS``). The joined file holds the eight paths under a header
+that names the two netlists and the two SPEF files with the first 16 digits
+of their sha256, and it is small enough to commit with a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Content
+   * - title
+     - mode, corner, setup or hold, and the slack in ps
+   * - ``check``
+     - the check that OpenSTA applies at the endpoint, such as setup, hold,
+       recovery or removal
+   * - ``path group``
+     - the path group that ``report_checks`` names
+   * - ``clocks``
+     - the launching and the capturing clock, ``none`` for an unclocked side
+   * - ``startpoint``, ``endpoint``
+     - the first and the last pin of the data path
+   * - stage rows
+     - position on the path, delay in ps, pin and cell of the three stages
+       of largest delay
+
+A stage is a point that ``report_checks`` prints on the data path when it
+leaves out input pins: the startpoint, each cell output and the endpoint.
+Its delay is the increment printed beside it. A cell output therefore
+carries the wire into its cell as well as the cell's arc, a register's
+output carries the clock-to-output delay, and the endpoint carries the wire
+into it. A path of fewer than three stages lists all of them. Release
+1.0's worst hold path in func at SS is one of these, a flop output wired
+straight to the next flop's scan input. ``FLAT_PATH_STAGES`` sets the number
+of stages, 3 by default.
+
+.. code-block:: text
+
+   func SS setup: slack 12.3 ps
+     check       setup
+     path group  link_clk
+     clocks      link_clk launches, link_clk captures
+     startpoint  u_rx_pair0/g_lane[1].u_lane_rx.state[0]$_SDFFE_PN0P_/QN
+     endpoint    u_slot_mapper/u_active_gate.u_icg/ENA
+     stage  delay_ps  pin (cell), 3 largest of 14 stages
+         1     131.6  u_rx_pair0/g_lane[1].u_lane_rx.state[0]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_R)
+         2      76.8  u_rx_pair0/_36491_/Y (AND2x2_ASAP7_75t_L)
+         3      74.6  u_lane_merge/_1650_/Y (AND4x1_ASAP7_75t_L)
+
+The script takes the path end from ``find_timing_paths`` with its points
+and their arrivals, and reports the same path end in the full format to
+three decimals (``scripts/path_excerpt.tcl``). The path group and the cells
+come from that report, which is parsed strictly. Every pin of the report
+from the startpoint on must match a point of the path, every increment must
+agree with the arrivals within 0.002 ps, and the slack must agree with the
+path end's and with the slack that the judgement uses. A report line of an
+unknown form, a path group, path type or slack line that is missing or
+repeated, a time unit other than 1 ps, and a file that cannot be opened or
+written each fail the session. The script opens the file before it reads
+the Liberty, so a path into a missing folder fails at once. ``make
+flat-timing`` also fails when a file holds fewer than its two paths, and
+then writes no joined file.
+
+``tests/flat_timing/path_excerpt.sh`` (``make path-excerpt-test``) runs the
+excerpt on a netlist of three flops (``tests/cases/path_excerpt_case.v``),
+which takes about a second. It passes only when both paths of the case are
+written with their stages, a hold path of two stages included, when a
+stored report of the case is read, when a report whose pin line lacks its
+cell and one that lacks its slack are refused, and when a file in a
+missing folder and a file on ``/dev/full`` fail.
+
+.. code-block:: sh
+
+   make path-excerpt-test
 
 Routed top of run 18
 ~~~~~~~~~~~~~~~~~~~~

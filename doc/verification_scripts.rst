@@ -470,9 +470,14 @@ The script takes the path end from ``find_timing_paths`` with its points
 and their arrivals, and reports the same path end in the full format to
 three decimals (``scripts/path_excerpt.tcl``). The path group and the cells
 come from that report, which is parsed strictly. Every pin of the report
-from the startpoint on must match a point of the path, every increment must
-agree with the arrivals within 0.002 ps, and the slack must agree with the
-path end's and with the slack that the judgement uses. A report line of an
+from the startpoint on must match a point of the path. Every time of the
+report must sit at one offset from the arrival within 0.002 ps, and every
+increment must agree with the times. The offset is zero but for a bound
+that ignores clock latency, where the report counts from the launching
+clock pin. An input port's own time is not compared, because the report
+moves the delay of the port's driving cell from the wire onto the port. The
+slack must agree with the path end's and with the slack that the judgement
+uses. A report line of an
 unknown form, a path group, path type or slack line that is missing or
 repeated, a time unit other than 1 ps, and a file that cannot be opened or
 written each fail the session. The script opens the file before it reads
@@ -482,11 +487,13 @@ then writes no joined file.
 
 ``tests/flat_timing/path_excerpt.sh`` (``make path-excerpt-test``) runs the
 excerpt on a netlist of three flops (``tests/cases/path_excerpt_case.v``),
-which takes about a second. It passes only when both paths of the case are
-written with their stages, a hold path of two stages included, when a
-stored report of the case is read, when a report whose pin line lacks its
-cell and one that lacks its slack are refused, and when a file in a
-missing folder and a file on ``/dev/full`` fail.
+which takes about a second. It passes only when the paths of both case
+constraints are written with their stages, among them a hold path from a
+driven input port, a hold path of two stages and a setup path in the
+``path delay`` group. A stored report of the case must be read, a report
+whose pin line lacks its cell and one that lacks its slack must be
+refused, and a file in a missing folder and a file on ``/dev/full`` must
+fail.
 
 .. code-block:: sh
 

@@ -35,7 +35,7 @@ proc path_excerpt::parse_report {text label} {
   foreach line [split $text "\n"] {
     switch $section {
       header {
-        if {[regexp {^Path Group: (\S+)$} $line -> value]} {
+        if {[regexp {^Path Group: (\S.*)$} $line -> value]} {
           lappend groups $value
         } elseif {[regexp {^Path Type: (\S+)$} $line -> value]} {
           lappend types $value
@@ -53,7 +53,7 @@ proc path_excerpt::parse_report {text label} {
         if {[regexp [dict get $lines arrival] $line]} {
           set section required
         } elseif {[regexp [dict get $lines pin] $line -> increment time pin cell]} {
-          lappend rows [list $pin $cell $increment]
+          lappend rows [list $pin $cell $increment $time]
         } elseif {![regexp [dict get $lines label] $line]} {
           error "unreadable line in the $label path report: '[string trim $line]'"
         }
@@ -151,8 +151,10 @@ proc path_excerpt::worst {check stage_count} {
   }
   set rows [dict get $report rows]
 
-  # Match the report's pins to the points from the startpoint on, and
-  # check each increment against the arrivals
+  # Match the report's pins to the points from the startpoint on. Each
+  # time must sit at one offset from the arrival, which is not zero when
+  # the bound ignores clock latency. An input port is left out, because the
+  # report moves its driving cell's delay from the wire onto the port
   set first [lsearch -exact -index 0 $rows $start]
   if {$first < 0} {
     error "the $label path report does not name the startpoint $start"
@@ -161,18 +163,24 @@ proc path_excerpt::worst {check stage_count} {
   if {[llength $rows] != [llength $kept]} {
     error "the $label path report has [llength $rows] points from $start, the path [llength $kept]"
   }
+  set offset [expr {[lindex $rows end 3] - [lindex $kept end 1]}]
+  set from_port [[get_property $path_end startpoint] is_top_level_port]
   set stages {}
   set position 0
   foreach row $rows point $kept {
-    lassign $row pin cell increment
+    lassign $row pin cell increment time
     lassign $point name arrival
     if {$pin ne $name} {
       error "the $label path report names $pin where the path has $name"
     }
-    if {$position > 0 && abs($arrival - $previous - $increment) > $tolerance} {
-      error [format "the %s path report gives %s ps at %s, the arrivals %.3f ps" $label $increment $pin [expr {$arrival - $previous}]]
+    if {!($position == 0 && $from_port) && abs($time - $arrival - $offset) > $tolerance} {
+      error [format "the %s path report gives %s ps at %s, the arrival %.3f ps and offset %.3f ps" \
+        $label $time $pin $arrival $offset]
     }
-    set previous $arrival
+    if {$position > 0 && abs($time - $previous - $increment) > $tolerance} {
+      error "the $label path report gives $increment ps at $pin, [format %.3f [expr {$time - $previous}]] ps from the point before"
+    }
+    set previous $time
     incr position
     lappend stages [list $position $pin $cell $increment]
   }

@@ -39,6 +39,7 @@ expect_line "$work/good.txt" '^  stage  delay_ps  pin \(cell\), 3 largest of 5 s
 expect_line "$work/good.txt" '^      1 +[0-9]+\.[0-9]  r1/QN \(DFFHQNx1_ASAP7_75t_R\)$'
 expect_line "$work/good.txt" '^case SS hold: slack [0-9]+\.[0-9] ps$'
 expect_line "$work/good.txt" '^  startpoint  d$'
+expect_line "$work/good.txt" '^      1 +[0-9]+\.[0-9]  d \(in\)$'
 expect_line "$work/good.txt" '^  stage  delay_ps  pin \(cell\), 3 largest of 4 stages$'
 rows=$(grep -cE '^ +[0-9]+ +-?[0-9]+\.[0-9]  \S+ \(\S+\)$' "$work/good.txt")
 if [ "$rows" -ne 6 ]; then
@@ -46,8 +47,11 @@ if [ "$rows" -ne 6 ]; then
   failures=$((failures + 1))
 fi
 
-# A worst hold path of two stages, listed whole
-run "short path" 0 tests/cases/path_excerpt_short.sdc "$work/short.txt"
+# A worst hold path of two stages, listed whole, and a worst setup path in
+# the path delay group, whose report times leave out the clock latency
+run "short paths" 0 tests/cases/path_excerpt_short.sdc "$work/short.txt"
+expect_line "$work/short.txt" '^case SS setup: slack -[0-9]+\.[0-9] ps$'
+expect_line "$work/short.txt" '^  path group  path delay$'
 expect_line "$work/short.txt" '^case SS hold: slack -[0-9]+\.[0-9] ps$'
 expect_line "$work/short.txt" '^  stage  delay_ps  pin \(cell\), all 2 stages$'
 expect_line "$work/short.txt" '^      1 +[0-9]+\.[0-9]  s \(in\)$'
@@ -69,9 +73,9 @@ run_report() {
   fi
 }
 run_report "stored report" 0 tests/cases/path_excerpt_setup.rpt
-expect_line "$last_log" '^path_excerpt: tests/cases/path_excerpt_setup.rpt read, path group clk, 6 pins, slack 46.748 ps$'
+expect_line "$last_log" '^path_excerpt: tests/cases/path_excerpt_setup.rpt read, path group clk, 6 pins, slack 46.749 ps$'
 run_report "pin without cell" 1 tests/cases/path_excerpt_no_cell.rpt
-expect_line "$last_log" "^path_excerpt: FAIL \(path excerpt: unreadable line in the setup path report: '32.911  125.557 v chain_buffer_1/Y'\)$"
+expect_line "$last_log" "^path_excerpt: FAIL \(path excerpt: unreadable line in the setup path report: '32.911  129.674 v chain_buffer_1/Y'\)$"
 run_report "report without slack" 1 tests/cases/path_excerpt_no_slack.rpt
 expect_line "$last_log" '^path_excerpt: FAIL \(path excerpt: the setup path report has 0 slack lines, want 1\)$'
 

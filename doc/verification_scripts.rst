@@ -449,8 +449,8 @@ Its delay is the increment printed beside it. A cell output therefore
 carries the wire into its cell as well as the cell's arc, a register's
 output carries the clock-to-output delay, and the endpoint carries the wire
 into it. A path of fewer than three stages lists all of them. Release
-1.0's worst hold path in func at SS is one of these, a flop output wired
-straight to the next flop's scan input. ``FLAT_PATH_STAGES`` sets the number
+1.0's worst hold path is one of these in both modes at both corners, a flop
+output in ``u_port2`` wired straight to the next flop's scan input. ``FLAT_PATH_STAGES`` sets the number
 of stages, 3 by default.
 
 .. code-block:: text

@@ -213,7 +213,7 @@ proc path_excerpt::block {title excerpt} {
   return "$text\n"
 }
 
-# Write the excerpts and close the file; a failed write is an error
+# Write the excerpts and close the file, failing on a write error
 proc path_excerpt::write {channel text} {
   puts -nonewline $channel $text
   close $channel

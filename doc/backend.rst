@@ -286,6 +286,72 @@ warning. It stops if a via cell is empty. The fake SRAMs have no layout and
 stay empty cells. At the top, each partition's own GDS takes the place of
 its abstract.
 
+Functional ECO of the top
+-------------------------
+
+Release 1.1 changes the STATUS read path of the fabric side (Interface,
+Concurrent requests). The top is not synthesized or placed again. Its
+start is release 1.0's routed top, and a functional ECO gives it the new
+RTL's logic. With ``TOP_START = release``, the default, the build runs in
+this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script or rule
+     - Reads
+     - Writes
+   * - export and build release 1.0
+     - ``flow/release.mk``
+     - commit 062e951 (``git archive``)
+     - ``build/release/src/``, its own build of both levels
+   * - start
+     - ``flow/release.mk``
+     - the release's ``mstb/6_final.odb``, its SPEF and scan chains
+     - ``build/mstb/start.odb``, ``start.spef``, ``scan_chains.txt``
+   * - new netlist
+     - ``flow/scripts/synth.tcl``, ``flow/scripts/eco_link.tcl``
+     - the new RTL
+     - ``1_synth.v``, ``7_0_synth.odb``
+   * - patch
+     - ``flow/scripts/eco_patch.py``
+     - ``start.odb``, ``7_0_synth.odb``, ``flow/settings/eco_mstb.txt``
+     - ``reports/7_patch.tcl``, ``reports/7_patch.txt``
+   * - place, route and repair
+     - ``flow/scripts/eco_functional.tcl``
+     - ``start.odb``, ``start.spef``, ``reports/7_patch.tcl``
+     - ``7_1_patch.odb``, ``7_1_patch.spef``, ``reports/7_1_patch.summary``,
+       ``reports/7_1_patch_cells.txt``
+   * - final database and stream
+     - ``flow/scripts/finish.tcl``, ``flow/scripts/gds.py``
+     - ``7_1_patch.odb``
+     - ``6_final.*``
+
+``build/mstb_port`` is a link to the release's partition, so the
+partition's database, GDS and views are release 1.0's files, byte for byte.
+``TOP_START = full`` builds both levels from this checkout's flow instead.
+
+The patch takes the fan-in cone of each register that
+``flow/settings/eco_mstb.txt`` names, from the register's D pin back to
+register outputs and input ports, out of the new netlist. It creates the
+cone's gates and inner nets in the start database, connects the cone's
+leaves to the same registers' outputs there (an input port after its port
+buffer), moves the register's D pin onto the new cone and then sweeps every
+gate of the old cone that is left without a load. Register names match
+between the two netlists. Gate and net names do not, so the new objects are
+named ``<unit>/eco11_<name>``. Sign-off's equivalence check then proves the
+patched netlist equal to the new netlist register by register.
+
+``eco_functional.tcl`` applies the patch inside an incremental global
+route. It takes the fill cells within 3 um and 6 rows of each new gate,
+locks every start cell, legalizes the new gates, fills the gaps again and
+routes the touched nets in detail. After extraction it repairs only what
+the patch made worse than the start: slew and capacitance, setup and hold,
+with buffers as new cells and with a start cell resized only within its own
+footprint. It fails if a start cell moved. A stop on a pin without an
+access point ends the session for a fresh attempt, as in the timing ECO.
+
 Static drop
 -----------
 

@@ -199,14 +199,17 @@ proc extract_and_time {label} {
 }
 set timing [extract_and_time "patched and routed"]
 
-# Repair only what the patch made worse. Buffers go in as new cells and a
-# start cell changes only to a master of its own footprint, so that every
-# start cell keeps its place
+# Repair only what the patch made worse. The margins stop at the start's
+# own worst slack, so that no path which the patch left alone is touched.
+# Buffers go in as new cells and a start cell changes only to a master of
+# its own footprint, so that every start cell keeps its place
+lassign $start_timing start_setup start_hold start_slews start_caps
+set eco_setup_margin [expr {max(0.0, min($setup_margin, $start_setup))}]
+set eco_hold_margin [expr {max(0.0, min($hold_margin, $start_hold))}]
 for {set round 1} {$round <= 2} {incr round} {
   lassign $timing setup hold slews caps
-  lassign $start_timing start_setup start_hold start_slews start_caps
-  set setup_miss [expr {$setup < 0 && $setup < $start_setup}]
-  set hold_miss [expr {$hold < 0 && $hold < $start_hold}]
+  set setup_miss [expr {$setup < $eco_setup_margin}]
+  set hold_miss [expr {$hold < $eco_hold_margin}]
   set electrical_miss [expr {$slews > $start_slews || $caps > $start_caps}]
   if {!$setup_miss && !$hold_miss && !$electrical_miss} {
     break
@@ -221,11 +224,13 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint -verbose
   }
   if {$setup_miss} {
-    repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_buffer_removal \
+    repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint -skip_buffer_removal \
       -skip_gate_cloning -verbose
   }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-    -match_cell_footprint -skip_buffer_removal -verbose
+  if {$hold_miss} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
+      -match_cell_footprint -skip_buffer_removal -verbose
+  }
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

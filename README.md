@@ -72,21 +72,33 @@ outline of the top is 254.016 x 380.16 um (core 251.856 x 378.0 um, standard
 cells at 34.8% of the area outside the macros and partitions on run 24's
 final database).
 
+After release 1.0 one change request reached the RTL. Firmware polls
+STATUS bit 2 right after a SWITCH write, and a read in the very next
+transfer showed switch busy 0, so a driver took the switch as done and got
+ERROR on its next shadow write. CLEAR followed by a STATUS read had the
+same hazard for link reset seen. Commit d2b53de changes only
+`rtl/spine/ahb_slave.sv`: STATUS bits 1 and 2 now fold in the CLEAR or
+SWITCH whose data phase ends in the read's address phase (Interface,
+Concurrent requests). Release 1.1 takes this change into release 1.0's
+routed top by a functional ECO (Back end, Functional ECO of the top).
+
 ## Building
 
 You need the installed tools: Yosys (with `read_slang`), OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command
 `signoff`, which is the project's sign-off. `make model` also needs Debian's
-`rumur`.
+`rumur`. The build exports release 1.0 with `git archive`, so it needs a
+clone that holds commit 062e951.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: what CI runs |
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid and placement of each level |
-| `make backend-port`, `make views-port` | the partition's scan, clock tree, routing, ECO, final database, GDS and hand-off views |
-| `make backend-top` | the same for the top, against the partition's views |
-| `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each as soon as it is laid out, the hand-off views, then `make verify` |
+| `make backend-port`, `make views-port` | the partition's final database, GDS and hand-off views: release 1.0's, unchanged (with `TOP_START=full`, the partition's scan, clock tree, routing, ECO and views from this checkout) |
+| `make backend-top` | the top's final database and GDS: release 1.0's routed top with the functional ECO (`TOP_START=full` runs the whole back end from this checkout instead) |
+| `make release-build` | release 1.0's partition and top, from commit 062e951's files, in `build/release/` |
+| `make -j2 signoff` | from a clean checkout: release 1.0's partition and top built from commit 062e951's files, the functional ECO on that top, `signoff run` on each level, the hand-off views, then `make verify` |
 | `make verify` | the project's own checks on the final netlists: reset four-state check, latencies, scan shift, scan data paths, flat timing, bus plan, and the top's static drop on its final database (`make drop-top-final`, which stands in for sign-off's IR check at the top) |
 | `make xcheck-rtl`, `make latency-rtl` | the four-state reset check and the latency probe on the RTL |
 | `make model` | Murphi model checks of the table switch (outside CI) |
@@ -123,20 +135,24 @@ passed, failed and never ran.
   from run 21's top. It meets those derived from run 25's top in every
   copy (`make port-budgets`), but they are not yet its constraints, and
   the table in Integration, Port budgets gives run 25's derived budgets.
-- A STATUS read in the transfer right after a SWITCH write still shows
-  switch busy 0 (Interface, Concurrent requests), so software must poll
-  from the second transfer on. The resets and ahb runs now check both
-  reads. The resets run also takes a fabric reset at edges 1 to 4 after a
-  SWITCH, where the outcome is free, and accepts either outcome. The design
-  loses the SWITCH only at edge 1 with the reset driven before the next
-  link clock edge, so the lost outcome at edges 2 to 4 is never seen. Two
-  of these checks have not been seen to fail on a mutated design: a first
+- The resets run takes a fabric reset at edges 1 to 4 after a SWITCH,
+  where the outcome is free, and accepts either outcome. The design loses
+  the SWITCH only at edge 1 with the reset driven before the next link
+  clock edge, so the lost outcome at edges 2 to 4 is never seen. Two of
+  these checks have not been seen to fail on a mutated design: a first
   STATUS with busy clear followed by an epoch change, and a port that takes
   its new tag after a lost SWITCH. The partitions swap only on the spine's
   epoch change, and no single fault was found that reaches either check
   before the others fail. These cases move tags by SELECT alone, never by
   OUT_TABLE, so no run checks that busy stays set until a partition's
   output table has swapped after such a reset.
+- Neither level has spare cells. A functional fix after tape-out would
+  therefore need new base layers, not a metal-only change.
+- Each partition drives `sts_flags[1]` to `sts_flags[3]` (overflow seen,
+  underflow seen, reload busy), which nothing at the top reads. Interface
+  names them spare outputs, since PORT_STATUS gives the same flags over the
+  configuration bus. They stay in the partition, because release 1.1 keeps
+  release 1.0's partition unchanged.
 - Three mutants survive at the top: the solver's silent flag and the
   saturation of LINK_DOWN_COUNT cannot be reached by a bench within its
   time budget, and the lane decoder's frame entry is equivalent. In the

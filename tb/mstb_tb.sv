@@ -119,6 +119,7 @@ module mstb_tb;
     bit error;
     bit done;
     int waits;
+    int idle_before;
   } ahb_op_t;
 
   ahb_op_t ahb_ops [$];
@@ -151,15 +152,22 @@ module mstb_tb;
     ahb_htrans = 2'b00;
   endfunction
 
-  // Run the queued transfers back to back, address and data phases overlapped.
+  // Run the queued transfers back to back, address and data phases overlapped,
+  // with IDLE address phases where a transfer asks for them ahead of it.
   // Inputs change just after the rising edge and outputs are sampled at the
   // falling edge, so that neither races the slave's own edge.
   task automatic ahb_transfers();
+    int phases [$];
+    int phase;
     int address_index;
-    int next;
 
-    address_index = 0;
-    next = 1;
+    // Lay out the address phases, -1 for IDLE
+    foreach (ahb_ops[i]) begin
+      repeat (ahb_ops[i].idle_before) phases.push_back(-1);
+      phases.push_back(i);
+    end
+    phase = 0;
+    address_index = phases[0];
     ahb_data_index = -1;
     @(posedge fabric_clk);
     forever begin
@@ -193,13 +201,9 @@ module mstb_tb;
           ahb_ops[ahb_data_index].done = 1'b1;
         end
         ahb_data_index = address_index;
-        if (next < ahb_ops.size()) begin
-          address_index = next;
-          next++;
-        end else begin
-          address_index = -1;
-        end
-        if (ahb_data_index < 0 && address_index < 0) begin
+        phase++;
+        address_index = phase < phases.size() ? phases[phase] : -1;
+        if (ahb_data_index < 0 && phase >= phases.size()) begin
           return;
         end
       end else if (ahb_data_index >= 0) begin
@@ -229,7 +233,8 @@ module mstb_tb;
     wait (!ahb_request);
   endtask
 
-  function automatic void ahb_queue(bit write, logic [15:0] address, logic [31:0] wdata, logic [2:0] size = 3'd2);
+  function automatic void ahb_queue(bit write, logic [15:0] address, logic [31:0] wdata, logic [2:0] size = 3'd2,
+                                    int idle_before = 0);
     ahb_op_t op;
 
     op.write = write;
@@ -240,6 +245,7 @@ module mstb_tb;
     op.error = 1'b0;
     op.done = 1'b0;
     op.waits = 0;
+    op.idle_before = idle_before;
     ahb_ops.push_back(op);
   endfunction
 

@@ -589,32 +589,69 @@ module mstb_tb;
     wait_delivery(ports, what);
   endtask
 
-  // Request a switch with a STATUS read in each of the two transfers after it, back to back. The SWITCH must have
-  // no wait states, so that the first read's address phase is exactly the SWITCH data phase. Busy is set only at
-  // the end of that phase, so the first read must still show it clear and the second must show it set.
-  task automatic request_switch(input string what);
+  // Name the gap between a write and the read after it
+  function automatic string idle_gap(int idle_cycles);
+    if (idle_cycles == 0) begin
+      return "in the transfer right after";
+    end else if (idle_cycles == 1) begin
+      return "one idle cycle after";
+    end
+    return $sformatf("%0d idle cycles after", idle_cycles);
+  endfunction
+
+  // Request a switch with a STATUS read in each of the two transfers after it, the first after a number of IDLE
+  // cycles. With none, the first read's address phase is the last cycle of the SWITCH data phase, after any wait
+  // states. Both reads must show busy set.
+  task automatic request_switch(input string what, input int idle_cycles = 0, input bit waited = 1'b0);
+    string gap;
+
     ahb_ops.delete();
     ahb_queue(1'b1, REG_SWITCH, 32'd1);
-    ahb_queue(1'b0, REG_STATUS, 32'd0);
+    ahb_queue(1'b0, REG_STATUS, 32'd0, 3'd2, idle_cycles);
     ahb_queue(1'b0, REG_STATUS, 32'd0);
     ahb_run();
     for (int i = 0; i < 3; i++) begin
       ahb_expect(i, 1'b0);
     end
-    if (ahb_ops[0].waits != 0) begin
-      fail($sformatf("%s: bench plan: the SWITCH data phase has %0d wait states", what, ahb_ops[0].waits));
+    gap = idle_gap(idle_cycles);
+    $display("[%0d] %s: STATUS 0x%08h %s SWITCH (%0d wait states), then 0x%08h", cycle, what, ahb_ops[1].rdata,
+             gap, ahb_ops[0].waits, ahb_ops[2].rdata);
+    if (waited && ahb_ops[0].waits == 0) begin
+      fail($sformatf("%s: bench plan: the SWITCH data phase has no wait states", what));
     end
-    $display("[%0d] %s: STATUS 0x%08h and 0x%08h in the two transfers after SWITCH", cycle, what, ahb_ops[1].rdata,
-             ahb_ops[2].rdata);
-    if ((ahb_ops[1].rdata & 32'h0000_1F04) != 0) begin
-      fail($sformatf("%s: STATUS 0x%08h in the transfer right after SWITCH, expected busy and the pending bits clear",
-                     what, ahb_ops[1].rdata));
+    if (!ahb_ops[1].rdata[2]) begin
+      fail($sformatf("%s: STATUS 0x%08h %s SWITCH (%0d wait states), expected busy set", what, ahb_ops[1].rdata,
+                     gap, ahb_ops[0].waits));
     end
     if (!ahb_ops[2].rdata[2]) begin
       fail($sformatf("%s: STATUS 0x%08h in the second transfer after SWITCH, expected busy set", what,
                      ahb_ops[2].rdata));
     end
     ahb_ops.delete();
+  endtask
+
+  // Write a fabric register, read STATUS in the transfer right after it or a number of IDLE cycles later, and
+  // check the read under a mask
+  task automatic status_after(input string what, input logic [15:0] address, input logic [31:0] wdata,
+                              input int idle_cycles, input bit expect_error, input logic [31:0] mask,
+                              input logic [31:0] expected);
+    logic [31:0] value;
+    string gap;
+
+    ahb_ops.delete();
+    ahb_queue(1'b1, address, wdata);
+    ahb_queue(1'b0, REG_STATUS, 32'd0, 3'd2, idle_cycles);
+    ahb_run();
+    ahb_expect(0, expect_error);
+    ahb_expect(1, 1'b0);
+    value = ahb_ops[1].rdata;
+    ahb_ops.delete();
+    gap = idle_gap(idle_cycles);
+    $display("[%0d] %s: STATUS 0x%08h %s the write of 0x%08h to 0x%04h", cycle, what, value, gap, wdata, address);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("%s: STATUS 0x%08h %s the write of 0x%08h to 0x%04h, expected 0x%08h under mask 0x%08h", what,
+                     value, gap, wdata, address, expected, mask));
+    end
   endtask
 
   // Refused requests while a switch is busy
@@ -1582,6 +1619,7 @@ module mstb_tb;
     ahb_expect(1, 1'b1);
     ahb_ops.delete();
     reg_expect(REG_STATUS, 32'h1, 32'h1);
+    status_after("resets: CLEAR while the link domain is in reset", REG_CLEAR, 32'h2, 1, 1'b0, 32'h3, 32'h3);
     reg_read(reg_alloc(3), value, 1'b1);
     reg_read(reg_port_status(2), value, 1'b1);
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
@@ -1618,7 +1656,7 @@ module mstb_tb;
     for (int lane = 0; lane < 4; lane++) begin
       reg_expect(reg_fec(lane), 32'hFFFF_FFFF, 32'd0);
     end
-    reg_write(REG_CLEAR, 32'h2);
+    status_after("resets: CLEAR", REG_CLEAR, 32'h2, 0, 1'b0, 32'h3, 32'h0);
     reg_expect(REG_STATUS, 32'h2, 32'h0);
 
     // Both copies of every table are empty: the link comes up and every port sends fill only
@@ -1934,7 +1972,7 @@ module mstb_tb;
     wait_bit(REG_STATUS, 3, 1'b0, 3000, "resets: link down on missing markers");
     reg_read(REG_LINK_STATUS, value);
     epoch = value[5];
-    reg_write(REG_SWITCH, 32'd1);
+    request_switch({label, ": SWITCH on a down link"}, 3);
     wait_bit(REG_STATUS, 8, 1'b1, 500, "resets: spine switch pending");
 
     // Fabric reset of four edges; the transfers right after it find busy set and have requests refused
@@ -1983,7 +2021,7 @@ module mstb_tb;
     // A new SWITCH is accepted, and busy clears only once its own swaps are done
     reg_read(REG_LINK_STATUS, value);
     epoch = value[5];
-    request_switch({label, ": the next SWITCH"});
+    request_switch({label, ": the next SWITCH"}, 1);
     wait_switch_end(epoch, 1'b1, "resets: switch after the one across a fabric reset");
   endtask
 
@@ -2424,13 +2462,16 @@ module mstb_tb;
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
     reg_write(REG_ID, 32'h0);
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
-    reg_write(REG_CLEAR, 32'h2);
-    reg_expect(REG_STATUS, 32'h7, 32'h0);
+    status_after("ahb: CLEAR", REG_CLEAR, 32'h2, 3, 1'b0, 32'h7, 32'h0);
     wait_bit(REG_STATUS, 3, 1'b1, 3000, "link up");
     reg_expect(REG_STATUS, 32'h1FF8, 32'h00F8);
     reg_expect(REG_LINK_STATUS, 32'h1F, 32'h1F);
     switch_tables(1'b1, "four streams on every slot");
     wait_all_ports("ahb");
+
+    // A SWITCH with bit 0 clear requests nothing
+    status_after("ahb: SWITCH with bit 0 clear", REG_SWITCH, 32'hFFFF_FFFE, 1, 1'b0, 32'h4, 32'h0);
+    status_after("ahb: SWITCH with bit 0 clear", REG_SWITCH, 32'hFFFF_FFFE, 0, 1'b0, 32'h4, 32'h0);
 
     // Sizes other than a word
     $display("[%0d] ahb: sizes, alignment and unmapped addresses", cycle);
@@ -2511,6 +2552,17 @@ module mstb_tb;
     end
     run_writes();
 
+    // Take the SWITCH's wait states from the crossing's reset after a fabric reset. The link side drains one
+    // command a fabric cycle, and a burst of 64 shadow writes was seen to end without a wait state.
+    $display("[%0d] ahb: SWITCH with wait states after a fabric reset", cycle);
+    @(posedge fabric_clk);
+    #0.2;
+    fabric_rst_n = 1'b0;
+    repeat (3) @(posedge fabric_clk);
+    ahb_release_fabric = 1'b1;
+    request_switch("ahb: SWITCH in the first transfer after a fabric reset", 0, 1'b1);
+    wait_bit(REG_STATUS, 2, 1'b0, 20000, "switch busy");
+
     // Requests while a switch is busy; missing markers hold the link down so that it stays busy
     $display("[%0d] ahb: requests while the switch is busy", cycle);
     open_gap();
@@ -2519,6 +2571,7 @@ module mstb_tb;
     request_switch("ahb: switch on a down link");
     wait_bit(REG_STATUS, 8, 1'b1, 500, "spine switch pending");
     busy_refusals();
+    status_after("ahb: SWITCH refused while busy", REG_SWITCH, 32'd1, 0, 1'b1, 32'h4, 32'h4);
     reg_write(reg_sdp_ctrl(1), 32'h0000_0005);
     reg_write(reg_store(1, 77), 32'h0BAD_CAFE);
     reg_expect(REG_STATUS, 32'h4, 32'h4);
@@ -2555,6 +2608,11 @@ module mstb_tb;
     reg_write(reg_select(0, 1), 32'h4, 1'b1);
     reg_read(reg_store(3, 1), value, 1'b1);
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+
+    // The link reset wins over CLEAR, and a SWITCH is refused
+    status_after("ahb: SWITCH refused while the link domain is in reset", REG_SWITCH, 32'd1, 0, 1'b1, 32'h5, 32'h1);
+    status_after("ahb: CLEAR while the link domain is in reset", REG_CLEAR, 32'h2, 0, 1'b0, 32'h3, 32'h3);
+    status_after("ahb: CLEAR while the link domain is in reset", REG_CLEAR, 32'h2, 3, 1'b0, 32'h3, 32'h3);
     #0.29;
     link_rst_n = 1'b1;
     wait_bit(REG_STATUS, 0, 1'b0, 200, "link domain out of reset");
@@ -2563,7 +2621,20 @@ module mstb_tb;
     reg_expect(reg_select(3, 0), 32'h7, 32'h0);
     reg_expect(REG_LINK_DOWN, 32'hFFFF, 32'd0);
     reg_expect(REG_STATUS, 32'h1F06, 32'h0002);
-    reg_write(REG_CLEAR, 32'h2);
+    status_after("ahb: CLEAR with bit 1 clear", REG_CLEAR, 32'hFFFF_FFFD, 0, 1'b0, 32'h3, 32'h2);
+    status_after("ahb: CLEAR", REG_CLEAR, 32'h2, 1, 1'b0, 32'h3, 32'h0);
+
+    // Set link reset seen again with a short link reset, and clear it with STATUS read back to back
+    $display("[%0d] ahb: a short link reset, then CLEAR", cycle);
+    @(posedge fabric_clk);
+    #0.7;
+    link_rst_n = 1'b0;
+    forget_traffic();
+    wait_cycles(4);
+    link_rst_n = 1'b1;
+    wait_bit(REG_STATUS, 0, 1'b0, 200, "link domain out of reset");
+    reg_expect(REG_STATUS, 32'h2, 32'h2);
+    status_after("ahb: CLEAR", REG_CLEAR, 32'h2, 0, 1'b0, 32'h3, 32'h0);
     reg_expect(REG_STATUS, 32'h2, 32'h0);
   endtask
 

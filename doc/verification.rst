@@ -218,7 +218,10 @@ Every run prints ``FIGURE cycles``.
        still shows the link domain in reset (STATUS bit 0), and the store
        keeps its word. ID reads right. Every entry of ALLOC, SELECT and
        OUT_TABLE reads 0, so do SDP_CTRL, LINK_DOWN_COUNT, FEC_COUNT and
-       every STREAM_STATUS and PORT_STATUS, and link reset seen is set. The
+       every STREAM_STATUS and PORT_STATUS, and link reset seen is set. A
+       CLEAR during the link reset leaves link reset seen set in a STATUS
+       read one idle cycle after it, and a CLEAR after the release clears it
+       in the read in the transfer right after it. The
        link comes up and the ports send fill only. A second link reset ends
        with a link-side read in the first cycle after it, which ends with
        ERROR. The tables are set again, and new FEC errors are counted. A
@@ -233,7 +236,8 @@ Every run prints ``FIGURE cycles``.
        Three table switches then meet a fabric reset of four edges, and
        each is set up to move the tags of all four ports. The first is
        requested while
-       missing markers hold the link down, and the reset starts once STATUS
+       missing markers hold the link down, with STATUS read three idle cycles
+       after the SWITCH, which must show busy. The reset starts once STATUS
        bit 8 reads 1. The first transfer after the release must read switch
        busy and spine switch pending set, and a SWITCH and writes to ALLOC,
        SELECT and OUT_TABLE in the transfers after it must end with ERROR
@@ -241,10 +245,9 @@ Every run prints ``FIGURE cycles``.
        must clear in a read that shows bits 8 and 12:9 at 0, by which time
        the epoch has toggled and no partition is pending, and every port
        must then deliver only its new tag. A SWITCH written next must be
-       accepted, read busy in the second transfer after it, and clear busy
-       only after its own epoch change. It is written with a STATUS read in
-       each of the next two transfers (``request_switch``), and the first
-       must read busy and the pending bits clear. The second SWITCH follows the
+       accepted and clear busy only after its own epoch change. It is written
+       with a STATUS read one idle cycle after it and another in the
+       transfer after that (``request_switch``), and both must read busy. The second SWITCH follows the
        shadow writes of ports 0 and 2, and the reset is first sampled low at
        the edge that ends its data phase (n = 0). Busy and the pending bits
        must then read 0 from the first transfer after the release, the
@@ -265,8 +268,9 @@ Every run prints ``FIGURE cycles``.
        clear allows no later epoch change. A first read that shows the
        spine pending must show every partition pending. If the switch ran,
        every port must deliver its new tag. If it was lost, no port may,
-       the shadow entries are written again, and the next SWITCH must
-       complete. Last, four times at different
+       the shadow entries are written again. In either case the next SWITCH
+       must show busy in a STATUS read in the transfer right after it, and
+       must complete. Last, four times at different
        phases of the fabric clock, a switch is requested after switch done
        has toggled, and a link reset of three cycles follows at once. Busy
        may read clear only with link reset seen set. Link reset seen is then
@@ -282,7 +286,7 @@ Every run prints ``FIGURE cycles``.
        partition's next output MTP start.
      - L1, L2, L6, the reset rules of :doc:`interface`, switch done against
        a link reset, a fabric reset during a table switch at edges 0 to 5,
-       STATUS in the two transfers after SWITCH
+       STATUS in the first read after SWITCH and CLEAR
      - 37,800
    * - ``+test=ready``
      - Port 0 has random ready with back-to-back high cycles, port 1 the
@@ -321,16 +325,139 @@ Every run prints ``FIGURE cycles``.
    * - ``+test=ahb``
      - ID, sizes other than a word, unaligned and unmapped addresses,
        read-back of every RW register kind, ignored writes to read-only
-       registers, CLEAR, STATUS in the two transfers after a SWITCH (busy
-       clear, then set), requests while a switch is busy, a fabric reset
+       registers, requests while a switch is busy, a fabric reset
        followed by a link reset while the first write after it waits for the
        crossing (the write ends with ERROR), and link-side accesses during
        that link reset, all under traffic on every port.
        PORT_STATUS underflow seen must agree with the stream's underflow
        count, LINK_DOWN_COUNT must be 1 after the outage that holds the
-       switch busy, and the tables read empty after the link reset.
-     - register map, L4, L9
-     - 8,300
+       switch busy, and the tables read empty after the link reset. The
+       first STATUS read after each SWITCH and CLEAR is checked as given in
+       STATUS after SWITCH and CLEAR, below. For the SWITCH with wait states
+       the run takes one more fabric reset, and for the last CLEAR one more
+       link reset of four cycles.
+     - register map, L4, L9, STATUS in the first read after SWITCH and
+       CLEAR
+     - 8,800
+
+STATUS after SWITCH and CLEAR
+-----------------------------
+
+From release 1.1 a STATUS read in the transfer right after an accepted
+SWITCH shows switch busy set, and one right after CLEAR shows link reset
+seen as the CLEAR left it. The bench's AHB master can put IDLE cycles ahead
+of a queued transfer, so each case is read back to back, where the read's
+address phase is the write's last data-phase cycle, and after idle cycles.
+``request_switch`` checks the two reads after a SWITCH, and ``status_after``
+writes CLEAR or SWITCH and checks the next STATUS read under a mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write before the read
+     - Idle cycles before the read
+     - The read must show
+   * - SWITCH, link up
+     - resets run 0 and 1
+     - bit 2 set
+   * - SWITCH, link held down
+     - ahb run 0, resets run 3
+     - bit 2 set
+   * - SWITCH in the first transfer after a fabric reset (2 wait states)
+     - ahb run 0
+     - bit 2 set
+   * - SWITCH with bit 0 clear
+     - ahb run 0 and 1
+     - bit 2 clear
+   * - SWITCH refused while busy
+     - ahb run 0
+     - bit 2 set, as before
+   * - SWITCH refused during a link reset
+     - ahb run 0
+     - bit 0 set, bit 2 clear
+   * - CLEAR
+     - resets run 0, ahb run 0, 1 and 3
+     - bit 1 clear
+   * - CLEAR with bit 1 clear (0xFFFFFFFD)
+     - ahb run 0
+     - bit 1 set
+   * - CLEAR during a link reset
+     - resets run 1, ahb run 0 and 3
+     - bits 1 and 0 set
+
+The wait states do not come from a full command FIFO. The link side drains
+one command every fabric cycle, and a burst of 64 shadow writes ended
+without a wait state. The SWITCH therefore waits for the crossing, which
+leaves reset on the second fabric edge after a fabric reset.
+
+A run stops at its first failure. With ``ahb_slave.sv`` of release 1.0
+(commit 062e951) and the bench of commit 20f5b7b, ``signoff run --only
+bench`` passed 12 of 14 items and failed these two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First failure with the release 1.0 slave
+   * - ``+test=resets``
+     - cycle 15,369, ``resets: CLEAR: STATUS 0x000000fa in the transfer right
+       after the write of 0x00000002 to 0x0008, expected 0x00000000 under
+       mask 0x00000003``
+   * - ``+test=ahb``
+     - cycle 6,345, ``ahb: SWITCH in the first transfer after a fabric
+       reset: STATUS 0x000000f8 in the transfer right after SWITCH (2 wait
+       states), expected busy set``
+
+At commit 20f5b7b the same command passed 14 of 14 items. The cases that
+the release slave does not reach were seen to fail on changed copies of
+``ahb_slave.sv``, kept outside the checkout and built by hand with Verilator
+and the bench of commit 20f5b7b, in the resets and ahb runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the slave
+     - First failure
+   * - STATUS bit 2 from the busy register alone
+     - resets, cycle 28,981, the read right after the SWITCH that follows
+       a reset at edge 1
+   * - STATUS bit 1 from the link reset seen register alone
+     - ahb, cycle 8,753, the CLEAR read back to back after the short link
+       reset
+   * - CLEAR shown in STATUS during a link reset
+     - ahb, cycle 8,521, CLEAR during a link reset, read back to back
+   * - CLEAR shown in STATUS whatever its bit 1
+     - ahb, cycle 8,693, CLEAR with bit 1 clear
+   * - SWITCH shown busy whatever its bit 0
+     - ahb, cycle 2,429, SWITCH with bit 0 clear, read back to back
+   * - SWITCH shown busy in the data phase of a refused SWITCH
+     - ahb, cycle 8,509, SWITCH refused during a link reset
+   * - STATUS bit 2 from the SWITCH in its data phase, whether accepted or
+       not
+     - ahb, cycle 7,261, SWITCH refused while busy
+   * - SWITCH shown busy in the first cycle of its data phase only
+     - ahb, cycle 6,345, SWITCH with wait states
+   * - SWITCH data phase without wait states
+     - ahb, cycle 6,337, the bench's own check that the SWITCH waited
+   * - link reset seen cleared one cycle after CLEAR
+     - ahb, cycle 8,709, CLEAR read one idle cycle later
+   * - link reset seen cleared three cycles after CLEAR
+     - ahb, cycle 69, CLEAR read three idle cycles later
+   * - busy register copied one cycle late into STATUS
+     - resets, cycle 25,573, SWITCH read one idle cycle later
+   * - busy register copied three cycles late into STATUS
+     - resets, cycle 22,837, SWITCH on a down link read three idle cycles
+       later
+   * - busy register set by a SWITCH with bit 0 clear
+     - ahb, cycle 2,417, SWITCH with bit 0 clear, read one idle cycle later
+   * - CLEAR wins over the link reset, which sets the bit only as it starts
+     - resets, cycle 4,533, CLEAR during a link reset read one idle cycle
+       later. ahb, cycle 8,545, the same read three idle cycles later
+
+Two parts were never seen to fail. The ahb run's read right after the
+SWITCH on a down link is the same check as the resets run's, but no copy
+made it the first failure in its run. The read before the last CLEAR, which
+must show link reset seen set after the short link reset, failed on no copy.
 
 Running the bench
 -----------------
@@ -343,13 +470,19 @@ runs together take about 26 seconds of simulation on RTL (25.8 s,
 sign-off's ``rtl_simulation_s`` in the partition's run, and 30.1 s in an
 earlier run of the bench on a loaded machine), against the 40 seconds that
 ``design.json`` allows. With the fabric resets at edges 1 to 4 added to the
-resets run, the top's bench group gave 25.0 s (commit 0ec4dd7).
+resets run, the top's bench group gave 25.0 s (commit 0ec4dd7), and with
+the checks of STATUS after SWITCH and CLEAR 26.3 s (commit 20f5b7b, and
+28.1 s in the run with coverage and mutants).
 
 Mutants that survive
 --------------------
 
 Sign-off's mutation check draws 30 mutants over the whole top and 20 more in
-its control logic. With this bench it catches 28 and 19 of them. The
+its control logic. With this bench it catches 28 and 19 of them, at
+release 1.0 and again at commit 20f5b7b (``signoff run --only
+bench,coverage,mutants``, the same draw, with coverage at 99.7% of lines and
+99.5% of branches). None of the draw lies in the terms of ``ahb_slave.sv``
+that release 1.1 changed, and the two that lie in that module are caught. The
 survivors are listed below with what was found about each. In the
 partition, which the same bench reaches through ``u_port1``, it catches 29
 of 30 and all 20. Mutant 106 there (``port_capture`` keeps its last epoch

@@ -522,7 +522,7 @@ shows the same as it did then.
        it was. While a switch is busy the SWITCH is refused instead, as in
        the row above.
      - STATUS bit 2
-     - none
+     - ``+test=ahb``, first STATUS read after a SWITCH with bit 0 clear
    * - CLEAR, then STATUS read in the next transfer
      - The read shows link reset seen as the CLEAR leaves it, 0 after a
        CLEAR with bit 1 set unless the link domain is in reset (next row).
@@ -538,7 +538,7 @@ shows the same as it did then.
        transfer then shows bits 0 and 1 set. Write CLEAR again once bit 0
        reads 0.
      - STATUS bits 0 and 1
-     - none
+     - ``+test=resets`` and ``+test=ahb``, first STATUS read after CLEAR during a link reset
 
 Register crossing
 ~~~~~~~~~~~~~~~~~

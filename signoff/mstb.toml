@@ -16,13 +16,12 @@ gds = "build/mstb/6_final.gds"
 start = "build/mstb/start.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = [
-  "FILLER_*",
   "u_ahb_slave/_638_", "u_ahb_slave/_639_", "u_ahb_slave/_640_", "u_ahb_slave/_641_",
   "u_ahb_slave/_642_", "u_ahb_slave/_644_", "u_ahb_slave/_645_", "u_ahb_slave/_646_",
   "u_ahb_slave/_647_", "u_ahb_slave/_648_",
   "u_reg_bridge/_2936_", "u_reg_bridge/_2937_", "u_reg_bridge/_2939_", "u_reg_bridge/_2940_",
 ]
-reason = "fill cells give way where the new gates are placed and are filled in again around them; the 14 gates named are the old cones of ahb_hrdata[1] and [2], left without a load by the patch and swept (build/mstb/reports/7_patch.txt lists them)"
+reason = "the 14 gates named are the old cones of ahb_hrdata[1] and [2], left without a load by the patch and swept (build/mstb/reports/7_patch.txt lists them)"
 
 # codeword stores, one per lane
 [[macro]]

@@ -72,7 +72,9 @@ endef
 signoff-port: backend-port views-port
 	$(call signoff_level,mstb_port)
 
-signoff-top: backend-top
+# The top's levels check and power read the partition's report, so its
+# sign-off waits for the partition's
+signoff-top: backend-top | signoff-port
 	$(call signoff_level,mstb)
 
 signoff: signoff-port signoff-top views

@@ -50,6 +50,13 @@ an edit to it reruns nothing. ``FLOW_THREADS`` (8) sets the threads and
 ``FLOW_TIME_LIMIT`` (3 hours) stops a stuck tool. Logs go to
 ``build/LEVEL/logs`` and reports to ``build/LEVEL/reports``.
 
+These targets build this checkout's RTL through placement. Release 1.1's
+final top does not come from them: with ``TOP_START = release``, the
+default, ``make backend-top`` and ``make signoff`` take release 1.0's routed
+top and partition and apply a functional ECO (Back end, Functional ECO of
+the top). Only ``make synth-top`` of the stages above feeds that ECO. Set
+``TOP_START = full`` to run the whole flow from this checkout.
+
 Settings
 --------
 

@@ -288,3 +288,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 7,747
      - :doc:`25_clean_build`
+   * - 26
+     - ``mstb``
+     - functional ECO on release 1.0's routed top (STATUS read path), sign-off
+     - +12.8
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 7,754
+     - :doc:`26_functional_eco`

@@ -1,19 +1,19 @@
 name,figure,value
 mstb,bench_cycles,19369
 mstb,bench_throughput_pct,58.64
-mstb,cell_area_um2,7746.86
+mstb,cell_area_um2,7753.79
 mstb,core_area_um2,95201.6
 mstb,die_area_um2,96566.7
-mstb,excepted_endpoints,5358
+mstb,excepted_endpoints,5362
 mstb,exceptions,11
-mstb,hold_slack_ns,0.014211
+mstb,hold_slack_ns,0.014222
 mstb,max_delays_ns,21.4
 mstb,period_ns,1
-mstb,power_mw,432.645
-mstb,setup_slack_ns,0.012333
-mstb,synth_cells,53335
-mstb,timed_endpoints,35261
-mstb,wire_length_um,527765
+mstb,power_mw,432.646
+mstb,setup_slack_ns,0.012816
+mstb,synth_cells,53422
+mstb,timed_endpoints,35263
+mstb,wire_length_um,528752
 mstb_port,bench_cycles,19369
 mstb_port,bench_throughput_pct,58.64
 mstb_port,cell_area_um2,6825.23

@@ -15,18 +15,24 @@ The routed top level of run 25 is above; the routed partition is in
 from run 25's final databases, are byte for byte the ones drawn from run
 24's.
 
-Status: release 1.0 is commit 062e951, tagged `v1.0`, and both levels are
-signed off on its build. Run 25 is `make -j2 signoff` from a clean checkout
-at that commit, left alone from start to end. Inside it `signoff run` gave
-SIGNOFF PASS on `mstb_port` (29 checks) and on `mstb` (30 checks), record
-included, and every target of `make verify` passed. `signoff run --release`
-on the same build then gave SIGNOFF PASS on both levels
-(`runs/25_clean_build.rst`). No item is open in `signoff/pending`.
+Status: release 1.0 (commit 062e951) is signed off on both levels. Release
+1.1, which takes a change of the STATUS read path into release 1.0's routed
+top by a functional ECO, is built but not yet signed off: its clean build
+has not run. The releases are named by commit, since a clone carries no tag
+for them.
 
-After the release, the bench gained checks of the STATUS reads after a
-SWITCH and of fabric resets at edges 1 to 4 after one (commit 0ec4dd7,
-merged in 914f235). No RTL, flow, constraint or sign-off configuration file
-has changed since the release. The runs are in `runs/`.
+## Releases
+
+| Release | Commit | What changed | Sign-off | Run |
+|---|---|---|---|---|
+| 1.0 | 062e951 | first release | SIGNOFF PASS on `mstb_port` (29 checks) and `mstb` (30 checks) inside `make -j2 signoff` from a clean checkout, and `signoff run --release` PASS on both; every `make verify` target passed | run 25 (`runs/25_clean_build.rst`) |
+| 1.1 | not named yet | a STATUS read in the transfer right after an accepted SWITCH shows switch busy 1, and right after CLEAR shows link reset seen as the CLEAR left it (RTL commit d2b53de). The top is release 1.0's routed top with the new cones copied in (91 cells added, 14 swept, none moved or resized); the partition is release 1.0's, unchanged | not signed off. On a build whose start was copied from run 25, the partition passed (29 checks) and the top passed every check but frozen, levels and record, whose causes were fixed in the configuration and makefile; a second top run with `--record` then gave SIGNOFF PASS (30 checks, setup +12.8 ps, hold +14.2 ps) and recorded the figures. `make signoff` from a clean checkout and `signoff run --release` have not run | run 26 (`runs/26_functional_eco.rst`) |
+
+![Release 1.1's top after the functional ECO, added cells ringed](runs/mstb_eco.png)
+
+The picture above is the top of run 26 with each cell that the ECO added
+ringed. The other pictures in `runs/` are release 1.0's, drawn from run
+25's final databases.
 
 ## Targets and results
 
@@ -34,7 +40,8 @@ Figures come from the sign-off of each level's final database in run 25
 (`signoff run --release` at commit 062e951, the release; `runs/signoff.csv`
 holds the same figures, recorded from run 24 at commit ccb833e) and from
 `make verify` on run 25's final netlists, unless a row says otherwise. Figures that rest on
-the SRAMs' typical-only views are estimates.
+the SRAMs' typical-only views are estimates. The table is release 1.0's; release 1.1's figures
+follow from its clean build.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -146,6 +153,25 @@ passed, failed and never ran.
   before the others fail. These cases move tags by SELECT alone, never by
   OUT_TABLE, so no run checks that busy stays set until a partition's
   output table has swapped after such a reset.
+- Release 1.1 is not signed off. Its clean build (`make -j2 signoff` from
+  a clean checkout, building release 1.0 from commit 062e951's files and
+  then the ECO) has not run, nor has `signoff run --release`.
+  `runs/signoff.csv` holds the top's figures of run 26, whose start was
+  copied from run 25's build.
+- The ECO copies each changed register's whole fan-in cone from the new
+  netlist. The cones of `ahb_hrdata[1]` and `[2]` reach back through the
+  register crossing's reset logic to the `link_rst_n`, `fabric_rst_n` and
+  `test_mode` ports, so the patch duplicates that logic and runs new nets
+  along the spine (four buffers). Their slack is large (run 26), but cut
+  points at existing nets of the same function would give a smaller patch.
+- Two of the new STATUS checks have not been seen to fail on a mutated
+  design: the ahb run's read right after a SWITCH on a down link (the same
+  code as the resets run's, which did fail) and the check that link reset
+  seen is set after the ahb run's short link reset. The SWITCH with wait
+  states comes from the crossing's reset after a fabric reset, because a
+  burst of 64 shadow writes never filled the command FIFO at a 1 ns link
+  clock, although Interface, Register crossing, says that a burst can see
+  wait states.
 - Neither level has spare cells. A functional fix after tape-out would
   therefore need new base layers, not a metal-only change.
 - Each partition drives `sts_flags[1]` to `sts_flags[3]` (overflow seen,

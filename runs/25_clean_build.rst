@@ -157,7 +157,8 @@ report from ``make signoff``.
 
 The partition's release run took 28 minutes beside the top's route and
 ECO, the top's 35 minutes beside ``make verify``. Commit 062e951 is
-release 1.0 and carries the tag ``v1.0``.
+release 1.0. The repository carries no tag for it, so the README names
+it by its commit.
 
 The placed cell counts of the final databases, fillers, taps and macros
 aside, were read from the databases after the build: 50,319 in the

@@ -290,7 +290,7 @@ ideal before the clock tree stage. Area is the standard cell area.
      - :doc:`25_clean_build`
    * - 26
      - ``mstb``
-     - functional ECO on release 1.0's routed top (STATUS read path), sign-off
+     - functional ECO on release 1.0's routed top (STATUS read path), sign-off; layout at commit 07bff8f, record at 465b23f
      - +12.8
      - 0
      - +14.2

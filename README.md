@@ -26,11 +26,11 @@ for them.
 | Release | Commit | What changed | Sign-off | Run |
 |---|---|---|---|---|
 | 1.0 | 062e951 | first release | SIGNOFF PASS on `mstb_port` (29 checks) and `mstb` (30 checks) inside `make -j2 signoff` from a clean checkout, and `signoff run --release` PASS on both; every `make verify` target passed | run 25 (`runs/25_clean_build.rst`) |
-| 1.1 | not named yet | a STATUS read in the transfer right after an accepted SWITCH shows switch busy 1, and right after CLEAR shows link reset seen as the CLEAR left it (RTL commit d2b53de). The top is release 1.0's routed top with the new cones copied in (91 cells added, 14 swept, none moved or resized); the partition is release 1.0's, unchanged | not signed off. On a build whose start was copied from run 25, the partition passed (29 checks) and the top passed every check but frozen, levels and record, whose causes were fixed in the configuration and makefile; a second top run with `--record` then gave SIGNOFF PASS (30 checks, setup +12.8 ps, hold +14.2 ps) and recorded the figures. `make signoff` from a clean checkout and `signoff run --release` have not run | run 26 (`runs/26_functional_eco.rst`) |
+| 1.1 | not named yet | a STATUS read in the transfer right after an accepted SWITCH shows switch busy 1, and right after CLEAR shows link reset seen as the CLEAR left it (RTL commit d2b53de). The top is release 1.0's routed top with the new cones copied in (91 cells added, 14 swept, none moved or resized); the partition is release 1.0's, unchanged | not signed off. On a build whose start was copied from run 25, the partition passed (29 checks) and the top passed every check but frozen, levels and record, whose causes were fixed in the configuration and makefile; a second top run with `--record` then gave SIGNOFF PASS (30 checks, setup +12.8 ps, hold +14.2 ps) and recorded the figures. `make signoff` from a clean checkout and `signoff run --release` have not run | run 26: layout at commit 07bff8f, partition sign-off at 7ec7ada, top sign-off and record at 465b23f (`runs/26_functional_eco.rst`) |
 
 ![Release 1.1's top after the functional ECO, added cells ringed](runs/mstb_eco.png)
 
-The picture above is the top of run 26 with each cell that the ECO added
+The picture above is the top of run 26 (layout at commit 07bff8f) with each cell that the ECO added
 ringed. The other pictures in `runs/` are release 1.0's, drawn from run
 25's final databases.
 

@@ -454,10 +454,30 @@ and the bench of commit 20f5b7b, in the resets and ahb runs.
      - resets, cycle 4,533, CLEAR during a link reset read one idle cycle
        later. ahb, cycle 8,545, the same read three idle cycles later
 
-Two parts were never seen to fail. The ahb run's read right after the
-SWITCH on a down link is the same check as the resets run's, but no copy
-made it the first failure in its run. The read before the last CLEAR, which
-must show link reset seen set after the short link reset, failed on no copy.
+Two parts failed on none of these copies: the ahb run's read right after
+the SWITCH on a down link, and the read before the last CLEAR, which must
+show link reset seen set after the ahb run's short link reset. Two more
+copies, built the same way from the design and bench of commit 42cab7d
+(Verilator 5.046, with a latch model of the clock gate cell in place of the
+kit's), made each of them the first failure in the ahb run. On the same
+build without a change, the ahb and resets runs passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the slave
+     - First failure
+   * - STATUS bit 2 folds in the accepted SWITCH only while the link is up
+     - ahb, cycle 7,161, ``ahb: switch on a down link: STATUS 0x00000000 in
+       the transfer right after SWITCH (0 wait states), expected busy set``.
+       The resets run passed, since it reads three idle cycles after its
+       SWITCH on a down link.
+   * - link reset seen set only by a link reset of six fabric cycles or
+       more
+     - ahb, cycle 8,741, ``register 0x0004 reads 0x00000000, expected
+       0x00000002 under mask 0x00000002``, the read after the short link
+       reset. The resets run failed first at cycle 18,729, after a fabric
+       reset with a write and a read in flight.
 
 Running the bench
 -----------------

@@ -164,14 +164,10 @@ passed, failed and never ran.
   `test_mode` ports, so the patch duplicates that logic and runs new nets
   along the spine (four buffers). Their slack is large (run 26), but cut
   points at existing nets of the same function would give a smaller patch.
-- Two of the new STATUS checks have not been seen to fail on a mutated
-  design: the ahb run's read right after a SWITCH on a down link (the same
-  code as the resets run's, which did fail) and the check that link reset
-  seen is set after the ahb run's short link reset. The SWITCH with wait
-  states comes from the crossing's reset after a fabric reset, because a
-  burst of 64 shadow writes never filled the command FIFO at a 1 ns link
-  clock, although Interface, Register crossing, says that a burst can see
-  wait states.
+- The SWITCH with wait states comes from the crossing's reset after a
+  fabric reset, because a burst of 64 shadow writes never filled the
+  command FIFO at a 1 ns link clock, although Interface, Register crossing,
+  says that a burst can see wait states.
 - Neither level has spare cells. A functional fix after tape-out would
   therefore need new base layers, not a metal-only change.
 - Each partition drives `sts_flags[1]` to `sts_flags[3]` (overflow seen,

@@ -557,11 +557,15 @@ late. One read is outstanding at most, so the response FIFO never fills.
      - Check
    * - posted write while the command FIFO is full
      - Wait states (``ahb_hreadyout`` low) until an entry is free, then
-       OKAY. A full FIFO never gives ERROR and never drops a write. A burst
-       can see wait states even though the link side drains one command a
-       fabric cycle, because the full flag lags.
+       OKAY. A full FIFO never gives ERROR and never drops a write. At the
+       1.0 GHz link clock a burst of posted writes sees none: the link side
+       takes each command within three link cycles, so the freed entry
+       reaches the fabric side two fabric cycles after the write, and the
+       fabric side never counts the three entries that make a write wait.
+       Only the crossing's reset after a fabric reset fills the FIFO there.
      - ``ahb_hreadyout``
-     - ``+test=switch``, shadow table bursts end OKAY
+     - ``+test=switch``, shadow table bursts end OKAY; ``+test=ahb``, SWITCH
+       with wait states after a fabric reset
    * - link-side read behind queued writes
      - Wait states until the reply is back. The read is served after every
        command queued ahead of it.

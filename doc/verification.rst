@@ -479,6 +479,18 @@ build without a change, the ahb and resets runs passed.
        reset. The resets run failed first at cycle 18,729, after a fabric
        reset with a write and a read in flight.
 
+No run of the bench fills the command FIFO with posted writes, and at the
+1.0 GHz link clock none can (Interface, Register crossing). A copy of the
+bench of commit 42cab7d, built the same way, with a probe that printed
+every wait state while the crossing was out of reset, ran ``+test=switch``
+with the fabric clock started at 16 phases, 0.13 to 3.87 ns in steps of
+0.25 ns: every run passed and no posted write waited; all wait states were
+link-side reads. With ``+period_ns=1.5`` posted writes waited (71 to 407
+wait states a run), but two of the four phases then failed other checks of
+the bench, which is written for the 1.0 GHz link clock. The wait on a full
+FIFO is therefore reached only through the crossing's reset, in the ahb
+run's SWITCH after a fabric reset.
+
 Running the bench
 -----------------
 

@@ -164,10 +164,13 @@ passed, failed and never ran.
   `test_mode` ports, so the patch duplicates that logic and runs new nets
   along the spine (four buffers). Their slack is large (run 26), but cut
   points at existing nets of the same function would give a smaller patch.
-- The SWITCH with wait states comes from the crossing's reset after a
-  fabric reset, because a burst of 64 shadow writes never filled the
-  command FIFO at a 1 ns link clock, although Interface, Register crossing,
-  says that a burst can see wait states.
+- A posted write waits on a full command FIFO only while the crossing is
+  in reset after a fabric reset: at the 1.0 GHz link clock the link side
+  frees each entry before the fabric side can count the FIFO full
+  (Interface, Register crossing). A probe of the switch run at 16 phases
+  of the fabric clock saw no posted write wait (Verification, STATUS
+  after SWITCH and CLEAR). The bench reaches that wait only through the
+  fabric reset, so no run shows a write held by the FIFO's own flags.
 - Neither level has spare cells. A functional fix after tape-out would
   therefore need new base layers, not a metal-only change.
 - Each partition drives `sts_flags[1]` to `sts_flags[3]` (overflow seen,

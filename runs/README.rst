@@ -298,3 +298,23 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 7,754
      - :doc:`26_functional_eco`
+   * - 27
+     - ``mstb_port``
+     - sign-off and release, clean checkout at commit 42cab7d (release 1.0's partition, built from commit 062e951's files)
+     - +23.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 6,825
+     - :doc:`27_clean_build`
+   * - 27
+     - ``mstb``
+     - sign-off and release, clean checkout at commit 42cab7d (release 1.1: functional ECO on release 1.0's top built from commit 062e951's files)
+     - +12.8
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 7,754
+     - :doc:`27_clean_build`

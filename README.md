@@ -15,10 +15,11 @@ The routed top level of run 25 is above; the routed partition is in
 from run 25's final databases, are byte for byte the ones drawn from run
 24's.
 
-Status: release 1.0 (commit 062e951) is signed off on both levels. Release
-1.1, which takes a change of the STATUS read path into release 1.0's routed
-top by a functional ECO, is built but not yet signed off: its clean build
-has not run. The releases are named by commit, since a clone carries no tag
+Status: release 1.1 (commit 42cab7d) is signed off on both levels, from
+one clean `make -j2 signoff` (run 27). It is release 1.0 (commit 062e951,
+also signed off) with a change of the STATUS read path taken into release
+1.0's routed top by a functional ECO; the partition is release 1.0's,
+unchanged. The releases are named by commit, since a clone carries no tag
 for them.
 
 ## Releases
@@ -26,22 +27,24 @@ for them.
 | Release | Commit | What changed | Sign-off | Run |
 |---|---|---|---|---|
 | 1.0 | 062e951 | first release | SIGNOFF PASS on `mstb_port` (29 checks) and `mstb` (30 checks) inside `make -j2 signoff` from a clean checkout, and `signoff run --release` PASS on both; every `make verify` target passed | run 25 (`runs/25_clean_build.rst`) |
-| 1.1 | not named yet | a STATUS read in the transfer right after an accepted SWITCH shows switch busy 1, and right after CLEAR shows link reset seen as the CLEAR left it (RTL commit d2b53de). The top is release 1.0's routed top with the new cones copied in (91 cells added, 14 swept, none moved or resized); the partition is release 1.0's, unchanged | not signed off. On a build whose start was copied from run 25, the partition passed (29 checks) and the top passed every check but frozen, levels and record, whose causes were fixed in the configuration and makefile; a second top run with `--record` then gave SIGNOFF PASS (30 checks, setup +12.8 ps, hold +14.2 ps) and recorded the figures. `make signoff` from a clean checkout and `signoff run --release` have not run | run 26: layout at commit 07bff8f, partition sign-off at 7ec7ada, top sign-off and record at 465b23f (`runs/26_functional_eco.rst`) |
+| 1.1 | 42cab7d | a STATUS read in the transfer right after an accepted SWITCH shows switch busy 1, and right after CLEAR shows link reset seen as the CLEAR left it (RTL commit d2b53de). The top is release 1.0's routed top, built from commit 062e951's files inside the same build, with the new cones copied in by a functional ECO (frozen: 91 cells added, 14 removed, 0 resized, 0 moved, 262 nets rerouted); the partition is release 1.0's, unchanged | SIGNOFF PASS on `mstb_port` (29 checks) and `mstb` (31 checks, frozen included) inside `make -j2 signoff` from a clean checkout, and `signoff run --release` PASS on both; every `make verify` target passed | run 27 (`runs/27_clean_build.rst`); the ECO was first built in run 26 (`runs/26_functional_eco.rst`) |
 
 ![Release 1.1's top after the functional ECO, added cells ringed](runs/mstb_eco.png)
 
 The picture above is the top of run 26 (layout at commit 07bff8f) with each cell that the ECO added
-ringed. The other pictures in `runs/` are release 1.0's, drawn from run
-25's final databases.
+ringed; drawn the same way from run 27's final top (release 1.1), it is
+the same byte for byte. The other pictures in `runs/` are release 1.0's,
+drawn from run 25's final databases.
 
 ## Targets and results
 
 Figures come from the sign-off of each level's final database in run 25
-(`signoff run --release` at commit 062e951, the release; `runs/signoff.csv`
-holds the same figures, recorded from run 24 at commit ccb833e) and from
+(`signoff run --release` at commit 062e951, release 1.0; `runs/signoff.csv`
+held the same figures, recorded from run 24 at commit ccb833e) and from
 `make verify` on run 25's final netlists, unless a row says otherwise. Figures that rest on
-the SRAMs' typical-only views are estimates. The table is release 1.0's; release 1.1's figures
-follow from its clean build.
+the SRAMs' typical-only views are estimates. The table is release 1.0's.
+Release 1.1 (run 27, commit 42cab7d) keeps the partition and its figures;
+its top differs only where the next paragraph says.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -66,6 +69,18 @@ follow from its clean build.
 | scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (1,994 cycles), pass | run 25, commit 062e951 |
 | bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 25, commit 062e951 |
 | port budgets | each partition port, every copy | the signed-off partition meets the budgets derived from run 25's top in all four copies, at least +4.0 ps (hold, FF) and +23.7 ps (setup, SS) (`make port-budgets`) | run 25, commit 062e951 |
+
+Release 1.1's top, from `signoff run --release` and `make verify` in run 27
+at commit 42cab7d (the rows above that this changes; every other row holds
+for release 1.1 too): setup +12.8 ps (func, SS), +163.9 ps (shift, SS);
+hold +14.2 ps (FF); clock pin slew 47.2 ps at TT; port register skew 22.7
+ps; flat timing func SS +12.8 ps between registers and +19.8 ps at a port,
+func FF hold +4.4 ps between registers and +16.4 ps at a port; static drop
+1.48% (estimate); power 432.6 mW (estimate); 53,422 cells at synthesis and
+56,100 placed in the final top (53,335 and 56,023 plus the ECO's 91 cells
+less the 14 swept); cell area 7,753.8 um2; bench 14 of 14 runs, coverage
+99.7% of lines and 99.5% of branches, mutants 28 of 30 and 19 of 20; the
+flat drop sum at most 1.92% (estimate).
 
 ## RTL freeze
 
@@ -153,11 +168,6 @@ passed, failed and never ran.
   before the others fail. These cases move tags by SELECT alone, never by
   OUT_TABLE, so no run checks that busy stays set until a partition's
   output table has swapped after such a reset.
-- Release 1.1 is not signed off. Its clean build (`make -j2 signoff` from
-  a clean checkout, building release 1.0 from commit 062e951's files and
-  then the ECO) has not run, nor has `signoff run --release`.
-  `runs/signoff.csv` holds the top's figures of run 26, whose start was
-  copied from run 25's build.
 - The ECO copies each changed register's whole fan-in cone from the new
   netlist. The cones of `ahb_hrdata[1]` and `[2]` reach back through the
   register crossing's reset logic to the `link_rst_n`, `fabric_rst_n` and

@@ -6,17 +6,12 @@ export TMPDIR ?= /tmp
 BUILD := build
 THREADS ?= 8
 
-# Release 1.1 builds its top as release 1.0's with a functional ECO
-# (flow/release.mk); full builds both levels from this checkout
-TOP_START ?= release
-
 .PHONY: all ci rtl-lint cases-check signoff-ci floorplan-check signoff
 
 all: place-port place-top
 
 include flow/flow.mk
 -include flow/backend.mk
--include flow/release.mk
 -include flow/views.mk
 -include flow/drop.mk
 -include flow/modes.mk

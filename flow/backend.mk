@@ -48,12 +48,9 @@ $(1)/6_final.gds: $(1)/gds.inputs
 	$$(call flow_run,$(1),6_gds,$(3),env FLOW_HOME=$(FLOW_HOME) $(KLAYOUT) -b -r flow/scripts/gds.py -rd level=$(1) -rd design=$(2))
 endef
 
-# Both levels from this checkout's flow with TOP_START = full; otherwise the
-# partition and the top's start are release 1.0's (flow/release.mk)
-ifeq ($(TOP_START),full)
+# Both levels from this checkout's flow
 $(eval $(call backend_level,$(PORT_DIR),mstb_port,$(PORT_BACKEND),$(PORT_SDC),,))
 $(eval $(call backend_level,$(TOP_DIR),mstb,$(TOP_BACKEND),constraints/mstb.sdc,$(TOP_BLOCK_INPUTS),$(PORT_DIR)/6_final.gds,))
-endif
 
 scan-port: $(PORT_DIR)/5_1_scan.odb
 cts-port: $(PORT_DIR)/5_2_cts.odb
@@ -72,7 +69,6 @@ backend-top: final-top
 
 # Partition views from the routed block; each corner's timing model in a
 # session of its own, so run these without -j
-ifeq ($(TOP_START),full)
 $(PORT_DIR)/views.inputs: $(PORT_DIR)/6_final.odb FORCE
 	@flow/scripts/stamp.sh $@ $(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.spef $(FLOW_COMMON) \
 	  $(FLOW_SESSION) $(PORT_BACKEND) flow/scripts/abstract.tcl flow/scripts/views.tcl \
@@ -90,4 +86,3 @@ $(PORT_DIR)/mstb_port.spef: $(PORT_DIR)/views.inputs
 
 $(PORT_DIR)/mstb_port_%.lib: $(PORT_DIR)/views.inputs
 	$(call flow_run,$(PORT_DIR),6_view_$*,$(PORT_BACKEND),env VIEW_CORNER=$* $(OPENROAD_RUN) flow/scripts/views.tcl)
-endif

@@ -1,9 +1,9 @@
 # Release 1.1: release 1.0's routed top with a functional ECO
-# Included after flow/backend.mk. With TOP_START = release (the default) the
-# partition and the start of the top come from release 1.0's own flow, run
-# on that commit's committed files in a folder of the build; the top then
-# takes the new RTL's cones by ECO. TOP_START = full builds both levels
-# from this checkout instead.
+# The release 1.1 build, kept for reference and included by no makefile of
+# this checkout: the partition and the start of the top come from release
+# 1.0's own flow, run on commit 062e951's files in a folder of the build,
+# and the top then takes the new RTL's cones by ECO. It ran as included
+# after flow/backend.mk at commit 5c966bc, with TOP_START unset.
 
 ifneq ($(TOP_START),full)
 

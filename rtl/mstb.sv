@@ -38,6 +38,7 @@ module mstb (
 );
 
   logic         link_reset_n;
+  logic         link_reset_synced_n;
 
   logic [3:0]   lane_locked;
   logic [3:0]   locked_status;
@@ -104,12 +105,16 @@ module mstb (
   logic [3:0]   dn_ready;
 
   // Synchronize the link reset
-  reset_sync u_link_reset_sync (
+  // Both edges pass a plain two-flop synchronizer, so that every link
+  // register, all of which reset synchronously, takes the assertion at the
+  // same link_clk edge and no command register is caught half reset.
+  sync_2ff u_link_reset_sync (
     .clk(link_clk),
-    .rst_in_n(link_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(link_reset_n)
+    .d(link_rst_n),
+    .q(link_reset_synced_n)
   );
+
+  assign link_reset_n = test_mode ? link_rst_n : link_reset_synced_n;
 
   // Receive lanes 0 and 1
   rx_lane_pair #(

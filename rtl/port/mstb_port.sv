@@ -50,6 +50,7 @@ module mstb_port
   logic [STREAMS-1:0]             beat_valid;
   logic [127:0]                   beat_data;
   logic                           beat_header;
+  logic                           beat_payload;
   logic                           beat_audio;
   logic                           beat_poison;
   logic                           switch_strobe;
@@ -64,9 +65,12 @@ module mstb_port
   logic [STREAMS-1:0][7:0]        fill_level;
   logic [STREAMS-1:0]             fill_one_or_more;
   logic [STREAMS-1:0]             fill_two_or_more;
+  logic [STREAMS-1:0]             fill_three_or_more;
+  logic [STREAMS-1:0]             fill_four_or_more;
+  logic [STREAMS-1:0]             header_at_read;
+  logic [STREAMS-1:0]             header_after_read;
   logic [STREAMS-1:0]             drain_zero;
   logic [STREAMS-1:0]             drain_one;
-  logic [STREAMS-1:0]             drain_two;
   logic [STREAMS-1:0][7:0]        overflow_count;
   logic [STREAMS-1:0][7:0]        underflow_count;
   logic [STREAMS-1:0]             started;
@@ -133,6 +137,7 @@ module mstb_port
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_header(beat_header),
+    .beat_payload(beat_payload),
     .beat_audio(beat_audio),
     .beat_poison(beat_poison),
     .switch_strobe(switch_strobe),
@@ -147,9 +152,11 @@ module mstb_port
       .write_valid(beat_valid[s]),
       .write_data(beat_data),
       .write_header(beat_header),
+      .write_payload(beat_payload),
       .write_audio(beat_audio),
       .write_poison(beat_poison),
       .switch_strobe(switch_strobe),
+      .switch_changed(switch_changed[s]),
       .read(read[s]),
       .discard(discard[s]),
       .read_header(read_header[s]),
@@ -159,9 +166,12 @@ module mstb_port
       .fill_level(fill_level[s]),
       .fill_one_or_more(fill_one_or_more[s]),
       .fill_two_or_more(fill_two_or_more[s]),
+      .fill_three_or_more(fill_three_or_more[s]),
+      .fill_four_or_more(fill_four_or_more[s]),
+      .header_at_read(header_at_read[s]),
+      .header_after_read(header_after_read[s]),
       .drain_zero(drain_zero[s]),
       .drain_one(drain_one[s]),
-      .drain_two(drain_two[s]),
       .overflow_count(overflow_count[s])
     );
   end
@@ -176,9 +186,12 @@ module mstb_port
     .fill_level(fill_level),
     .fill_one_or_more(fill_one_or_more),
     .fill_two_or_more(fill_two_or_more),
+    .fill_three_or_more(fill_three_or_more),
+    .fill_four_or_more(fill_four_or_more),
+    .header_at_read(header_at_read),
+    .header_after_read(header_after_read),
     .drain_zero(drain_zero),
     .drain_one(drain_one),
-    .drain_two(drain_two),
     .read(read),
     .discard(discard),
     .read_header(read_header),

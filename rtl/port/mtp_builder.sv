@@ -13,9 +13,12 @@ module mtp_builder
   input  logic [STREAMS-1:0][7:0]        fill_level,
   input  logic [STREAMS-1:0]             fill_one_or_more,
   input  logic [STREAMS-1:0]             fill_two_or_more,
+  input  logic [STREAMS-1:0]             fill_three_or_more,
+  input  logic [STREAMS-1:0]             fill_four_or_more,
+  input  logic [STREAMS-1:0]             header_at_read,
+  input  logic [STREAMS-1:0]             header_after_read,
   input  logic [STREAMS-1:0]             drain_zero,
   input  logic [STREAMS-1:0]             drain_one,
-  input  logic [STREAMS-1:0]             drain_two,
   output logic [STREAMS-1:0]             read,
   output logic [STREAMS-1:0]             discard,
 
@@ -47,20 +50,33 @@ module mtp_builder
   logic [5:0]                lookup_slot;
   logic [2:0]                entry_now;
   logic [2:0]                entry_next;
-  logic                      entry_valid;
-  logic [1:0]                entry_stream;
+  logic [2:0]                new_entry_now;
+  logic [2:0]                new_entry_next;
+  logic [STREAMS-1:0]        old_owner;
+  logic [STREAMS-1:0]        new_owner;
 
   logic [STREAMS-1:0]        changed;
   logic                      switched;
+  logic                      transition;
+  logic [STREAMS-1:0]        drained;
   logic [STREAMS-1:0]        read_previous;
   logic [STREAMS-1:0]        reached;
   logic [2:0]                settle;
   logic [STREAMS-1:0]        fill_ok;
+  logic [STREAMS-1:0]        header_ok;
   logic [STREAMS-1:0]        drain_ok;
-  logic [STREAMS-1:0]        slot_hit;
+  logic [STREAMS-1:0]        draining;
+  logic                      slot_held;
+  logic [STREAMS-1:0]        take_old;
+  logic [STREAMS-1:0]        take_new;
+  logic [STREAMS-1:0]        supply_ok;
   logic [STREAMS-1:0]        underflow;
   logic [STREAMS-1:0]        done;
+  logic                      decide;
   logic                      swap;
+  logic                      enter;
+  logic                      restart;
+  logic                      restart_late;
   logic                      swap_late;
   logic [STREAMS-1:0]        changed_late;
   logic [STREAMS-1:0]        empty_late;
@@ -93,42 +109,63 @@ module mtp_builder
   logic                      mux_replace;
   logic [127:0]              mux_template;
 
-  // Decide at issue
-  assign entry_stream = entry_now[1:0];
-  assign entry_valid = entry_now[2] && 32'(entry_stream) < STREAMS;
-
+  // Decode the slot's owner in the old and the new output table
   always_comb begin
-    swap = beat_ready && slot == 6'd63 && switched;
     for (int s = 0; s < STREAMS; s++) begin
-      fill_ok[s] = fill_one_or_more[s] && (!read_previous[s] || fill_two_or_more[s]);
-      drain_ok[s] = !drain_zero[s] && (!read_previous[s] || !drain_one[s]);
-      slot_hit[s] = beat_ready && entry_valid && entry_stream == 2'(s);
-      read[s] = slot_hit[s] && (changed[s] ? drain_ok[s] : started[s] && fill_ok[s]);
-      underflow[s] = slot_hit[s] && !changed[s] && started[s] && !fill_ok[s];
-
-      // Count a changed stream done once read to its boundary, this beat included
-      if (read[s]) begin
-        done[s] = (drain_one[s] && !read_previous[s]) || (drain_two[s] && read_previous[s]);
-      end else begin
-        done[s] = drain_zero[s] || (drain_one[s] && read_previous[s]);
-      end
-      if (!changed[s] || active_slots[s] == 7'd0) begin
-        done[s] = 1'b1;
-      end
-      swap = swap && done[s];
+      old_owner[s] = entry_now[2] && entry_now[1:0] == 2'(s);
+      new_owner[s] = new_entry_now[2] && new_entry_now[1:0] == 2'(s);
     end
   end
 
-  // Step the slot and look up the table two slots ahead
+  // Decide at issue
+  // From the first output MTP start after the epoch change until the swap,
+  // a changed stream keeps those of its old slots that it still needs for
+  // beats before its boundary, and every other slot follows the new table.
+  always_comb begin
+    slot_held = 1'b0;
+    for (int s = 0; s < STREAMS; s++) begin
+      fill_ok[s] = fill_one_or_more[s] && (!read_previous[s] || fill_two_or_more[s]);
+      drain_ok[s] = !drain_zero[s] && (!read_previous[s] || !drain_one[s]);
+      draining[s] = changed[s] && !drained[s] && drain_ok[s];
+      slot_held = slot_held || (old_owner[s] && draining[s]);
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      // Read an SDP header only with both its payload beats behind it
+      if (read_previous[s] ? header_after_read[s] : header_at_read[s]) begin
+        header_ok[s] = read_previous[s] ? fill_four_or_more[s] : fill_three_or_more[s];
+      end else begin
+        header_ok[s] = 1'b1;
+      end
+      supply_ok[s] = fill_ok[s] && header_ok[s];
+      take_old[s] = beat_ready && old_owner[s] && (transition ? draining[s] : !changed[s] || draining[s]);
+      take_new[s] = beat_ready && transition && new_owner[s] && !slot_held && !draining[s];
+      read[s] = (take_old[s] && draining[s]) || ((take_old[s] || take_new[s]) && !draining[s] && started[s] && supply_ok[s]);
+      underflow[s] = (take_old[s] || take_new[s]) && !draining[s] && started[s] && !supply_ok[s];
+      done[s] = !changed[s] || drained[s] || active_slots[s] == 7'd0;
+    end
+  end
+
+  // Swap the output table at an MTP start once every changed stream is read
+  // to its boundary, and start the transition at the first one otherwise
+  assign decide = beat_ready && slot == 6'd63 && switched;
+  assign swap = decide && &done;
+  assign enter = decide && !transition && !(&done);
+  assign restart = enter || (swap && !transition);
+
+  // Step the slot and look up both tables two slots ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot <= '0;
       lookup_slot <= 6'd2;
       entry_now <= '0;
       entry_next <= '0;
+      new_entry_now <= '0;
+      new_entry_next <= '0;
     end else if (beat_ready) begin
       slot <= slot + 1'b1;
       lookup_slot <= lookup_slot + 1'b1;
+      new_entry_now <= new_entry_next;
+      new_entry_next <= shadow_table[lookup_slot];
       // Take slots 0 and 1 straight from the shadow table, since the lookahead read the old one
       if (swap) begin
         entry_now <= shadow_table[0];
@@ -155,12 +192,32 @@ module mtp_builder
     if (!rst_n) begin
       changed <= '0;
       switched <= 1'b0;
+      transition <= 1'b0;
     end else if (switch_strobe) begin
       changed <= switch_changed;
       switched <= 1'b1;
+      transition <= 1'b0;
     end else if (swap) begin
       changed <= '0;
       switched <= 1'b0;
+      transition <= 1'b0;
+    end else if (enter) begin
+      transition <= 1'b1;
+    end
+  end
+
+  // Mark each changed stream once it has been read or discarded to its boundary
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= '0;
+    end else if (switch_strobe) begin
+      drained <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (changed[s] && !drain_ok[s]) begin
+          drained[s] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -168,29 +225,33 @@ module mtp_builder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       swap_late <= 1'b0;
+      restart_late <= 1'b0;
       changed_late <= '0;
       empty_late <= '0;
       settle <= '0;
     end else begin
       swap_late <= swap;
+      restart_late <= restart;
       for (int s = 0; s < STREAMS; s++) begin
         changed_late[s] <= changed[s];
         empty_late[s] <= active_slots[s] == 7'd0;
       end
-      settle <= {settle[1:0], swap};
+      settle <= {settle[1:0], restart || swap};
     end
   end
 
   assign swap_done = swap_late;
 
+  // Discard the beats before the boundary of a changed stream that had no old slot
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      discard[s] = swap_late && changed_late[s] && empty_late[s];
+      discard[s] = restart_late && changed_late[s] && empty_late[s];
     end
   end
 
   // Start a stream at one MTP of its own slots
   // Starts wait three cycles after a swap, until the levels show the new table and any discard.
+  // A changed stream starts again from empty, once read to its boundary.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_previous <= '0;
@@ -200,10 +261,10 @@ module mtp_builder
     end else begin
       read_previous <= read;
       for (int s = 0; s < STREAMS; s++) begin
-        reached[s] <= fill_level[s] >= {1'b0, active_slots[s]};
-        if ((swap && changed[s]) || underflow[s]) begin
+        reached[s] <= fill_level[s] >= {1'b0, transition ? shadow_slots[s] : active_slots[s]};
+        if ((restart && changed[s]) || underflow[s]) begin
           started[s] <= 1'b0;
-        end else if (reached[s] && settle == 3'd0) begin
+        end else if (reached[s] && settle == 3'd0 && (!changed[s] || (transition && drained[s]))) begin
           started[s] <= 1'b1;
         end
         if (underflow[s] && underflow_count[s] != 8'hFF) begin
@@ -227,7 +288,12 @@ module mtp_builder
   end
 
   always_ff @(posedge clk) begin
-    read_stream <= entry_stream;
+    read_stream <= '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (read[s]) begin
+        read_stream <= 2'(s);
+      end
+    end
     read_slot <= slot;
   end
 
@@ -272,9 +338,7 @@ module mtp_builder
       sdp_replacing <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        if (swap_late && changed_late[s]) begin
-          sdp_phase[s] <= 2'd0;
-        end else if (read_select[s]) begin
+        if (read_select[s]) begin
           if (header) begin
             sdp_phase[s] <= 2'd2;
             sdp_replacing[s] <= replace_now;

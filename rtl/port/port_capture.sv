@@ -17,6 +17,7 @@ module port_capture
   output logic [STREAMS-1:0]      beat_valid,
   output logic [127:0]            beat_data,
   output logic                    beat_header,
+  output logic                    beat_payload,
   output logic                    beat_audio,
   output logic                    beat_poison,
   output logic                    switch_strobe,
@@ -111,6 +112,7 @@ module port_capture
   always_ff @(posedge clk) begin
     beat_data <= pin_data;
     beat_header <= pin_kind == KIND_SDP_HEADER;
+    beat_payload <= pin_kind == KIND_SDP_PAYLOAD;
     beat_audio <= pin_data[15:8] == 8'h02;
     beat_poison <= pin_poison;
   end

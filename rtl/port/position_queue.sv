@@ -8,12 +8,15 @@ module position_queue #(
   input  logic       push,
   input  logic [7:0] push_position,
   input  logic       push_flag,
+  input  logic       withdraw,
   output logic       full,
 
   input  logic       match_valid,
   input  logic [7:0] match_position,
   output logic       hit,
   output logic       hit_flag,
+  output logic       head_valid,
+  output logic [7:0] head_position,
 
   input  logic       mark,
   input  logic       discard
@@ -26,6 +29,7 @@ module position_queue #(
   logic [PW:0]           head;
   logic [PW:0]           tail;
   logic [PW:0]           mark_pointer;
+  logic [PW:0]           kept_tail;
   logic                  empty;
 
   assign empty = head == tail;
@@ -34,12 +38,17 @@ module position_queue #(
   // Match the oldest entry against the position being read
   assign hit = match_valid && !empty && positions[head[PW-1:0]] == match_position;
   assign hit_flag = flags[head[PW-1:0]];
+  assign head_valid = !empty;
+  assign head_position = positions[head[PW-1:0]];
+
+  // Withdraw the youngest entry, which a push in the same cycle replaces
+  assign kept_tail = withdraw ? tail - 1'b1 : tail;
 
   // Store entries
   always_ff @(posedge clk) begin
     if (push) begin
-      positions[tail[PW-1:0]] <= push_position;
-      flags[tail[PW-1:0]] <= push_flag;
+      positions[kept_tail[PW-1:0]] <= push_position;
+      flags[kept_tail[PW-1:0]] <= push_flag;
     end
   end
 
@@ -50,16 +59,14 @@ module position_queue #(
       tail <= '0;
       mark_pointer <= '0;
     end else begin
-      if (push) begin
-        tail <= tail + 1'b1;
-      end
+      tail <= push ? kept_tail + 1'b1 : kept_tail;
       if (discard) begin
         head <= mark_pointer;
       end else if (hit) begin
         head <= head + 1'b1;
       end
       if (mark) begin
-        mark_pointer <= tail;
+        mark_pointer <= kept_tail;
       end
     end
   end

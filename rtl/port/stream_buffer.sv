@@ -6,9 +6,11 @@ module stream_buffer (
   input  logic         write_valid,
   input  logic [127:0] write_data,
   input  logic         write_header,
+  input  logic         write_payload,
   input  logic         write_audio,
   input  logic         write_poison,
   input  logic         switch_strobe,
+  input  logic         switch_changed,
 
   input  logic         read,
   input  logic         discard,
@@ -20,9 +22,12 @@ module stream_buffer (
   output logic [7:0]   fill_level,
   output logic         fill_one_or_more,
   output logic         fill_two_or_more,
+  output logic         fill_three_or_more,
+  output logic         fill_four_or_more,
+  output logic         header_at_read,
+  output logic         header_after_read,
   output logic         drain_zero,
   output logic         drain_one,
-  output logic         drain_two,
   output logic [7:0]   overflow_count
 );
 
@@ -48,6 +53,13 @@ module stream_buffer (
   logic [7:0] spill_position;
   logic [7:0] spill_distance;
   logic       spill_cover;
+  logic [1:0] sdp_due;
+  logic       sdp_queued;
+  logic       sdp_continue;
+  logic       sdp_cut;
+  logic       sdp_withdraw;
+  logic       head_valid;
+  logic [7:0] head_position;
 
   // Refuse a write that could reach the entry read this cycle
   assign full = fill_full || (fill_almost_full && write_previous);
@@ -57,6 +69,28 @@ module stream_buffer (
   assign sdp_push = write_enable && write_header && !sdp_full;
   assign poison_push = write_enable && write_poison && !poison_full;
   assign overflow_event = write_valid && (full || (write_header && sdp_full) || (write_poison && poison_full));
+
+  // Take an SDP back out of the queue when a lost or foreign beat cuts it, or
+  // when a switch changes the stream before it ends, so that its kept beats
+  // leave as data
+  assign sdp_continue = write_enable && !write_header && write_payload && sdp_due != 2'd0;
+  assign sdp_cut = sdp_due != 2'd0 && ((write_valid && !sdp_continue) || (switch_strobe && switch_changed));
+  assign sdp_withdraw = sdp_cut && sdp_queued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sdp_due <= '0;
+      sdp_queued <= 1'b0;
+    end else if (write_enable && write_header) begin
+      sdp_due <= 2'd2;
+      sdp_queued <= !sdp_full;
+    end else if (sdp_cut) begin
+      sdp_due <= '0;
+      sdp_queued <= 1'b0;
+    end else if (sdp_continue) begin
+      sdp_due <= sdp_due - 1'b1;
+    end
+  end
 
   // Write and read counts
   always_ff @(posedge clk) begin
@@ -90,20 +124,22 @@ module stream_buffer (
       fill_level <= '0;
       fill_one_or_more <= 1'b0;
       fill_two_or_more <= 1'b0;
+      fill_three_or_more <= 1'b0;
+      fill_four_or_more <= 1'b0;
       fill_almost_full <= 1'b0;
       fill_full <= 1'b0;
       drain_zero <= 1'b1;
       drain_one <= 1'b0;
-      drain_two <= 1'b0;
     end else begin
       fill_level <= fill_next;
       fill_one_or_more <= fill_next != 8'd0;
       fill_two_or_more <= fill_next > 8'd1;
+      fill_three_or_more <= fill_next > 8'd2;
+      fill_four_or_more <= fill_next > 8'd3;
       fill_almost_full <= fill_next == 8'd127;
       fill_full <= fill_next[7];
       drain_zero <= drain_next == 8'd0;
       drain_one <= drain_next == 8'd1;
-      drain_two <= drain_next == 8'd2;
     end
   end
 
@@ -148,11 +184,14 @@ module stream_buffer (
     .push(sdp_push),
     .push_position(write_count),
     .push_flag(write_audio),
+    .withdraw(sdp_withdraw),
     .full(sdp_full),
     .match_valid(read_pending),
     .match_position(read_position),
     .hit(read_header),
     .hit_flag(read_audio),
+    .head_valid(head_valid),
+    .head_position(head_position),
     .mark(switch_strobe),
     .discard(discard)
   );
@@ -164,14 +203,30 @@ module stream_buffer (
     .push(poison_push),
     .push_position(write_count),
     .push_flag(1'b0),
+    .withdraw(1'b0),
     .full(poison_full),
     .match_valid(read_pending),
     .match_position(read_position),
     .hit(queued_poison),
     .hit_flag(),
+    .head_valid(),
+    .head_position(),
     .mark(switch_strobe),
     .discard(discard)
   );
+
+  // Tell the builder whether the next beat to read starts an SDP
+  // Queued SDPs stand at least three positions apart, so the oldest entry is
+  // the only one that can match, even in the cycle before it is popped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_at_read <= 1'b0;
+      header_after_read <= 1'b0;
+    end else begin
+      header_at_read <= head_valid && head_position == read_count;
+      header_after_read <= head_valid && head_position == read_count + 8'd1;
+    end
+  end
 
   // Keep the last poisoned beat that the queue refused. Every beat up to it
   // leaves poisoned, so that damaged data never goes out under good parity.

@@ -66,6 +66,7 @@ module ahb_slave
   logic        refused;
   logic        switch_accepted;
   logic        clear_accepted;
+  logic        busy_shown;
   logic        switch_busy;
   logic        switch_busy_next;
   logic        link_reset_seen;
@@ -160,8 +161,11 @@ module ahb_slave
   // SWITCH or CLEAR shows busy and link reset seen as that write leaves them,
   // so that firmware may poll in the very next transfer.
   assign clear_accepted = state == WRITE_CLEAR && ahb_hreadyout && ahb_hwdata[1] && !link_in_reset;
-  assign status_value = {19'd0, port_pending_synced, spine_pending_synced, lane_locked_synced,
-                         link_up_synced, switch_busy || switch_accepted,
+  // Show the pending bits only beside busy, since a link reset clears busy at
+  // once and the synchronized pending bits a few cycles later
+  assign busy_shown = switch_busy || switch_accepted;
+  assign status_value = {19'd0, port_pending_synced & {4{busy_shown}}, spine_pending_synced && busy_shown,
+                         lane_locked_synced, link_up_synced, busy_shown,
                          link_reset_seen && !clear_accepted, link_in_reset};
 
   always_comb begin

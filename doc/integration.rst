@@ -474,7 +474,7 @@ Resets
        domain passes a synchronizer
      - 1,800 ps input budget, as the AHB inputs
 
-Hold ``link_rst_n`` low for at least three ``link_clk`` cycles, and hold
+Hold ``link_rst_n`` low for at least four ``link_clk`` cycles, and hold
 ``fabric_rst_n`` low for at least four ``fabric_clk`` cycles and release it
 on a ``fabric_clk`` edge. Either reset can be asserted alone. A link reset
 alone empties every table, clears the counters, takes the link down and sets

@@ -71,10 +71,14 @@ Top-level ports
      - chains 0 to 15: four a partition (port P has chains 4P to 4P+3);
        chains 16 to 19: spine, ``link_clk``; chain 20: spine, ``fabric_clk``
 
+The design and its figures are specified for ``link_clk`` at 1.0 GHz and
+``fabric_clk`` at 250 MHz.
+
 A transfer on port P takes place in every cycle in which ``dnP_valid`` and
 ``dnP_ready`` are both high. ``dnP_ready`` may take any pattern, including
-high in consecutive cycles. ``dnP_valid`` never falls without a transfer, and ``dnP_data`` is
-undefined while ``dnP_valid`` is low.
+high in consecutive cycles. ``dnP_valid`` never falls without a transfer, and
+``dnP_data`` is held while ``dnP_valid`` is high and no transfer takes place.
+``dnP_data`` is undefined while ``dnP_valid`` is low.
 
 Partition ports (``mstb_port``)
 -------------------------------
@@ -228,14 +232,24 @@ Link up and lock
 
 A lane is locked once the marker has been found twice, 99 words apart, at
 the same bit offset. It loses lock when the marker is missing in two
-successive frames. The link comes up at a frame that every lane holds
-complete, with the four lanes' frame ends within 16 words of one another and
-with equal marker slots. The MTP slot counter is then loaded from the marker
-and runs on from there. The link goes down when a lane loses lock, when the
-lanes' frame ends are more than 16 words apart, or on a link reset. While
-the link is down no beat is sent on the payload bus, every lane's store
-pointers clear, and each port keeps sending its own frames with fill in
-every slot.
+successive frames. Lock looks at the marker pattern (bits 23:0) alone. The
+link comes up at a frame that every lane holds complete, with the four
+lanes' frame ends within 16 words of one another, with equal marker slots
+and with no marker missing or bad. A marker is bad when its lane field is
+not the lane's number. A lane with bad markers stays locked, but the link
+stays down. Marker bits 51:32 are not checked. The MTP slot counter is then
+loaded from the marker and runs on from there.
+
+While the link is down, a frame that fails these checks clears every lane's
+store, the frame being written included. The link therefore comes up within
+two frames of the first frame that passes them, at that frame or, when the
+clear took part of it, at the next one.
+
+The link goes down when a lane loses lock, when the lanes' frame ends are
+more than 16 words apart, or on a link reset. While the link is down no beat
+is sent on the payload bus, every lane's store pointers clear, and each port
+keeps sending its own frames, with the beats that its started streams hold
+and then fill.
 
 A downstream port sends frames from the end of reset without a break. Its
 first transfer is word 0 of a frame, and its output MTP counter starts at
@@ -250,7 +264,8 @@ Any other size, an unaligned address or an unmapped address gets an ERROR
 response. The fabric side decodes the whole map, so a partition's SWITCH
 offset, a STREAM_STATUS of a stream at or above ``STREAMS`` and any address
 from 0x5000 up get ERROR too. Writes to read-only registers are ignored with
-OKAY, and CLEAR and SWITCH read 0. A SWITCH write with bit 0 clear requests
+OKAY, and CLEAR and SWITCH read 0. Bits outside the fields named below read
+0, and writes to them are ignored. A SWITCH write with bit 0 clear requests
 nothing.
 
 Spine, fabric side (answered without a crossing):
@@ -271,7 +286,7 @@ Spine, fabric side (answered without a crossing):
      - RO
      - 0 link domain in reset, 1 link reset seen (sticky), 2 switch busy,
        3 link up, 7:4 lane locked, 8 spine switch pending,
-       12:9 port switch pending
+       12:9 port switch pending (bits 12:8 read 0 whenever bit 2 reads 0)
    * - 0x0008
      - CLEAR
      - W
@@ -305,7 +320,9 @@ Spine, link side (reached through the crossing):
    * - 0x0210 + 4L, L = 0 to 3
      - FEC_COUNT[L]
      - RO
-     - 15:0 corrected codewords, 31:16 uncorrectable codewords of lane L
+     - 15:0 corrected codewords, 31:16 uncorrectable codewords of lane L.
+       While the link is down, the codewords of frames that locked lanes
+       store may or may not be counted.
 
 Partition P at 0x1000 x (P + 1) plus the offset below (``cfg_addr``):
 
@@ -333,7 +350,8 @@ Partition P at 0x1000 x (P + 1) plus the offset below (``cfg_addr``):
      - SDP_CTRL
      - RW
      - 3:0 audio SDP replacement enable per stream, 11:8 template bank per
-       stream (a change starts a reload)
+       stream (a change starts a reload). The bits of streams at or above
+       ``STREAMS`` read 0.
    * - 0x100 + 4n, n = 0 to 63
      - OUT_TABLE[n]
      - RW
@@ -349,28 +367,32 @@ Partition P at 0x1000 x (P + 1) plus the offset below (``cfg_addr``):
        word j (bits 32j+31 to 32j of the beat) is at w = 32s + 16b + 4k + j
 
 Writes to OUT_TABLE and SELECT while the switch is busy get ERROR at the
-AHB port. Counters saturate. Within a partition's range an unmapped offset
-reads 0 and ignores writes, and a table entry that names a stream at or above
-``STREAMS`` counts as unallocated. Overflow and underflow seen stay set while
-any stream's counter is not zero, that is until a link reset. A configuration
+AHB port. Counters saturate. An unmapped offset in a partition's range gets
+ERROR at the AHB port. On the ``cfg_`` bus the partition reads 0 there and
+ignores the write. A table entry that names a stream at or above ``STREAMS``
+counts as unallocated. Overflow and underflow seen stay set while any
+stream's counter is not zero, that is until a link reset. A configuration
 read is answered on the status bus exactly three cycles after the command is
 at the partition's pins.
 
 Resets
 ------
 
-``link_rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer, so the link domain leaves reset on the second ``link_clk``
-rising edge after the pin rises and the partitions one cycle later. Hold it
-low for at least three ``link_clk`` cycles. A link reset alone empties every
-table (both copies), clears all counters, pointers and switch pending bits,
-takes the link down, and sets link reset seen. While the link domain is in
-reset, every access to a link-side register gets ERROR, and an access in
-flight ends with ERROR. The downstream ports drive ``dnP_valid`` low.
-The fabric side learns of the release through its own two-stage
-synchronizer: STATUS bit 0 clears on the second ``fabric_clk`` rising edge
-after ``link_rst_n`` rises, and until then link-side accesses still get
-ERROR.
+``link_rst_n`` passes a two-stage synchronizer on both edges, so every
+register of the link domain takes the reset at the same ``link_clk`` edge.
+The link domain enters reset on the second ``link_clk`` rising edge after
+the pin falls and leaves it on the second rising edge after the pin rises,
+and the partitions follow one cycle later. The downstream ports drive
+``dnP_valid`` low from the fourth rising edge after the pin falls. Hold
+``link_rst_n`` low for at least four ``link_clk`` cycles, so that no
+downstream port sends a word after the pin has risen. A link reset alone
+empties every table (both copies), clears all counters, pointers and switch
+pending bits, takes the link down, and sets link reset seen. The fabric side
+sees the reset as soon as the pin falls: STATUS bit 0 reads 1, every access
+to a link-side register gets ERROR, and an access in flight ends with ERROR.
+It learns of the release through its own two-stage synchronizer: STATUS bit
+0 clears on the second ``fabric_clk`` rising edge after ``link_rst_n``
+rises, and until then link-side accesses still get ERROR.
 
 ``fabric_rst_n`` is sampled on ``fabric_clk`` like the other AHB inputs.
 Hold it low for at least four ``fabric_clk`` rising edges. The slave is live
@@ -383,6 +405,11 @@ takes the fabric reset on ``link_clk`` edges, through a two-stage
 synchronizer, so a command that it has taken from the FIFO is carried out
 whole: a SWITCH reaches the spine and all four partitions or none of them,
 and a write lands in full or not at all.
+
+When a link reset starts and ends while ``fabric_rst_n`` is low, link reset
+seen reads 0 afterwards unless STATUS bit 0 still reads 1 when
+``fabric_rst_n`` is released. Write the tables again after such a pair of
+resets.
 
 Fabric reset during a table switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,11 +584,11 @@ late. One read is outstanding at most, so the response FIFO never fills.
      - Check
    * - posted write while the command FIFO is full
      - Wait states (``ahb_hreadyout`` low) until an entry is free, then
-       OKAY. A full FIFO never gives ERROR and never drops a write. At the
-       1.0 GHz link clock a burst of posted writes sees none: the link side
-       takes each command within three link cycles, so the freed entry
-       reaches the fabric side two fabric cycles after the write, and the
-       fabric side never counts the three entries that make a write wait.
+       OKAY. A full FIFO never gives ERROR and never drops a write. A burst
+       of posted writes sees none: the link side takes each command within
+       three link cycles, so the freed entry reaches the fabric side two
+       fabric cycles after the write, and the fabric side never counts the
+       three entries that make a write wait.
        Only the crossing's reset after a fabric reset fills the FIFO there.
      - ``ahb_hreadyout``
      - ``+test=switch``, shadow table bursts end OKAY; ``+test=ahb``, SWITCH
@@ -645,8 +672,9 @@ OUT_TABLE are served while a switch runs and return the shadow.
      - none
    * - SWITCH while the link is down
      - The switch stays pending, with busy set and shadow writes refused,
-       until the link is up and the slot counter reaches 0. A beat lost
-       to the link going down does not swap.
+       until the link is up and the slot counter reaches 0. A link that
+       comes up with its first beat at slot 0 swaps at that beat. A beat
+       lost to the link going down does not swap.
      - STATUS bits 2, 3 and 8
      - ``+test=ahb``, requests while the switch is busy
    * - link reset while a switch is pending
@@ -766,7 +794,10 @@ Resets of one domain
    * - link reset while posted writes are in the command FIFO
      - The writes are lost although they ended OKAY. An access whose last
        cycle spans the assertion also ends OKAY, and a write among them is
-       lost too. Link reset seen tells you to write the tables again.
+       lost too. A write that the link side has already taken from the FIFO
+       when the link domain enters reset lands whole or is lost whole, so
+       no register or SDP_STORE word takes part of a command. Link reset
+       seen tells you to write the tables again.
      - STATUS bit 1
      - ``+test=resets``, link reset with a write and a read in flight
    * - link reset during an SDP reload

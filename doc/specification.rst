@@ -53,7 +53,12 @@ a parameter of the hardened partition.
 The two modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 100 MHz, ``scan_en`` and ``test_mode`` are 1, and every chain holds flops of
 one clock domain. Every register has a synchronous reset, because the scan
-flops (SDFH) have no asynchronous one. Clock gates, synchronizers and SRAMs
+flops (SDFH) have no asynchronous one. The link domain's reset therefore
+passes a plain two-flop synchronizer on both edges (``test_mode`` bypasses
+it), so that all its registers take it at one ``link_clk`` edge. The
+fabric side's copies of the link reset assert as soon as the pin falls, so
+that a link reset shorter than a fabric cycle is still seen there, and
+release on the second ``fabric_clk`` edge. Clock gates, synchronizers and SRAMs
 sit behind wrapper modules (``clock_gate``, ``sync_2ff``,
 ``codeword_store``, ``stream_ram``, ``sdp_store``). A clock gate is enabled
 by its enable, by its domain's local reset and by ``scan_en``.
@@ -138,7 +143,9 @@ and owns the payload launch register. The spine swaps its table when the slot co
 pending bit is set; if the bit is set while the counter already sits at 0,
 the swap waits one MTP. Skew is measured between the lanes' frame
 completions, and 32 cycles (16 words) are accepted. While the link is down,
-unequal marker slots or a bad marker also discard the stored frames.
+unequal marker slots or a bad marker also discard the stored frames. A
+marker is bad when its lane field is not the lane's number. ``lane_rx``
+locks on the marker pattern alone, so bad markers leave a lane locked.
 
 The payload bus carries the beat in this order, from the launch register
 through each branch register:
@@ -191,7 +198,11 @@ difference), overflow and underflow counters (one count for every beat
 dropped or queue entry refused), and two small queues of write
 counts: the start positions of SDPs (8 entries, with an audio flag) and the
 positions of poisoned beats (4 entries). A beat written to a full buffer is
-dropped and counted as overflow. An SDP whose queue is full is passed as
+dropped and counted as overflow. An SDP is queued when its header is
+written, and it leaves the queue again when one of its beats is dropped,
+when the next beat written to the stream is not its next payload beat, or
+when a table switch changes the stream before its last beat. The kept beats
+of such a cut SDP leave as data. An SDP whose queue is full is passed as
 data and counted as overflow. A poisoned beat whose queue is full is counted
 as overflow too, and the buffer then sends every beat up to that one
 poisoned, so that damaged data never leaves under good parity.
@@ -202,11 +213,17 @@ Output MTP (``mtp_builder``)
 The builder runs the output MTP counter and, for each output beat that the
 lanes ask for, looks up the active output table (64 entries of valid and
 local stream). An unallocated slot carries fill. A slot of stream s carries
-s's next beat when s is started and not empty, and fill otherwise (an empty
-started stream counts an underflow and stops being started). A stream is
-started once its fill reaches the number of output slots that the active
-output table gives it. A stream is read from its read count onwards, so the
-buffer never holds beats out of order.
+s's next beat when s is started and can supply it: the buffer holds that
+beat and, when it is an SDP header, both its payload beats too. Otherwise
+the slot carries fill, and a started stream counts an underflow and stops
+being started. The builder sees a beat one cycle after it is written, so a
+started stream whose next beat is still being written sends fill in that
+slot and counts an underflow. An SDP therefore leaves in three successive
+slots of its stream, and fill can come before its header or after its
+second payload beat, never between them. A stream is started once its fill
+reaches the number of output slots that the output table gives it. A stream
+is read from its read count onwards, so the buffer never holds beats out of
+order.
 
 SDP replacement (``sdp_replacer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,16 +279,27 @@ lost or repeated.
    copies its shadow select to the active one (that beat already uses it)
    and, for each local stream, latches its write count as the stream's
    boundary. A local stream whose set of tags changes (added, removed or
-   remapped) is a changed stream. A changed stream's reads stop at its boundary, whatever
-   its fill, and its old slots carry fill from then until the output swap.
-   Streams whose tag does not change go on as before.
-6. The output table swaps at the first output MTP start, after an epoch
-   change, at which every changed stream has been read up to its boundary.
-   The decision is taken as slot 63 is issued and the new table applies from
-   slot 0. A changed stream that
-   has no slot in the old output table counts as done, and its beats before
-   the boundary are discarded at the swap. The swap clears the partition's
-   pending bit. A changed stream starts again from empty.
+   remapped) is a changed stream. A changed stream's reads stop at its
+   boundary, whatever its fill, and once it has been read up to its
+   boundary its old slots carry fill. Streams whose tag does not change go
+   on as before.
+6. At the first output MTP start after the epoch change, the output table
+   starts to change slot by slot. From then on a slot keeps its old stream
+   while that stream is a changed stream with beats before its boundary,
+   and every other slot follows the new table, carrying fill while its new
+   stream is a changed stream with beats before its boundary. A changed
+   stream with b such beats at an output MTP start therefore keeps its
+   first b old slots of that MTP, and each slot passes to its new stream at
+   an output MTP start. A changed stream stops being started at that first
+   output MTP start, and once read up to its boundary it starts again from
+   empty, at the fill of its new slot count. A changed stream that has no
+   slot in the old output table has its beats before the boundary
+   discarded there. The whole table swaps at the first output MTP start at
+   which every changed stream has been read up to its boundary, which can
+   be the first one after the epoch change. The decision is taken as slot
+   63 is issued and applies from slot 0, and a read in the last two cycles
+   before it counts only at the next MTP start. The swap clears the
+   partition's pending bit.
 7. Switch busy clears once the spine's pending bit and, from eight cycles
    after the command, every partition's pending bit read clear.
 
@@ -301,9 +329,10 @@ Ordering rules that the switch depends on:
 * Fill beats carry the epoch and are compared, so the select swaps even when
   the first beat under the new table is fill.
 * The boundary is the write count before the epoch-change beat. A changed
-  stream keeps the beats written after its boundary, and at the output swap
-  its read count moves to the boundary and it is no longer started. Fill
-  sent in its old slots while it waits counts no underflow.
+  stream keeps the beats written after its boundary and sends them in its
+  new slots only. Fill sent in its old slots while it waits counts no
+  underflow. An SDP that a switch cuts at a changed stream's boundary
+  leaves as data.
 
 Firmware rule: remove, remap or move a stream only while its fill
 (STREAM_STATUS) is at most its number of output slots. The buffer depth
@@ -311,19 +340,38 @@ argument below holds only under this rule. A stream that has grown and then
 shrunk keeps its standing fill, and remapping it at once would let its new
 beats pile up behind the old ones.
 
-The table switch was model-checked in Murphi before its RTL; the models and
-what they leave out are described in :doc:`model_check`.
+The table switch is model-checked in Murphi; the models and what they leave
+out are described in :doc:`model_check`.
 
 Buffer depth
 ~~~~~~~~~~~~
 
-A stream that keeps its tag is read on across a switch, so only the old
-output allocation's lag counts. The input side changes allocation at an MTP
-start, and the output side at most one output MTP (64 output beats, about
-109 cycles at UHBR20) later. In that lag the stream receives at most one
-input MTP of its new slots, at most 64 beats, on top of its standing fill of
-at most one MTP of its old slots, at most 64 beats less those read in the
-lag. The peak therefore stays within 128 beats.
+A stream that keeps its tag is read on across a switch, so only the time
+until it gets its new output slots counts. Take the epoch change at output
+slot p, a kept stream k with fill F\ :sub:`k` and N\ :sub:`k` old slots, and
+the changed streams c whose old slots the new table gives to k, with fills
+F\ :sub:`c` and N\ :sub:`c` old slots, all at the epoch change. Up to the
+first output MTP start k is read in its old slots from p on, r\ :sub:`k` of
+them, while each c is read in its r\ :sub:`c` old slots. In the next MTP
+the changed streams hold H = sum(F\ :sub:`c` - r\ :sub:`c`) slots, and k
+is read in every other slot of its new allocation. In the worst case the
+new table gives k all 64 slots and the input gives it a beat in every slot
+time (64 upstream slots at UHBR20, the slot rate of a UHBR20 port). Up to
+the last held slot, at h, k then receives at most 64 - p + h beats and
+sends at least r\ :sub:`k` + h - H, so its fill stays within
+F\ :sub:`k` - r\ :sub:`k` + sum(F\ :sub:`c` - r\ :sub:`c`) + 64 - p. At
+most p of the old slots of k and of the c lie before slot p, so the peak is
+at most 64 + (F\ :sub:`k` - N\ :sub:`k`) + sum(F\ :sub:`c` -
+N\ :sub:`c`): 64 beats plus the amount by which these fills exceed their
+old slot counts at the epoch change. After the last held slot k is read in
+every slot and its fill no longer rises.
+
+Under the firmware rule no changed stream stands above its slot count when
+firmware reads it, and a stream's fill moves by only a few beats within an
+MTP, so the peak stays well within the 128 beats of a stream buffer. The
+testbench's grow run, a stream that grows from 1 to 64 upstream slots while
+a stream of 40 upstream and 42 output slots is removed, measures it
+(:doc:`verification`).
 
 Fixed latencies
 ---------------

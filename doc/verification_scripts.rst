@@ -77,7 +77,7 @@ Four-state reset check
 ----------------------
 
 ``reset_xcheck.py`` starts ``mstb`` from all-X, holds ``link_rst_n`` low
-for three ``link_clk`` cycles and ``fabric_rst_n`` for four ``fabric_clk``
+for four ``link_clk`` cycles and ``fabric_rst_n`` for four ``fabric_clk``
 rising edges, the minimums of Interface, Resets, releases them and runs 300 link cycles with the inputs idle (``up_valid`` 0, AHB idle,
 ``dnP_ready`` 1). The bench is ``tests/xcheck/mstb_xcheck_tb.sv``.
 

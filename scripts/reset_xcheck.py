@@ -223,8 +223,8 @@ def main():
     parser.add_argument("--netlist", action="append", default=[],
                         help="final netlist file (give the top and the partition); RTL when none is given")
     parser.add_argument("--build", default="build/verify/xcheck", help="scratch folder")
-    parser.add_argument("--reset-cycles", type=int, default=3,
-                        help="link_rst_n hold in link_clk cycles (Interface, Resets: at least three)")
+    parser.add_argument("--reset-cycles", type=int, default=4,
+                        help="link_rst_n hold in link_clk cycles (Interface, Resets: at least four)")
     parser.add_argument("--fabric-reset-cycles", type=int, default=4,
                         help="fabric_rst_n hold in fabric_clk rising edges (Interface, Resets: at least four)")
     parser.add_argument("--run-cycles", type=int, default=300, help="link cycles to run after the release")

@@ -142,7 +142,7 @@ table allows, at any time that no switch is pending.
      - A in slots 0 and 1
      - A in slots 0 and 1, B in slots 2 and 3 on stream 1
    * - remove B
-     - A and B
+     - A in slots 0 and 1, B in slots 2 and 3
      - A in slots 0 and 1
    * - remap A to B
      - A in slots 0 and 1 on stream 0
@@ -150,6 +150,15 @@ table allows, at any time that no switch is pending.
    * - move A
      - A on stream 0
      - A on stream 1
+   * - add B in three slots
+     - A in slot 0
+     - A in slot 0, B in slots 1 to 3 on stream 1
+   * - add B in two slots
+     - A in slot 0
+     - A in slot 0, B in slots 1 and 2 on stream 1, slot 3 unallocated
+   * - remove B and grow A
+     - A in slot 0, B in slots 1 to 3 or in slots 1 and 2
+     - A in all 4 slots
    * - remove
      - A in slot 0, B on stream 0 or A on stream 1
      - nothing
@@ -157,23 +166,62 @@ table allows, at any time that no switch is pending.
 A source can stop at any time, after which its slots carry fill until its tag
 is removed, so a stream can be left partly filled and then removed.
 
-The model checks that the sink of a stream only takes beats of the tag that
-the active output table gives it, that every tag's beats leave in sequence
-with none lost or repeated across the switch (a moved tag included), that no
-buffer overflows, and that from every state the pending bits can clear.
+The output side changes tables as the builder does. From the epoch change to
+the next output MTP start the old table applies. A changed stream is read in
+its old slots only while it has beats before its boundary, and its slots
+carry fill after that. At that MTP start the whole table swaps if every
+changed stream has been read to its boundary or had no old slot. Otherwise a
+transition starts, in which each slot is resolved as it is issued:
+
+* A slot whose old owner is a changed stream with beats still before its
+  boundary is held. It carries that stream's next beat (a drain read).
+* Every other slot follows the new table. It carries fill if its new owner
+  is a changed stream that is still draining, and is read by the normal
+  rules otherwise.
+
+A draining stream therefore keeps the earliest of its old slots that it
+still needs, and each slot passes to its new owner once, at an output MTP
+start. The transition ends with a whole-table swap at the first later MTP
+start at which every changed stream is drained. That swap clears the pending
+bit. The model takes each of these decisions at slot 0, with every read of
+the MTP before it counted.
+
+A changed stream with no old slot has its beats before the boundary
+discarded when the transition starts or at a direct swap. A kept stream is
+read in its old slots until the first output MTP start after the epoch
+change and in the slots that the transition gives it from then on.
+
+The model checks that:
+
+* the beat in a slot belongs to the tag of the stream that owns the slot in
+  the table the slot follows at that moment (the old table for a held slot,
+  the new table otherwise),
+* every tag's beats leave in sequence with none lost or repeated across the
+  switch (a moved tag included), and a removed tag's last beat has left
+  before the swap,
+* a drain read never finds its stream empty, so the owner of each slot is
+  fixed for a whole output MTP at its start,
+* no buffer overflows,
+* from every state the pending bits can clear (rumur liveness).
 
 The model leaves out SDPs, poisoned beats, the SDP and poison position
 queues, underflow and overflow counters, the lane transmitter, the other
 three partitions, the link reset, and a source that sends fill in some of
-its own slots while it runs.
+its own slots while it runs. It also leaves out the builder's two-slot table
+lookahead, the settling cycles before a start, and the lag of the builder's
+registered drained flag at the decision.
+
+A kept stream waits for held slots only when B is removed and A grows into
+its slots. In every switch at most one changed stream has old slots, so two
+changed streams that drain at the same time are not explored.
 
 Run figures
 -----------
 
-The figures come from ``make model MODEL_THREADS=2``, two threads each,
-on a host shared with a physical build. With ``BUSY_FROM_LINK`` or
-``WHOLE_COMMANDS`` set to false the messages model fails in under a second
-(1,680 and 573 states).
+The figures come from ``make model`` with its default of four threads. With
+``BUSY_FROM_LINK`` or ``WHOLE_COMMANDS`` set to false the messages model
+fails in under a second (1,557 and 1,291 states in a four-thread run, a
+count that varies with the thread schedule).
 
 .. list-table::
    :header-rows: 1
@@ -186,18 +234,31 @@ on a host shared with a physical build. With ``BUSY_FROM_LINK`` or
    * - messages
      - 24,057,812
      - 91,828,475
-     - 230
+     - 180
      - no error
    * - pipeline
-     - 1,341,736
-     - 5,422,160
-     - 34
-     - no error, peak fill 7 beats
+     - 2,809,888
+     - 11,347,840
+     - 53
+     - no error, peak fill 8 beats
 
-The pipeline model gives the same state count with a 7-beat buffer and
-overflows with a 6-beat buffer, so the peak fill is 7 beats: the slot count
-of the all-slot stream (4), twice the rate skew (2), and the beat written in
-the cycle of a read (1).
+The pipeline model gives the same state count with a 9-beat buffer and
+overflows with a 7-beat buffer, so the peak fill is 8 beats, the whole
+buffer. Stream 0 reaches it when B is removed and A grows into its slots,
+with either number of B slots. A then receives a beat in every slot but is
+read only in slot 0 and in the slots that B has given up. The other
+switches reach at most 7 beats: the slot count of the all-slot stream (4),
+twice the rate skew (2), and the beat written in the cycle of a read (1).
+
+To see the pipeline checks fail, a copy of the model was run that swaps the
+whole table at the first output MTP start even while a changed stream still
+drains. It fails in under a second (988 states) with ``beat of a removed tag
+lost``, after A is removed while one of its beats still lies before the
+boundary of stream 0. A second copy passes a held slot to its new owner at
+once when that owner is a kept stream. It fails the liveness check after
+2,706,440 states in 112 seconds, because B is never read to its boundary
+when A takes all of its slots. Without the switch that removes B and grows
+A, the same copy passes.
 
 Findings
 --------
@@ -292,11 +353,15 @@ for the models.
   link-side access.
 * Link-side writes are posted, and a write lost to a link reset is reported
   only by link reset seen.
-* A changed stream keeps the beats written after its boundary. At the output
-  swap its read count moves to the boundary and it is no longer started.
-* An empty kept stream stops being started. A changed stream that has been
-  read to its boundary sends fill in its old slots without counting an
-  underflow.
+* A changed stream keeps the beats written after its boundary. It stops
+  being started when the transition starts or at a direct swap.
+* During the transition every stream starts at its slot count in the new
+  table. A changed stream starts again only there, once it is drained.
+* An empty started stream stops being started and counts an underflow,
+  whether kept or changed.
+* Before the transition a changed stream that has been read to its boundary
+  sends fill in its old slots, and during the transition a slot whose new
+  owner still drains sends fill. Neither counts an underflow.
 * The boundary is latched when the epoch-change beat reaches the write
   stage, from the write count before that beat, so that every older beat
   lies before it.

@@ -6,7 +6,7 @@ const
   TAGS: 2;
   DEPTH: 8;
   SEQUENCE: 4;
-  CONFIGS: 7;
+  CONFIGS: 9;
 
   -- The downstream lane runs at the upstream rate, and either side may run
   -- ahead of the other by at most LAG beats
@@ -74,7 +74,8 @@ var
   output_active: config_t;
   output_shadow: config_t;
   pending: boolean;
-  draining: boolean;
+  switched: boolean;
+  transition: boolean;
 
   -- Sink check
   expected: array [source_t] of sequence_t;
@@ -87,6 +88,8 @@ var
 --   4  B in slots 0 and 1 on stream 0
 --   5  A in slots 0 and 1 on stream 0
 --   6  A in slots 0 and 1 on stream 1
+--   7  A in slot 0 on stream 0, B in slots 1 to 3 on stream 1
+--   8  A in slot 0 on stream 0, B in slots 1 and 2 on stream 1
 
 function alloc(c: config_t; s: slot_t): tag_t;
 begin
@@ -96,6 +99,8 @@ begin
   case 3: return s < 2 ? 1 : 2;
   case 4: return s < 2 ? 2 : 0;
   case 5, 6: return s < 2 ? 1 : 0;
+  case 7: return s = 0 ? 1 : 2;
+  case 8: return s = 0 ? 1 : (s < 3 ? 2 : 0);
   else return 0;
   end;
 end;
@@ -108,7 +113,7 @@ begin
   end;
   switch c
   case 1, 2, 5: return t = 1 ? 0 : STREAMS;
-  case 3: return t - 1;
+  case 3, 7, 8: return t - 1;
   case 4: return t = 2 ? 0 : STREAMS;
   case 6: return t = 1 ? 1 : STREAMS;
   else return STREAMS;
@@ -156,16 +161,18 @@ end;
 -- Switches
 --   0 to 1 add, 1 to 2 grow to every slot, 2 to 5 shrink, 5 to 3 add B,
 --   3 to 5 remove B, 5 to 4 remap A to B, 5 to 6 move A to stream 1,
---   4, 6 and 1 to 0 remove
+--   4, 6 and 1 to 0 remove, 1 to 7 and 1 to 8 add B,
+--   7 and 8 to 2 remove B and grow A into its slots
 function allowed(old: config_t; new: config_t): boolean;
 begin
   switch old
   case 0: return new = 1;
-  case 1: return new = 2 | new = 0;
+  case 1: return new = 2 | new = 0 | new = 7 | new = 8;
   case 2: return new = 5;
   case 3: return new = 5;
   case 5: return new = 3 | new = 4 | new = 6;
   case 4, 6: return new = 0;
+  case 7, 8: return new = 2;
   else return false;
   end;
 end;
@@ -175,11 +182,14 @@ begin
   return stream[x].fill;
 end;
 
+function draining(x: stream_t): boolean;
+begin
+  return stream[x].changed & stream[x].boundary != 0;
+end;
+
 function drained(x: stream_t): boolean;
 begin
-  return !stream[x].changed
-    | stream[x].boundary = 0
-    | slots_of(output_active, x) = 0;
+  return !draining(x) | slots_of(output_active, x) = 0;
 end;
 
 -- Remove the first n beats of a stream
@@ -196,9 +206,22 @@ begin
       undefine stream[x].buffer[i];
     end;
   end;
-  if stream[x].changed then
+  if draining(x) then
     stream[x].boundary := stream[x].boundary - n;
   end;
+end;
+
+-- Send the next beat of a stream to its sink
+procedure take(x: stream_t; c: config_t);
+var
+  beat: beat_t;
+begin
+  beat := stream[x].buffer[0];
+  assert beat.tag = sink_tag(c, x) "sink takes another stream's beat";
+  assert !isundefined(expected[beat.tag]) "beat of a stream with no sink";
+  assert beat.sequence = expected[beat.tag] "beat lost or repeated";
+  expected[beat.tag] := (beat.sequence + 1) % SEQUENCE;
+  drop(x, 1);
 end;
 
 -- Start the output MTP at any phase of the input MTP
@@ -235,7 +258,8 @@ begin
   output_active := 0;
   undefine output_shadow;
   pending := false;
-  draining := false;
+  switched := false;
+  transition := false;
 end;
 end;
 
@@ -278,8 +302,8 @@ ruleset send: boolean; ready: boolean do
   ==>
   var
     x: 0..STREAMS;
-    y: 0..STREAMS;
-    beat: beat_t;
+    owner: 0..STREAMS;
+    table: config_t;
     write_stream: 0..STREAMS;
     old_fill: array [stream_t] of fill_t;
     t: tag_t;
@@ -304,7 +328,7 @@ ruleset send: boolean; ready: boolean do
           end;
         end;
         select_active := select_shadow;
-        draining := true;
+        switched := true;
       end;
       last_epoch := capture.epoch;
       if capture.data then
@@ -318,13 +342,23 @@ ruleset send: boolean; ready: boolean do
       end;
     end;
 
-    -- Build the output beat when the lane takes one
-    if ready then
-      if output_slot = 0 & draining & forall i: stream_t do drained(i) end then
+    -- Decide the table at the output MTP start
+    if ready & output_slot = 0 & switched then
+      if forall i: stream_t do drained(i) end then
+        -- Check that every removed tag has left whole
+        for u: source_t do
+          if selected(output_active, u) != STREAMS & selected(output_shadow, u) = STREAMS then
+            assert expected[u] = source_sequence[u] "beat of a removed tag lost";
+          end;
+        end;
+
+        -- Swap the whole table
         for i: stream_t do
           if stream[i].changed then
             drop(i, stream[i].boundary);
-            stream[i].started := false;
+            if !transition then
+              stream[i].started := false;
+            end;
             stream[i].changed := false;
           end;
           undefine stream[i].boundary;
@@ -338,23 +372,51 @@ ruleset send: boolean; ready: boolean do
         undefine output_shadow;
         undefine select_shadow;
         pending := false;
-        draining := false;
+        switched := false;
+        transition := false;
+      elsif !transition then
+        -- Start the transition
+        for i: stream_t do
+          if stream[i].changed then
+            stream[i].started := false;
+            if slots_of(output_active, i) = 0 then
+              drop(i, stream[i].boundary);
+            end;
+          end;
+        end;
+        transition := true;
+      end;
+    end;
+
+    -- Build the output beat when the lane takes one
+    -- A changed stream holds its old slot while it has beats before its
+    -- boundary. Every other slot follows the old table until the transition
+    -- and the new one from then on.
+    if ready then
+      owner := output(output_active, output_slot);
+      table := output_active;
+      x := owner;
+      if owner != STREAMS & draining(owner) then
+        assert old_fill[owner] != 0 "drain read finds the stream empty";
+        if DRAIN_UNSTARTED | stream[owner].started then
+          take(owner, output_active);
+        end;
+        x := STREAMS;
+      elsif transition then
+        table := output_shadow;
+        x := output(output_shadow, output_slot);
+        if x != STREAMS & draining(x) then
+          x := STREAMS;
+        end;
+      elsif owner != STREAMS & stream[owner].changed then
+        x := STREAMS;
       end;
 
-      x := output(output_active, output_slot);
+      -- Fill counts the write of this cycle only from the next cycle on
       if x != STREAMS then
-        -- Fill counts the write of this cycle only from the next cycle on
-        if (stream[x].started | (DRAIN_UNSTARTED & stream[x].changed))
-          & old_fill[x] != 0
-          & !(stream[x].changed & stream[x].boundary = 0)
-        then
-          beat := stream[x].buffer[0];
-          assert beat.tag = sink_tag(output_active, x) "sink takes another stream's beat";
-          assert !isundefined(expected[beat.tag]) "beat of a stream with no sink";
-          assert beat.sequence = expected[beat.tag] "beat lost or repeated";
-          expected[beat.tag] := (beat.sequence + 1) % SEQUENCE;
-          drop(x, 1);
-        elsif stream[x].started & !stream[x].changed then
+        if stream[x].started & old_fill[x] != 0 then
+          take(x, table);
+        elsif stream[x].started then
           stream[x].started := false;
         end;
       end;
@@ -362,9 +424,14 @@ ruleset send: boolean; ready: boolean do
     end;
 
     -- Start a stream once its fill reaches its slot count
+    -- The transition counts the slots of the new table, and a changed stream
+    -- starts again only there, once drained.
+    table := transition ? output_shadow : output_active;
     for i: stream_t do
-      if !stream[i].started & slots_of(output_active, i) > 0
-        & fill(i) >= slots_of(output_active, i)
+      if !stream[i].started
+        & (!stream[i].changed | transition & !draining(i))
+        & slots_of(table, i) > 0
+        & fill(i) >= slots_of(table, i)
       then
         stream[i].started := true;
       end;

@@ -242,3 +242,44 @@ Second round
      - A shared spare register is loaded first and copied to the stream's
        staging register in one cycle when no SDP of that stream is open.
      - ``sdp``
+
+Review of the table switch transition
+-------------------------------------
+
+The slot-by-slot output table transition (specification, Table switch,
+step 6), the SDP header rule of the builder and the synchronous link reset
+assertion were read by a reviewer who had no part in them, with the same
+brief. Switches that add, remove, remap, move, grow and shrink streams, two
+changed streams at once, a kept stream growing into held slots, the SDP
+queue's withdrawal and the reset timing held. Two findings remain open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - moderate
+     - A stream of one or two output slots starts at a fill of one or two
+       beats. When an SDP header reaches its read position, the header rule
+       sends fill, counts an underflow and stops the stream, until the
+       standing fill reaches three beats. The stream then stands above its
+       slot count, so the firmware rule for removing it cannot be met at
+       matched rates, and a source that stops inside an SDP leaves the
+       stream counting an underflow in every MTP.
+     - Open. Proposed: send fill without an underflow and keep the stream
+       started when only a waiting header stops the read.
+     - none
+   * - T2
+     - minor
+     - A changed stream that has just been read to its boundary is started
+       one beat early, because its start level reads a fill that still
+       counts the last beat read, and can then underflow once.
+     - Open. Proposed: compare the start level with the fill less a read
+       in flight, which also covers a restart after an underflow.
+     - none
+

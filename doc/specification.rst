@@ -255,7 +255,10 @@ a registered copy of it, with the second entry holding the word already in
 flight. Rate matching works on whole beats: fill beats are dropped at
 capture and sent when a stream is empty, so a downstream link at a lower
 rate or a clock offset neither overflows nor underflows while each stream's
-output allocation covers its data rate.
+output allocation covers its data rate. A stream of one or two output slots
+that carries SDPs is the exception: it counts an underflow each time an SDP
+header reaches its read position with fewer than three beats in the buffer,
+until its standing fill reaches three beats (Design review, T1).
 
 Table switch
 ------------

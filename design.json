@@ -55,7 +55,11 @@
       "+test=ready",
       "+test=sdp",
       "+test=ahb",
-      "+test=limits"
+      "+test=limits",
+      "+test=sdp_split",
+      "+test=grow",
+      "+test=sdp_cut",
+      "+test=reset_status"
     ]
   },
   "spec": "doc/specification.rst",

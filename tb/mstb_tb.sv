@@ -90,13 +90,29 @@ module mstb_tb;
 
   // Clocks
   real link_period;
+  bit reset_at_edge;
 
+  // A link reset asked for at an edge falls in the same process as that rising edge, so that every process
+  // triggered by the edge sees it
   initial begin
     link_period = 1.0;
     void'($value$plusargs("period_ns=%f", link_period));
     link_clk = 1'b0;
-    forever #(link_period / 2.0) link_clk = ~link_clk;
+    reset_at_edge = 1'b0;
+    forever begin
+      #(link_period / 2.0);
+      link_clk = ~link_clk;
+      if (link_clk && reset_at_edge) begin
+        link_rst_n = 1'b0;
+        reset_at_edge = 1'b0;
+      end
+    end
   end
+
+  task automatic link_reset_at_edge();
+    reset_at_edge = 1'b1;
+    wait (!reset_at_edge);
+  endtask
 
   // Start the fabric clock at an odd phase to the link clock
   initial begin
@@ -107,6 +123,79 @@ module mstb_tb;
 
   always @(posedge link_clk) begin
     cycle++;
+  end
+
+  // The link domain's synchronous reset may change only at a link_clk rising edge, checked from the first reset on
+  realtime link_edge_time;
+  bit reset_edge_check;
+
+  initial begin
+    link_edge_time = 0.0;
+    reset_edge_check = 1'b0;
+  end
+
+  always @(posedge link_clk) begin
+    link_edge_time = $realtime;
+    if (!dut.link_reset_n) begin
+      reset_edge_check = 1'b1;
+    end
+  end
+
+  always @(dut.link_reset_n) begin
+    if (reset_edge_check && $realtime != link_edge_time) begin
+      fail($sformatf("link reset: dut.link_reset_n went to %0d at %0.3f ns, %0.3f ns after a link_clk rising edge",
+                     dut.link_reset_n, $realtime, $realtime - link_edge_time));
+    end
+  end
+
+  // Port probes: fill of streams 0 and 1, output slot, and the epoch change at capture
+  logic [7:0] probe_fill [PORTS][2];
+  logic [5:0] probe_slot [PORTS];
+  logic probe_epoch [PORTS];
+
+  assign probe_fill[0][0] = dut.u_port0.g_stream[0].u_stream_buffer.fill_level;
+  assign probe_fill[0][1] = dut.u_port0.g_stream[1].u_stream_buffer.fill_level;
+  assign probe_fill[1][0] = dut.u_port1.g_stream[0].u_stream_buffer.fill_level;
+  assign probe_fill[1][1] = dut.u_port1.g_stream[1].u_stream_buffer.fill_level;
+  assign probe_fill[2][0] = dut.u_port2.g_stream[0].u_stream_buffer.fill_level;
+  assign probe_fill[2][1] = dut.u_port2.g_stream[1].u_stream_buffer.fill_level;
+  assign probe_fill[3][0] = dut.u_port3.g_stream[0].u_stream_buffer.fill_level;
+  assign probe_fill[3][1] = dut.u_port3.g_stream[1].u_stream_buffer.fill_level;
+  assign probe_slot[0] = dut.u_port0.u_mtp_builder.slot;
+  assign probe_slot[1] = dut.u_port1.u_mtp_builder.slot;
+  assign probe_slot[2] = dut.u_port2.u_mtp_builder.slot;
+  assign probe_slot[3] = dut.u_port3.u_mtp_builder.slot;
+  assign probe_epoch[0] = dut.u_port0.switch_strobe;
+  assign probe_epoch[1] = dut.u_port1.switch_strobe;
+  assign probe_epoch[2] = dut.u_port2.switch_strobe;
+  assign probe_epoch[3] = dut.u_port3.switch_strobe;
+
+  // Peak fill of stream 0, and the output slot and the fills of streams 0 and 1 at the last epoch change, of each
+  // port
+  int peak_fill [PORTS];
+  int epoch_slot [PORTS];
+  int epoch_fill [PORTS][2];
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      peak_fill[p] = 0;
+      epoch_slot[p] = -1;
+      epoch_fill[p][0] = -1;
+      epoch_fill[p][1] = -1;
+    end
+  end
+
+  always @(posedge link_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (int'(probe_fill[p][0]) > peak_fill[p]) begin
+        peak_fill[p] = int'(probe_fill[p][0]);
+      end
+      if (probe_epoch[p]) begin
+        epoch_slot[p] = int'(probe_slot[p]);
+        epoch_fill[p][0] = int'(probe_fill[p][0]);
+        epoch_fill[p][1] = int'(probe_fill[p][1]);
+      end
+    end
   end
 
   // AHB-Lite master
@@ -120,6 +209,7 @@ module mstb_tb;
     bit done;
     int waits;
     int idle_before;
+    realtime address_time;
   } ahb_op_t;
 
   ahb_op_t ahb_ops [$];
@@ -140,6 +230,9 @@ module mstb_tb;
   end
 
   function automatic void ahb_drive(int index);
+    if (ahb_ops[index].address_time < 0.0) begin
+      ahb_ops[index].address_time = $realtime;
+    end
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = ahb_ops[index].address;
@@ -246,6 +339,7 @@ module mstb_tb;
     op.done = 1'b0;
     op.waits = 0;
     op.idle_before = idle_before;
+    op.address_time = -1.0;
     ahb_ops.push_back(op);
   endfunction
 
@@ -2185,7 +2279,7 @@ module mstb_tb;
         #(delay_ns);
         link_rst_n = 1'b0;
         forget_traffic();
-        #3.0;
+        #4.0;
         link_rst_n = 1'b1;
       end
     join_none
@@ -3154,6 +3248,515 @@ module mstb_tb;
     reg_expect(reg_port_status(0), 32'h6, 32'h4);
   endtask
 
+  // Place a stream's output slots at random among a port's free ones
+  function automatic void scatter_out(int port, int stream, int count);
+    int free_slots [$];
+    int pick;
+
+    for (int slot = 0; slot < slot_end; slot++) begin
+      if (!out_new[port][slot][2]) begin
+        free_slots.push_back(slot);
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      pick = $urandom_range(free_slots.size() - 1, 0);
+      out_new[port][free_slots[pick]] = {1'b1, 2'(stream)};
+      free_slots.delete(pick);
+    end
+  endfunction
+
+  // Tag 2 has two input slots, and port P gives it 2P + 2 output slots, so that its stream runs dry and starts
+  // again often. Three beats in ten start an SDP, and fill must never come between an SDP's three beats.
+  task automatic run_sdp_split();
+    longint stop;
+    int sdps;
+    int splits;
+
+    for (int s = 0; s < slot_end; s++) begin
+      alloc_new[s] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        out_new[p][s] = 0;
+      end
+    end
+    alloc_new[10] = 4'd2;
+    alloc_new[42] = 4'd2;
+    for (int p = 0; p < PORTS; p++) begin
+      scatter_out(p, 0, 2 * p + 2);
+      sel_new[p][2] = 3'b100;
+    end
+    for (int s = 0; s < slot_end; s++) begin
+      src_table[s] = alloc_new[s];
+    end
+    sdp_group[2] = 3;
+    data_group[2] = 1;
+    split_count = 1'b1;
+    src_started = 1'b1;
+    power_up();
+    static_tables = 1'b1;
+    copy_views();
+    switch_tables(1'b1, "tag 2 on two input slots and two to eight output slots");
+    wait_all_ports("sdp_split");
+    sched_request[2] = 1'b1;
+    $display("[%0d] sdp_split: SDPs start", cycle);
+
+    stop = cycle + 12000;
+    while (cycle < stop) begin
+      wait_cycles(3000);
+      $display("[%0d] sdp_split: SDPs %0d %0d %0d %0d, split %0d %0d %0d %0d", cycle, sdp_done[0], sdp_done[1],
+               sdp_done[2], sdp_done[3], sdp_splits[0], sdp_splits[1], sdp_splits[2], sdp_splits[3]);
+    end
+    wait_cycles(DRAIN_CYCLES);
+    sdps = 0;
+    splits = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      sdps += sdp_done[p];
+      splits += sdp_splits[p];
+      if (sdp_done[p] < 20) begin
+        fail($sformatf("sdp_split: port %0d sent only %0d SDPs", p, sdp_done[p]));
+      end
+    end
+    $display("[%0d] sdp_split: %0d SDPs checked, %0d split", cycle, sdps, splits);
+    if (splits > 0) begin
+      fail($sformatf("sdp_split: %0d of %0d SDPs split by fill, %0d %0d %0d %0d on ports 0 to 3", splits, sdps,
+                     sdp_splits[0], sdp_splits[1], sdp_splits[2], sdp_splits[3]));
+    end
+  endtask
+
+  // Tag 1 fills all 64 input slots and every 25th beat starts an audio SDP. Ports 0 and 1 give it all 64 output
+  // slots under a PHY that is ready about one cycle in eight, so that their buffers stay full and drop beats
+  // around each one read. Port 0 replaces the SDPs from a template, port 1 passes them on.
+  task automatic run_sdp_cut();
+    bit ports [PORTS];
+    logic [31:0] value;
+    longint stop;
+
+    for (int s = 0; s < slot_end; s++) begin
+      alloc_new[s] = 4'd1;
+      src_table[s] = 4'd1;
+      for (int p = 0; p < PORTS; p++) begin
+        out_new[p][s] = p < 2 ? 3'b100 : 3'b000;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        bank_now[p][s] = 0;
+        enable_only[p][s] = 1'b0;
+      end
+      ports[p] = p < 2;
+      if (p < 2) begin
+        sel_new[p][1] = 3'b100;
+        ready_mode[p] = READY_SPARSE;
+        cut_check[p] = 1'b1;
+      end
+    end
+    sdp_group[1] = 1;
+    data_group[1] = 22;
+    sdp_audio_only[1] = 1'b1;
+    src_started = 1'b1;
+    power_up();
+
+    // Template in bank 1 of port 0 before traffic
+    replace_on[0][0] = 1'b1;
+    flip_bank(0, 0, 1'b0);
+    template_now[0][0] = template_next[0][0];
+    template_pending[0][0] = 1'b0;
+    reg_expect(reg_sdp_ctrl(0), 32'h0F0F, sdp_ctrl_value(0));
+    reg_expect(reg_sdp_ctrl(1), 32'h0F0F, 32'h0);
+
+    static_tables = 1'b1;
+    copy_views();
+    switch_tables(1'b1, "tag 1 on every slot, ports 0 and 1 ready about one cycle in eight");
+    wait_delivery(ports, "sdp_cut");
+    sched_request[1] = 1'b1;
+    $display("[%0d] sdp_cut: SDPs start", cycle);
+
+    stop = cycle + 24000;
+    while (cycle < stop) begin
+      wait_cycles(4000);
+      for (int p = 0; p < 2; p++) begin
+        $display("[%0d] sdp_cut: port %0d data beats %0d, kept beats of cut SDPs %0d, whole SDPs %0d, errors %0d",
+                 cycle, p, cut_data[p], cut_kept[p], cut_whole[p], cut_errors[p]);
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      reg_read(reg_stream_status(p, 0), value);
+      $display("[%0d] sdp_cut: port %0d stream 0 status 0x%08h, data labelled payload %0d, headers from beat 1 or 2 %0d",
+               cycle, p, value, cut_payload_data[p], cut_wrong_header[p]);
+      if (value[15:8] == 0 || cut_whole[p] < 20 || cut_kept[p] < 20) begin
+        fail($sformatf("sdp_cut: port %0d overflowed %0d times, sent %0d whole SDPs and %0d beats of cut ones",
+                       p, value[15:8], cut_whole[p], cut_kept[p]));
+      end
+    end
+    if (cut_errors[0] + cut_errors[1] > 0) begin
+      fail($sformatf("sdp_cut: %0d and %0d wrong beats on ports 0 and 1: data labelled payload %0d and %0d, headers from template beat 1 or 2 %0d and %0d",
+                     cut_errors[0], cut_errors[1], cut_payload_data[0], cut_payload_data[1], cut_wrong_header[0],
+                     cut_wrong_header[1]));
+    end
+  endtask
+
+  // Hold a switch pending on a down link, take a link reset of four to ten cycles at a set time after a fabric
+  // edge, and read STATUS in every transfer across it. The first four resets fall with link_clk edges 0 to 3 after
+  // the fabric edge, at 0.13 ns plus the edge number.
+  task automatic run_reset_status();
+    real offsets [8];
+    logic [31:0] value;
+    realtime fall_time;
+    bit seen_in_reset;
+    string gap;
+
+    offsets = '{0.13, 1.13, 2.13, 3.13, 0.41, 1.76, 2.98, 3.62};
+    power_up();
+    for (int i = 0; i < 8; i++) begin
+      reg_write(REG_CLEAR, 32'h2);
+      reg_write(REG_SWITCH, 32'd1);
+      wait_bit(REG_STATUS, 8, 1'b1, 500, "reset_status: spine switch pending");
+      reg_read(REG_STATUS, value);
+      $display("[%0d] reset_status: STATUS 0x%08h with the switch pending, link reset %0.2f ns after a fabric edge",
+               cycle, value, offsets[i]);
+      if ((value & 32'h1F0F) != 32'h1F04) begin
+        fail($sformatf("reset_status: STATUS 0x%08h, expected busy and every pending bit set on a down link", value));
+      end
+
+      // Assert link_rst_n while the reads run
+      ahb_ops.delete();
+      for (int r = 0; r < 24; r++) begin
+        ahb_queue(1'b0, REG_STATUS, 32'd0);
+      end
+      fork
+        ahb_run();
+        begin
+          do begin
+            @(posedge fabric_clk);
+          end while (ahb_data_index != 3);
+          if (i < 4) begin
+            #(offsets[i] - 0.1);
+            link_reset_at_edge();
+          end else begin
+            #(offsets[i]);
+            link_rst_n = 1'b0;
+          end
+          fall_time = $realtime;
+          repeat (3 * (i % 3) + 4) @(posedge link_clk);
+          #0.3;
+          link_rst_n = 1'b1;
+        end
+      join
+
+      // Busy clear with a level still pending never reads; every pending bit ends clear
+      seen_in_reset = 1'b0;
+      for (int r = 0; r < ahb_ops.size(); r++) begin
+        ahb_expect(r, 1'b0);
+        value = ahb_ops[r].rdata;
+        gap = $sformatf("%0.2f ns", ahb_ops[r].address_time - fall_time);
+        if (r == 0 || value != ahb_ops[r - 1].rdata) begin
+          $display("[%0d] reset_status: read %0d, address phase %s after the link reset, STATUS 0x%08h", cycle, r,
+                   gap, value);
+        end
+        seen_in_reset = seen_in_reset || value[0];
+        if (!value[2] && value[12:8] != 0) begin
+          fail($sformatf("reset_status: STATUS 0x%08h, busy clear and a level pending, address phase %s after the link reset (%0.2f ns after a fabric edge)",
+                         value, gap, offsets[i]));
+        end
+      end
+      if (!seen_in_reset || (value & 32'h1F07) != 32'h0002) begin
+        fail($sformatf("reset_status: STATUS 0x%08h after the link reset, %s read with the link domain in reset",
+                       value, seen_in_reset ? "one" : "no"));
+      end
+      ahb_ops.delete();
+      wait_cycles(20);
+    end
+  endtask
+
+  // Grow run. Tag 7 takes one input slot and two output slots of stream 0 on every port, tag 9 forty input slots
+  // and 42 output slots of stream 1. The switch gives tag 7 every input and output slot and removes tag 9, and
+  // must lose no beat of either. Two more switches set the ports up again: tag 7 without input slots, so that
+  // stream 0 drains on its 64 output slots, then the first tables again.
+  localparam int GROW_SWITCHES = 9;
+
+  logic [3:0] grow_alloc [64];
+  logic [2:0] grow_out [PORTS][64];
+  int hold_cycles [PORTS];
+
+  // Stream 1's output slots are spread evenly on port 0 and form one block on the others: after stream 0's two
+  // slots at the start of the MTP on port 1, at the end on port 2, and at the start on port 3
+  function automatic void grow_layout();
+    int counts [4];
+
+    for (int s = 0; s < slot_end; s++) begin
+      alloc_new[s] = 0;
+    end
+    place_tag(7, 1, 0);
+    place_tag(9, 40, 0);
+    counts = '{2, 42, 0, 0};
+    set_out(0, counts);
+    for (int s = 0; s < slot_end; s++) begin
+      out_new[1][s] = s < 2 ? 3'b100 : s < 44 ? 3'b101 : 3'b000;
+      out_new[2][s] = s >= 22 ? 3'b101 : (s == 0 || s == 11) ? 3'b100 : 3'b000;
+      out_new[3][s] = s < 42 ? 3'b101 : (s == 42 || s == 53) ? 3'b100 : 3'b000;
+    end
+    for (int s = 0; s < slot_end; s++) begin
+      grow_alloc[s] = alloc_new[s];
+      for (int p = 0; p < PORTS; p++) begin
+        grow_out[p][s] = out_new[p][s];
+      end
+    end
+  endfunction
+
+  function automatic void grow_tables(bit grown);
+    for (int s = 0; s < slot_end; s++) begin
+      alloc_new[s] = grown ? 4'd7 : grow_alloc[s];
+      for (int p = 0; p < PORTS; p++) begin
+        out_new[p][s] = grown ? 3'b100 : grow_out[p][s];
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      sel_new[p][7] = 3'b100;
+      sel_new[p][9] = grown ? 3'b000 : 3'b101;
+    end
+  endfunction
+
+  // Upstream beats are numbered frame times FRAME_BEATS plus beat
+  function automatic int upstream_slot(longint position);
+    return int'((start_slot + SLOT_STEP * (position / FRAME_BEATS) + position % FRAME_BEATS) % MTP_SLOTS);
+  endfunction
+
+  function automatic longint readout_cycle(longint position);
+    longint frame;
+    longint beat;
+
+    frame = position / FRAME_BEATS;
+    beat = position % FRAME_BEATS;
+    return sent_cycle[3] + FRAME_CYCLES * (frame - sent_frame[3]) + READ_LATENCY + 5 * (beat / 3) + beat % 3;
+  endfunction
+
+  // Hold each PHY for its number of cycles in hold_cycles
+  task automatic hold_ports();
+    longint release_at [PORTS];
+    longint last;
+
+    last = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      release_at[p] = cycle + longint'(hold_cycles[p]);
+      ready_hold[p] = release_at[p] > cycle;
+      if (release_at[p] > last) begin
+        last = release_at[p];
+      end
+    end
+    while (cycle < last) begin
+      @(posedge link_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (cycle >= release_at[p]) begin
+          ready_hold[p] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // Hold times that move each port's epoch change from the output slot of the last switch to a target slot. Each
+  // two cycles of hold move the port's output back by one word, 116/99 beats.
+  function automatic void steer_holds(int targets [PORTS]);
+    int shift;
+
+    for (int p = 0; p < PORTS; p++) begin
+      shift = ((epoch_slot[p] - targets[p]) % MTP_SLOTS + MTP_SLOTS) % MTP_SLOTS;
+      hold_cycles[p] = int'(real'(shift) * 2.0 * 99.0 / 116.0 + 0.5);
+    end
+  endfunction
+
+  // Firmware rule before the switch: stream 1 holds at most its 42 output slots and stream 0 at most its two
+  task automatic grow_rule(output bit ok);
+    logic [31:0] value;
+
+    ok = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(reg_stream_status(p, 0), value);
+      ok = ok && value[7:0] <= 2;
+      reg_read(reg_stream_status(p, 1), value);
+      ok = ok && value[7:0] <= 42;
+    end
+  endtask
+
+  // Switch at a chosen upstream MTP start: the source takes the new table there, and SWITCH arms the spine at a
+  // random point of the MTP before it, clear of both ends. With a hole, tag 9 leaves out 116 upstream beats that
+  // end 42 of its beats before that MTP, so that stream 1 runs dry and holds 42 beats again, as many as its output
+  // slots, when its tag is removed.
+  task automatic timed_switch(input string label, input bit rule, input bit hole);
+    logic [31:0] value;
+    bit ok;
+    int tries;
+    longint target;
+    longint planned;
+    longint window_start;
+    longint window_end;
+    longint arm;
+    longint start;
+    longint limit;
+    int count;
+    bit epoch;
+
+    ahb_ops.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      queue_shadow(p, 1'b1);
+    end
+    run_writes();
+    accept_both_tables();
+    if (rule) begin
+      tries = 0;
+      grow_rule(ok);
+      while (!ok) begin
+        tries++;
+        if (tries > 20) begin
+          fail($sformatf("%s: the fills never met the firmware rule", label));
+        end
+        wait_cycles($urandom_range(150, 40));
+        grow_rule(ok);
+      end
+    end
+
+    // Choose the MTP
+    target = (gen_frame + (hole ? 3 : 1)) * FRAME_BEATS;
+    while (upstream_slot(target) != 0) begin
+      target++;
+    end
+    if (hole) begin
+      hole_to = target;
+      count = 0;
+      while (count < 42) begin
+        hole_to--;
+        if (grow_alloc[upstream_slot(hole_to)] == 4'd9) begin
+          count++;
+        end
+      end
+      hole_from = hole_to - FRAME_BEATS;
+      hole_tag = 9;
+    end else begin
+      target += MTP_SLOTS * longint'($urandom_range(2, 0));
+    end
+    for (int s = 0; s < slot_end; s++) begin
+      src_next[s] = alloc_new[s];
+    end
+    table_at = target;
+
+    // Time SWITCH from a fabric edge
+    planned = readout_cycle(target - 1);
+    window_start = readout_cycle(target - 1 - MTP_SLOTS) + 15;
+    window_end = planned - 15;
+    arm = window_start + longint'($urandom_range(int'(window_end - window_start), 0));
+    @(posedge fabric_clk);
+    start = arm - ARM_LATENCY - 4;
+    start -= ((start - cycle) % 4 + 4) % 4;
+    if (start <= cycle) begin
+      fail($sformatf("%s: bench plan: SWITCH due at cycle %0d, already past", label, start));
+    end
+    while (cycle < start) begin
+      @(posedge fabric_clk);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      peak_fill[p] = 0;
+    end
+    epoch = dut.u_slot_mapper.epoch;
+    $display("[%0d] %s: SWITCH for the upstream MTP from frame %0d beat %0d%s", cycle, label, target / FRAME_BEATS,
+             target % FRAME_BEATS,
+             hole ? $sformatf(", tag 9 left out from frame %0d beat %0d", hole_from / FRAME_BEATS,
+                              hole_from % FRAME_BEATS) : "");
+    reg_write(REG_SWITCH, 32'd1);
+
+    // The spine must swap at that MTP, or the source's beats would take the wrong tags
+    limit = planned + 200;
+    while (dut.u_slot_mapper.epoch == epoch) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: the spine never swapped", label));
+      end
+      @(posedge link_clk);
+    end
+    if (cycle < planned - 8 || cycle > planned + 8) begin
+      fail($sformatf("%s: bench plan: the spine swapped at cycle %0d, the source at the MTP read out at %0d", label,
+                     cycle, planned));
+    end
+    if (rule) begin
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        $display("[%0d] %s: port %0d changed at output slot %0d with %0d and %0d beats in streams 0 and 1", cycle,
+                 label, p, epoch_slot[p], epoch_fill[p][0], epoch_fill[p][1]);
+      end
+    end
+    wait_busy_clear(label, value);
+  endtask
+
+  task automatic run_grow();
+    logic [31:0] value;
+    logic [31:0] status;
+    int targets [PORTS];
+    int peak;
+    string label;
+
+    grow_layout();
+    grow_tables(1'b0);
+    for (int s = 0; s < slot_end; s++) begin
+      src_table[s] = alloc_new[s];
+    end
+    src_started = 1'b1;
+    power_up();
+    for (int p = 0; p < PORTS; p++) begin
+      hold_cycles[p] = $urandom_range(110, 0);
+    end
+    hold_ports();
+    switch_tables(1'b1, "grow: tag 7 on stream 0 and tag 9 on stream 1 of every port");
+    peak = 0;
+    for (int i = 0; i < GROW_SWITCHES; i++) begin
+      label = $sformatf("grow %0d", i);
+      if (i > 0) begin
+        grow_tables(1'b1);
+        for (int s = 0; s < slot_end; s++) begin
+          alloc_new[s] = 4'd0;
+        end
+        timed_switch({label, ": tag 7 paused"}, 1'b0, 1'b0);
+        take_new_tables({label, ": tag 7 paused"}, 1'b1);
+        for (int p = 0; p < PORTS; p++) begin
+          wait_fill(p, 0, 1'b0, 0, {label, ": stream 0 drained"});
+        end
+
+        // Move the ports' output MTPs while their buffers are empty. Ports 1 and 3, whose stream 1 holds a block
+        // at the start of the MTP, change within a few slots after the block's first slot, where a full stream 1
+        // takes a second MTP to drain and stream 0 waits longest for new slots. Ports 0 and 2 step through the MTP.
+        targets[0] = (7 * i) % MTP_SLOTS;
+        targets[1] = 3 + (i - 1) % 3;
+        targets[2] = (7 * i + 21) % MTP_SLOTS;
+        targets[3] = 2 + (i - 1) % 3;
+        steer_holds(targets);
+        hold_ports();
+        grow_tables(1'b0);
+        timed_switch({label, ": tag 9 back on stream 1"}, 1'b0, 1'b0);
+        take_new_tables({label, ": tag 9 back on stream 1"}, 1'b1);
+      end
+
+      grow_tables(1'b1);
+      timed_switch(label, 1'b1, i != 0 && i != 5);
+      wait_cycles(400);
+
+      // No overflow, and every beat of the removed tag delivered
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read(reg_port_status(p), status);
+        reg_read(reg_stream_status(p, 0), value);
+        $display("[%0d] %s: port %0d stream 0 peaked at %0d beats, status 0x%08h", cycle, label, p, peak_fill[p],
+                 value);
+        if (status[1] || value[15:8] != 0) begin
+          fail($sformatf("%s: port %0d overflowed, PORT_STATUS 0x%08h, stream 0 status 0x%08h", label, p, status,
+                         value));
+        end
+        if (segment_last[p][9] != src_index[9] - 1) begin
+          fail($sformatf("%s: port %0d delivered tag 9 up to beat %0d, the last sent is %0d", label, p,
+                         segment_last[p][9], src_index[9] - 1));
+        end
+        if (peak_fill[p] > peak) begin
+          peak = peak_fill[p];
+        end
+      end
+      take_new_tables(label, 1'b1);
+    end
+    $display("FIGURE grow_peak_fill %0d", peak);
+  endtask
+
   // Choose and start a run
   real watchdog_ns;
   string run_name;
@@ -3181,7 +3784,7 @@ module mstb_tb;
     $display("mstb_tb: run %s, STREAMS %0d", run_name, STREAMS);
 
     case (run_name)
-      "lock", "switch", "resets": watchdog_ns = 70000.0;
+      "lock", "switch", "resets", "grow": watchdog_ns = 70000.0;
       default: watchdog_ns = 40000.0;
     endcase
     fork
@@ -3201,6 +3804,10 @@ module mstb_tb;
       "sdp": run_sdp();
       "ahb": run_ahb();
       "limits": run_limits();
+      "sdp_split": run_sdp_split();
+      "grow": run_grow();
+      "sdp_cut": run_sdp_cut();
+      "reset_status": run_reset_status();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
 

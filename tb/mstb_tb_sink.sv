@@ -51,6 +51,7 @@ module mstb_tb_sink #(
       READY_UHBR10: return paced(1, 4);
       READY_UHBR13: return paced(27, 80);
       READY_SLOW: return paced(999, 2000);
+      READY_SPARSE: return $urandom_range(7, 0) == 0;
       default: return paced(1, 2);
     endcase
   endfunction
@@ -101,12 +102,20 @@ module mstb_tb_sink #(
         note_slot(PORT, int'(out_view[PORT][slot][1:0]), kind != KIND_FILL);
       end
       poisoned_before = poisoned;
-      case (kind)
-        KIND_DATA: check_data(PORT, slot, beat, word_time[beat_last_word(b)], poisoned);
-        KIND_SDP_HEADER, KIND_SDP_PAYLOAD: check_sdp_beat(PORT, slot, kind, beat, word_time[beat_last_word(b)]);
-        default: begin
+      out_beat[PORT] = sink_frames[PORT] * FRAME_BEATS + b;
+      if (cut_check[PORT]) begin
+        if (kind == KIND_FILL) begin
+          check_cut_fill(PORT, slot);
+        end else begin
+          check_cut_beat(PORT, slot, kind, beat);
         end
-      endcase
+      end else begin
+        case (kind)
+          KIND_DATA: check_data(PORT, slot, beat, word_time[beat_last_word(b)], poisoned);
+          KIND_SDP_HEADER, KIND_SDP_PAYLOAD: check_sdp_beat(PORT, slot, kind, beat, word_time[beat_last_word(b)]);
+          default: check_fill(PORT, slot);
+        endcase
+      end
       if (b == 0 && kind == KIND_DATA) begin
         note_head(PORT, int'(beat[35:32]));
         head_poisoned = poisoned > poisoned_before;
@@ -119,7 +128,7 @@ module mstb_tb_sink #(
   always @(posedge clk) begin
     if (!link_rst_n) begin
       reset_edges++;
-      if (reset_edges > 3 && dn_valid) begin
+      if (reset_edges > 4 && dn_valid) begin
         fail($sformatf("port %0d: valid high during link reset", PORT));
       end
       word = 0;
@@ -134,7 +143,8 @@ module mstb_tb_sink #(
       hold = dn_valid && !dn_ready;
       if (sending && dn_ready && !dn_valid) begin
         bubbles[PORT]++;
-        if (ready_mode[PORT] != READY_RANDOM && ready_mode[PORT] != READY_ALWAYS) begin
+        if (ready_mode[PORT] != READY_RANDOM && ready_mode[PORT] != READY_ALWAYS &&
+            ready_mode[PORT] != READY_SPARSE) begin
           fail($sformatf("port %0d: no word for the PHY while it is ready", PORT));
         end
       end

@@ -95,7 +95,9 @@ module mstb_tb_source (
     end
 
     beat_tag[b] = 0;
-    if (tag == 0 || src_index[tag] >= src_limit[tag] || (frame == hole_frame && tag == hole_tag)) begin
+    if (tag == 0 || src_index[tag] >= src_limit[tag] ||
+        (tag == hole_tag && (frame == hole_frame || (frame * FRAME_BEATS + b >= hole_from &&
+                                                     frame * FRAME_BEATS + b < hole_to)))) begin
       beats[b] = fill_beat(slot);
       kinds[b] = KIND_FILL;
       return;
@@ -244,6 +246,12 @@ module mstb_tb_source (
     for (int b = 0; b < FRAME_BEATS; b++) begin
       slot = (slot0 + b) % MTP_SLOTS;
       if (slot == 0) begin
+        if (frame * FRAME_BEATS + b >= table_at) begin
+          for (int s = 0; s < MTP_SLOTS; s++) begin
+            src_table[s] = src_next[s];
+          end
+          table_at = NEVER;
+        end
         mtp_start(frame);
       end
       if (fill_region && b >= 20 && b < 60) begin

@@ -23,6 +23,7 @@ package mstb_tb_state;
   localparam int READY_UHBR10 = 3;
   localparam int READY_UHBR13 = 4;
   localparam int READY_SLOW = 5;
+  localparam int READY_SPARSE = 6;
 
   longint cycle;
   bit failed;
@@ -40,6 +41,7 @@ package mstb_tb_state;
   longint gen_frame;
   int sdp_group [TAGS];
   int data_group [TAGS];
+  bit sdp_audio_only [TAGS];
   bit sched_request [TAGS];
   bit sched_on [TAGS];
   longint sched_base [TAGS];
@@ -47,10 +49,16 @@ package mstb_tb_state;
   longint src_limit [TAGS];
   longint src_tag_mtp [TAGS];
 
-  // A frame in which one tag's slots carry fill
+  // A frame, or a range of upstream beats, in which one tag's slots carry fill
   longint hole_frame;
+  longint hole_from;
+  longint hole_to;
   int hole_tag;
   bit src_started;
+
+  // Upstream beats are numbered frame times FRAME_BEATS plus beat. From the MTP start at or after this one the
+  // source takes src_next.
+  longint table_at;
 
   // Records of every beat sent, by tag and schedule position
   logic [1:0] rec_window [TAGS][RING];
@@ -151,6 +159,27 @@ package mstb_tb_state;
   longint sdp_stamp [PORTS][4];
   int sdp_done [PORTS];
 
+  // SDPs that fill splits, counted instead of stopping the run when split_count is set
+  bit split_count;
+  bit sdp_split_open [PORTS][4];
+  int sdp_splits [PORTS];
+  longint sdp_header_beat [PORTS][4];
+  int sdp_header_slot [PORTS][4];
+  longint out_beat [PORTS];
+
+  // Ports whose buffer drops beats under SDPs: every beat is checked on its own
+  bit cut_check [PORTS];
+  longint cut_last [PORTS];
+  int cut_part [PORTS];
+  longint cut_header [PORTS];
+  int cut_replaced_open [PORTS];
+  int cut_errors [PORTS];
+  int cut_data [PORTS];
+  int cut_kept [PORTS];
+  int cut_whole [PORTS];
+  int cut_payload_data [PORTS];
+  int cut_wrong_header [PORTS];
+
   // Underflows seen at the ports: a stream's slot with fill right after one with a beat
   bit slot_tracking;
   bit slot_had_beat [PORTS][4];
@@ -176,7 +205,11 @@ package mstb_tb_state;
     gen_frame = 0;
     src_started = 1'b0;
     hole_frame = NEVER;
+    hole_from = NEVER;
+    hole_to = NEVER;
     hole_tag = 0;
+    table_at = NEVER;
+    split_count = 1'b0;
     marker_corrupt = 1'b0;
     pause_word = -1;
     fec_base = -1;
@@ -199,6 +232,7 @@ package mstb_tb_state;
     for (int t = 0; t < TAGS; t++) begin
       sdp_group[t] = 0;
       data_group[t] = 1;
+      sdp_audio_only[t] = 1'b0;
       sched_request[t] = 1'b0;
       sched_on[t] = 1'b0;
       sched_base[t] = 0;
@@ -249,6 +283,19 @@ package mstb_tb_state;
       head_index[p] = -1;
       sink_frames[p] = 0;
       sdp_done[p] = 0;
+      sdp_splits[p] = 0;
+      out_beat[p] = 0;
+      cut_check[p] = 1'b0;
+      cut_last[p] = -1;
+      cut_part[p] = 0;
+      cut_header[p] = -1;
+      cut_replaced_open[p] = 0;
+      cut_errors[p] = 0;
+      cut_data[p] = 0;
+      cut_kept[p] = 0;
+      cut_whole[p] = 0;
+      cut_payload_data[p] = 0;
+      cut_wrong_header[p] = 0;
       for (int t = 0; t < TAGS; t++) begin
         tag_lost[t] = 0;
         tag_ok[p][t] = 1'b0;
@@ -279,6 +326,9 @@ package mstb_tb_state;
         template_old_hits[p][s] = 0;
         template_new_hits[p][s] = 0;
         sdp_part[p][s] = 0;
+        sdp_split_open[p][s] = 1'b0;
+        sdp_header_beat[p][s] = -1;
+        sdp_header_slot[p][s] = -1;
         for (int w = 0; w < 12; w++) begin
           template_now[p][s][w] = 0;
           template_next[p][s][w] = 0;
@@ -339,8 +389,8 @@ package mstb_tb_state;
     end
   endfunction
 
-  function automatic logic [7:0] sdp_type(longint number);
-    return (number % 4 == 3) ? 8'h05 : 8'h02;
+  function automatic logic [7:0] sdp_type(int tag, longint number);
+    return (number % 4 == 3 && !sdp_audio_only[tag]) ? 8'h05 : 8'h02;
   endfunction
 
   // Content and kind of a tag's beat at a schedule position
@@ -351,7 +401,7 @@ package mstb_tb_state;
 
     position_content(tag, index, is_sdp, number, part);
     if (is_sdp) begin
-      beat = sdp_beat(4'(tag), 32'(number), part, sdp_type(number));
+      beat = sdp_beat(4'(tag), 32'(number), part, sdp_type(tag, number));
       kind = (part == 0) ? KIND_SDP_HEADER : KIND_SDP_PAYLOAD;
     end else begin
       beat = data_beat(4'(tag), 32'(number));
@@ -567,13 +617,14 @@ package mstb_tb_state;
       fail($sformatf("port %0d tag %0d: SDP where beat %0d should be data", port, tag, index));
     end
 
-    if (sdp_type(number) == 8'h02 && replace_on[port][stream]) begin
+    if (sdp_type(tag, number) == 8'h02 && replace_on[port][stream]) begin
       now_match = 1'b1;
       next_match = template_pending[port][stream];
       for (int k = 0; k < 3; k++) begin
         // Before the first template is loaded, an audio SDP leaves as it came
         if (template_none[port][stream]) begin
-          now_match = now_match && sdp_held[port][stream][k] == sdp_beat(4'(tag), 32'(number), k, sdp_type(number));
+          now_match = now_match &&
+                      sdp_held[port][stream][k] == sdp_beat(4'(tag), 32'(number), k, sdp_type(tag, number));
         end else begin
           now_match = now_match && template_match(port, stream, 1'b0, k, sdp_held[port][stream][k]);
         end
@@ -597,7 +648,7 @@ package mstb_tb_state;
       end
     end else begin
       for (int k = 0; k < 3; k++) begin
-        if (sdp_held[port][stream][k] != sdp_beat(4'(tag), 32'(number), k, sdp_type(number))) begin
+        if (sdp_held[port][stream][k] != sdp_beat(4'(tag), 32'(number), k, sdp_type(tag, number))) begin
           fail($sformatf("port %0d tag %0d: beat %0d of SDP %0d changed to %032h", port, tag, k, number,
                          sdp_held[port][stream][k]));
         end
@@ -637,14 +688,227 @@ package mstb_tb_state;
     end
     if (part == 0) begin
       sdp_stamp[port][stream] = stamp;
+      sdp_header_beat[port][stream] = out_beat[port];
+      sdp_header_slot[port][stream] = slot;
     end
     sdp_held[port][stream][part] = beat;
     part++;
     if (part == 3) begin
       finish_sdp(port, stream, tag);
       part = 0;
+      if (sdp_split_open[port][stream]) begin
+        sdp_splits[port]++;
+        sdp_split_open[port][stream] = 1'b0;
+      end
     end
     sdp_part[port][stream] = part;
+  endfunction
+
+  // Fill in a stream's slot between an SDP header and its second payload beat splits the SDP
+  function automatic void check_fill(int port, int slot);
+    int stream;
+    string message;
+
+    if (!static_tables || !out_view[port][slot][2]) begin
+      return;
+    end
+    stream = int'(out_view[port][slot][1:0]);
+    if (sdp_part[port][stream] == 0 || sdp_split_open[port][stream]) begin
+      return;
+    end
+    message = $sformatf("port %0d stream %0d: fill at output beat %0d (slot %0d) splits the SDP of beat %0d (slot %0d)",
+                        port, stream, out_beat[port], slot, sdp_header_beat[port][stream],
+                        sdp_header_slot[port][stream]);
+    if (!split_count) begin
+      fail(message);
+    end
+    if (sdp_splits[port] < 3) begin
+      $display("[%0d] %s", cycle, message);
+    end
+    sdp_split_open[port][stream] = 1'b1;
+  endfunction
+
+  // Schedule position of an SDP's beat
+  function automatic longint sdp_position(int tag, longint number, int part);
+    return sched_base[tag] + (number / sdp_group[tag]) * unit_length(tag) + data_group[tag] +
+           3 * (number % sdp_group[tag]) + part;
+  endfunction
+
+  // Schedule position of a bench beat of a tag, -1 for any other content; part is -1 for a data beat
+  function automatic longint bench_position(int tag, beat_t beat, output int part);
+    logic [31:0] number;
+
+    part = -1;
+    if (beat[35:32] != 4'(tag)) begin
+      return -1;
+    end
+    if (beat[39:36] == 4'hA) begin
+      return beat == data_beat(4'(tag), beat[31:0]) ? data_position(tag, longint'(beat[31:0])) : -1;
+    end
+    if (beat[39:36] < 4'hB || beat[39:36] > 4'hD) begin
+      return -1;
+    end
+    number = ~beat[119:88];
+    if (beat != sdp_beat(4'(tag), number, int'(beat[39:36] - 4'hB), sdp_type(tag, longint'(number)))) begin
+      return -1;
+    end
+    part = int'(beat[39:36] - 4'hB);
+    return sdp_position(tag, longint'(number), part);
+  endfunction
+
+  function automatic string beat_name(longint index, int part);
+    if (index < 0) begin
+      return "no beat of the tag";
+    end
+    if (part < 0) begin
+      return $sformatf("data beat %0d", index);
+    end
+    return $sformatf("beat %0d of the SDP at %0d", part, index - part);
+  endfunction
+
+  function automatic void cut_error(int port, string message);
+    if (cut_errors[port] < 5) begin
+      $display("[%0d] port %0d: %s", cycle, port, message);
+    end
+    cut_errors[port]++;
+  endfunction
+
+  // Take a beat in order. Replaced SDPs since the last known beat must each fit whole in the gap before this one.
+  function automatic void take_cut(int port, int tag, longint index);
+    int room;
+    bit is_sdp;
+    longint number;
+    int part;
+
+    if (index <= cut_last[port]) begin
+      cut_error(port, $sformatf("tag %0d beat %0d repeated or out of order after %0d", tag, index, cut_last[port]));
+    end
+    if (cut_replaced_open[port] > 0) begin
+      room = 0;
+      for (longint q = cut_last[port] + 1; q + 2 < index; q++) begin
+        position_content(tag, q, is_sdp, number, part);
+        if (is_sdp && part == 0) begin
+          room++;
+        end
+      end
+      if (room < cut_replaced_open[port]) begin
+        cut_error(port, $sformatf("%0d replaced SDPs between beats %0d and %0d of tag %0d, where %0d whole SDPs fit",
+                                  cut_replaced_open[port], cut_last[port], index, tag, room));
+      end
+      cut_replaced_open[port] = 0;
+    end
+    cut_last[port] = index;
+  endfunction
+
+  // A beat of a port that drops beats under SDPs: data leaves as data, an SDP leaves whole and in its own kinds,
+  // and a replaced SDP as template beats 0, 1 and 2
+  function automatic void check_cut_beat(int port, int slot, logic [1:0] kind, beat_t beat);
+    int stream;
+    int tag;
+    bit replacing;
+    longint index;
+    int part;
+    int template_part;
+
+    stream = slot_stream(port, slot);
+    tag = stream_tag(port, stream);
+    replacing = replace_on[port][stream];
+    index = bench_position(tag, beat, part);
+    template_part = -1;
+    for (int k = 0; k < 3; k++) begin
+      if (template_match(port, stream, 1'b0, k, beat)) begin
+        template_part = k;
+      end
+    end
+
+    case (kind)
+      KIND_DATA: begin
+        if (cut_part[port] != 0) begin
+          cut_error(port, $sformatf("data beat in slot %0d inside an SDP", slot));
+          cut_part[port] = 0;
+        end
+        if (index < 0) begin
+          cut_error(port, $sformatf("data beat %032h in slot %0d is %s", beat, slot,
+                                    template_part >= 0 ? "a template beat" : "no beat of the tag"));
+          return;
+        end
+        take_cut(port, tag, index);
+        delivered[port]++;
+        if (part < 0) begin
+          cut_data[port]++;
+        end else begin
+          cut_kept[port]++;
+        end
+      end
+      KIND_SDP_HEADER: begin
+        if (cut_part[port] != 0) begin
+          cut_error(port, $sformatf("SDP header in slot %0d inside an SDP", slot));
+        end
+        cut_part[port] = 1;
+        cut_header[port] = -1;
+        if (replacing) begin
+          if (template_part != 0) begin
+            if (template_part > 0) begin
+              cut_wrong_header[port]++;
+            end
+            cut_error(port, $sformatf("replaced SDP header in slot %0d is %s", slot,
+                                      template_part > 0 ? $sformatf("template beat %0d", template_part) :
+                                                          beat_name(index, part)));
+          end
+        end else if (index < 0 || part != 0) begin
+          cut_error(port, $sformatf("SDP header in slot %0d is %s", slot, beat_name(index, part)));
+          if (index >= 0) begin
+            take_cut(port, tag, index);
+          end
+        end else begin
+          take_cut(port, tag, index);
+          cut_header[port] = index;
+        end
+      end
+      default: begin
+        if (index >= 0 && part < 0) begin
+          cut_payload_data[port]++;
+        end
+        if (cut_part[port] == 0) begin
+          cut_error(port, $sformatf("SDP payload beat in slot %0d without a header, %s", slot, beat_name(index, part)));
+          if (index >= 0) begin
+            take_cut(port, tag, index);
+          end
+          return;
+        end
+        if (replacing) begin
+          if (template_part != cut_part[port]) begin
+            cut_error(port, $sformatf("replaced SDP payload beat %0d in slot %0d is %s", cut_part[port], slot,
+                                      template_part >= 0 ? $sformatf("template beat %0d", template_part) :
+                                                           beat_name(index, part)));
+          end
+        end else begin
+          if (index < 0 || part != cut_part[port] || cut_header[port] < 0 || index != cut_header[port] + part) begin
+            cut_error(port, $sformatf("SDP payload beat %0d in slot %0d is %s", cut_part[port], slot,
+                                      beat_name(index, part)));
+          end
+          if (index >= 0) begin
+            take_cut(port, tag, index);
+          end
+        end
+        cut_part[port]++;
+        if (cut_part[port] == 3) begin
+          cut_part[port] = 0;
+          cut_whole[port]++;
+          if (replacing) begin
+            cut_replaced_open[port]++;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  // Fill inside an SDP on such a port
+  function automatic void check_cut_fill(int port, int slot);
+    if (out_view[port][slot][2] && cut_part[port] != 0) begin
+      cut_error(port, $sformatf("fill in slot %0d inside an SDP", slot));
+      cut_part[port] = 0;
+    end
   endfunction
 
   // Note the beat that a frame of a port carries first

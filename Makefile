@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all ci rtl-lint cases-check signoff-ci floorplan-check signoff
+.PHONY: all ci rtl-lint cases-check signoff-ci floorplan-check signoff grow-probe
 
 all: place-port place-top
 
@@ -23,6 +23,19 @@ include flow/flow.mk
 rtl-lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
 	  --top-module mstb $(shell python3 scripts/design_files.py design.json) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+# The grow run with the probes that steer its epoch changes and measure the
+# peak fill of the growing stream (outside CI and sign-off)
+GROW_BUILD := $(BUILD)/grow
+ICG_MODEL := tests/grow/icg_model.v
+grow-probe:
+	mkdir -p $(GROW_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module mstb_tb -j 4 -Mdir $(GROW_BUILD)/obj \
+	  $(shell python3 scripts/design_files.py design.json) sim/*.sv tb/mstb_tb_format.sv tb/mstb_tb_state.sv \
+	  tb/mstb_tb_source.sv tb/mstb_tb_sink.sv tb/mstb_tb.sv tests/grow/mstb_tb_probes.sv $(ICG_MODEL) \
+	  > $(GROW_BUILD)/build.log 2>&1 || { tail -20 $(GROW_BUILD)/build.log; exit 1; }
+	$(GROW_BUILD)/obj/Vmstb_tb +test=grow | tee $(GROW_BUILD)/grow.log | grep -E "FIGURE|BENCH"
+	grep -q "BENCH PASS" $(GROW_BUILD)/grow.log
 
 # Reference model vectors
 cases-check:

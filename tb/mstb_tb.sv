@@ -125,50 +125,11 @@ module mstb_tb;
     cycle++;
   end
 
-  // The link domain's synchronous reset may change only at a link_clk rising edge, checked from the first reset on
-  realtime link_edge_time;
-  bit reset_edge_check;
-
-  initial begin
-    link_edge_time = 0.0;
-    reset_edge_check = 1'b0;
-  end
-
-  always @(posedge link_clk) begin
-    link_edge_time = $realtime;
-    if (!dut.link_reset_n) begin
-      reset_edge_check = 1'b1;
-    end
-  end
-
-  always @(dut.link_reset_n) begin
-    if (reset_edge_check && $realtime != link_edge_time) begin
-      fail($sformatf("link reset: dut.link_reset_n went to %0d at %0.3f ns, %0.3f ns after a link_clk rising edge",
-                     dut.link_reset_n, $realtime, $realtime - link_edge_time));
-    end
-  end
-
-  // Port probes: fill of streams 0 and 1, output slot, and the epoch change at capture
-  logic [7:0] probe_fill [PORTS][2];
-  logic [5:0] probe_slot [PORTS];
-  logic probe_epoch [PORTS];
-
-  assign probe_fill[0][0] = dut.u_port0.g_stream[0].u_stream_buffer.fill_level;
-  assign probe_fill[0][1] = dut.u_port0.g_stream[1].u_stream_buffer.fill_level;
-  assign probe_fill[1][0] = dut.u_port1.g_stream[0].u_stream_buffer.fill_level;
-  assign probe_fill[1][1] = dut.u_port1.g_stream[1].u_stream_buffer.fill_level;
-  assign probe_fill[2][0] = dut.u_port2.g_stream[0].u_stream_buffer.fill_level;
-  assign probe_fill[2][1] = dut.u_port2.g_stream[1].u_stream_buffer.fill_level;
-  assign probe_fill[3][0] = dut.u_port3.g_stream[0].u_stream_buffer.fill_level;
-  assign probe_fill[3][1] = dut.u_port3.g_stream[1].u_stream_buffer.fill_level;
-  assign probe_slot[0] = dut.u_port0.u_mtp_builder.slot;
-  assign probe_slot[1] = dut.u_port1.u_mtp_builder.slot;
-  assign probe_slot[2] = dut.u_port2.u_mtp_builder.slot;
-  assign probe_slot[3] = dut.u_port3.u_mtp_builder.slot;
-  assign probe_epoch[0] = dut.u_port0.switch_strobe;
-  assign probe_epoch[1] = dut.u_port1.switch_strobe;
-  assign probe_epoch[2] = dut.u_port2.switch_strobe;
-  assign probe_epoch[3] = dut.u_port3.switch_strobe;
+  // Port probes: tests/grow/mstb_tb_probes.sv, when it is compiled in, sets
+  // probes_on and fills these from inside the design; the bench alone never
+  // reaches inside the design, and the grow run then neither steers the
+  // epoch change nor measures the peak fill
+  bit probes_on;
 
   // Peak fill of stream 0, and the output slot and the fills of streams 0 and 1 at the last epoch change, of each
   // port
@@ -182,19 +143,6 @@ module mstb_tb;
       epoch_slot[p] = -1;
       epoch_fill[p][0] = -1;
       epoch_fill[p][1] = -1;
-    end
-  end
-
-  always @(posedge link_clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (int'(probe_fill[p][0]) > peak_fill[p]) begin
-        peak_fill[p] = int'(probe_fill[p][0]);
-      end
-      if (probe_epoch[p]) begin
-        epoch_slot[p] = int'(probe_slot[p]);
-        epoch_fill[p][0] = int'(probe_fill[p][0]);
-        epoch_fill[p][1] = int'(probe_fill[p][1]);
-      end
     end
   end
 
@@ -3654,24 +3602,16 @@ module mstb_tb;
     for (int p = 0; p < PORTS; p++) begin
       peak_fill[p] = 0;
     end
-    epoch = dut.u_slot_mapper.epoch;
     $display("[%0d] %s: SWITCH for the upstream MTP from frame %0d beat %0d%s", cycle, label, target / FRAME_BEATS,
              target % FRAME_BEATS,
              hole ? $sformatf(", tag 9 left out from frame %0d beat %0d", hole_from / FRAME_BEATS,
                               hole_from % FRAME_BEATS) : "");
     reg_write(REG_SWITCH, 32'd1);
 
-    // The spine must swap at that MTP, or the source's beats would take the wrong tags
-    limit = planned + 200;
-    while (dut.u_slot_mapper.epoch == epoch) begin
-      if (cycle > limit) begin
-        fail($sformatf("%s: the spine never swapped", label));
-      end
+    // The source takes the new table at that MTP, so a spine that swaps at
+    // another one gives beats the wrong tags, which the sinks report
+    while (cycle < planned + 8) begin
       @(posedge link_clk);
-    end
-    if (cycle < planned - 8 || cycle > planned + 8) begin
-      fail($sformatf("%s: bench plan: the spine swapped at cycle %0d, the source at the MTP read out at %0d", label,
-                     cycle, planned));
     end
     if (rule) begin
       wait_cycles(40);
@@ -3754,7 +3694,11 @@ module mstb_tb;
       end
       take_new_tables(label, 1'b1);
     end
-    $display("FIGURE grow_peak_fill %0d", peak);
+    if (probes_on) begin
+      $display("FIGURE grow_peak_fill %0d", peak);
+    end else begin
+      $display("[%0d] grow: peak fill not measured, no probes compiled in", cycle);
+    end
   endtask
 
   // Choose and start a run

@@ -18,6 +18,7 @@ module mstb_tb_sink #(
   int word;
   longint frame_count;
   int reset_edges;
+  bit valid_at_fall;
   bit hold;
   bit sending;
   int ready_credit;
@@ -27,6 +28,7 @@ module mstb_tb_sink #(
     word = 0;
     frame_count = 0;
     reset_edges = 0;
+    valid_at_fall = 1'b0;
     hold = 1'b0;
     sending = 1'b0;
     ready_credit = 0;
@@ -130,6 +132,16 @@ module mstb_tb_sink #(
       reset_edges++;
       if (reset_edges > 4 && dn_valid) begin
         fail($sformatf("port %0d: valid high during link reset", PORT));
+      end
+
+      // The link domain takes the reset two link_clk edges after the pin
+      // falls and the partition one edge later, so a port that was sending
+      // still holds valid at the third edge
+      if (reset_edges == 1) begin
+        valid_at_fall = sending && dn_valid;
+      end
+      if (reset_edges == 3 && valid_at_fall && !dn_valid) begin
+        fail($sformatf("port %0d: valid fell before the third link_clk edge of the link reset", PORT));
       end
       word = 0;
       frame_count = 0;

@@ -50,7 +50,6 @@
       "+test=switch",
       "+test=fec",
       "+test=lock",
-      "+test=lock +seed=3",
       "+test=resets",
       "+test=ready",
       "+test=sdp",
@@ -58,8 +57,7 @@
       "+test=limits",
       "+test=sdp_split",
       "+test=grow",
-      "+test=sdp_cut",
-      "+test=reset_status"
+      "+test=sdp_cut"
     ]
   },
   "spec": "doc/specification.rst",

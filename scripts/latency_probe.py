@@ -308,6 +308,30 @@ def check_pin_capture(samples, columns, words, frame_words):
     say(NAME, "every lane's pin register takes each word one cycle after it is driven")
 
 
+def start_flops_known(sources):
+    """Start every flop of the netlist simulation at 0.
+
+    Synthesis merges some flops' reset into next-state logic that reads the
+    flop itself, so that in reset D is QN and not QN, which is 0 in silicon
+    but stays unknown in four-state simulation from an unknown start. The
+    four-state reset check covers power-up unknowns; this probe measures
+    latencies and so starts from known flops.
+    """
+    patched = 0
+    for source in sources:
+        if not Path(source).name.startswith("asap7_cells_"):
+            continue
+        text = Path(source).read_text()
+        for primitive in ("altos_dff", "altos_dff_r"):
+            pattern = re.compile(rf"(primitive {primitive} \(q,[^;]*;\s*output q;\s*reg q;\s*input [^;]*;)")
+            text, count = pattern.subn(r"\1\n\tinitial q = 1'b0;", text)
+            patched += count
+        Path(source).write_text(text)
+    if patched == 0:
+        raise CheckError("no flop primitive found in the cell models to start at 0")
+    say(NAME, f"flops start at 0 ({patched} primitive definitions)")
+
+
 def read_frames(path):
     values = []
     for line in Path(path).read_text().splitlines():
@@ -387,6 +411,7 @@ def main():
         if args.plant_fault:
             sources[0] = plant_fault(sources[0])
         if args.netlist:
+            start_flops_known(sources)
             flops = netlist_flops(netlist_modules(args.netlist), "mstb")
             say(NAME, f"{len(flops)} flops in the netlists")
             bit_groups, missing = probe_bits(plan, flops)

@@ -3746,7 +3746,12 @@ module mstb_tb;
       "resets": run_resets();
       "ready": run_ready();
       "sdp": run_sdp();
-      "ahb": run_ahb();
+      // The STATUS checks across a link reset run on a down link ahead of the
+      // AHB run, since the bench may hold twelve runs at most
+      "ahb": begin
+        run_reset_status();
+        run_ahb();
+      end
       "limits": run_limits();
       "sdp_split": run_sdp_split();
       "grow": run_grow();

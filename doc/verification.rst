@@ -104,7 +104,7 @@ Runs
 ----
 
 Every run starts with both resets, has a watchdog (40 us, 70 us for lock,
-switch and resets) and ends with ``BENCH PASS``. A failed check prints
+switch, resets and grow) and ends with ``BENCH PASS``. A failed check prints
 ``BENCH FAIL`` with the cycle, the port and the beat, and stops the run.
 Every run prints ``FIGURE cycles``.
 
@@ -339,6 +339,50 @@ Every run prints ``FIGURE cycles``.
      - register map, L4, L9, STATUS in the first read after SWITCH and
        CLEAR
      - 8,800
+   * - ``+test=sdp_split``
+     - Tag 2 has upstream slots 10 and 42 only, and port P gives it 2P + 2
+       output slots scattered over its table, with ready in every other
+       cycle, so its stream runs dry and starts again often. Three beats in
+       ten start an SDP. At every port each SDP header must be followed by
+       its two payload beats in the stream's next two slots, with fill only
+       before the header or after the second payload beat.
+     - Output MTP: SDPs never split by fill
+     - 14,600
+   * - ``+test=grow``
+     - On every port stream 0 takes tag 7 (one upstream slot, two output
+       slots) and stream 1 tag 9 (40 upstream, 42 output slots), ready in
+       every other cycle. Firmware checks the firmware rule on
+       STREAM_STATUS, then switches to tag 7 on all 64 upstream and output
+       slots with tag 9 removed, at several phases, and back. No beat may
+       be lost or repeated and no overflow counted, and tag 9's last beat
+       must leave. ``make grow-probe`` runs it with probes bound in from
+       ``tests/grow/``, which steer the epoch change over the output MTP and
+       print the growing stream's peak fill (``FIGURE grow_peak_fill``).
+     - Table switch, Buffer depth: a kept stream growing into a removed
+       stream's slots
+     - 61,300
+   * - ``+test=sdp_cut``
+     - Tag 1 fills all 64 upstream slots and every 25th beat starts an
+       audio SDP. Ports 0 and 1 give it all 64 output slots under a PHY
+       ready about one cycle in eight, so their buffers stay full and drop
+       beats around each one read. Port 0 replaces the SDPs from a
+       template, port 1 passes them on. Every data beat must leave as data,
+       every SDP beat with its own kind, and every replaced SDP as template
+       beats 0, 1 and 2.
+     - Stream buffers: SDPs cut by overflow
+     - 26,600
+   * - ``+test=reset_status``
+     - Sign-off runs it ahead of the AHB run, inside ``+test=ahb``, since
+       the bench may hold twelve runs. A SWITCH is held pending on a down link, then a link reset of four
+       to ten cycles falls at set times after a fabric edge (the first four
+       with link_clk edges 0 to 3 after it), and STATUS is read in every
+       transfer across it. No read may show bits 12:8 set beside bit 2 at
+       0. In this run and every other, a port that was sending must still
+       hold ``dnP_valid`` at the third ``link_clk`` edge after
+       ``link_rst_n`` falls, and must drop it by the fifth.
+     - STATUS pending bits against busy; the link reset's assertion at a
+       ``link_clk`` edge
+     - 1,400
 
 STATUS after SWITCH and CLEAR
 -----------------------------

@@ -127,7 +127,11 @@ RTL by their hierarchical names, and in a netlist by the flop instances
 whose names carry those registers (``u_unit/reg[3]$_DFF_P_``). A netlist
 register may come out of an inverting flop, so the script compares each
 target bit with its source bit up to a fixed inversion, and takes a reset
-register's reset value from the first sample.
+register's reset value from the first sample. On a netlist every flop starts
+at 0. Synthesis can merge a flop's reset into next-state logic that reads
+the flop itself, which is 0 in silicon but never leaves X in four-state
+simulation from an unknown start (lane 0's write pointer in run 28's top),
+and the four-state reset check, not this probe, covers power-up unknowns.
 
 .. list-table::
    :header-rows: 1

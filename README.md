@@ -8,19 +8,22 @@ streams. Four copies of one hardened port partition select, buffer and
 rebuild those streams for four downstream links. The spine is the top level
 `mstb`; the partition is `mstb_port`, placed as `u_port0` to `u_port3`.
 
-![Routed top level of run 25](runs/mstb_final.png)
+![Routed top level of run 28](runs/mstb_final.png)
 
-The routed top level of run 25 is above; the routed partition is in
-`runs/mstb_port_route.png`. Both pictures, drawn by `flow/scripts/image.py`
-from run 25's final databases, are byte for byte the ones drawn from run
-24's.
+The routed top level of run 28 is above; the routed partition is in
+`runs/mstb_port_route.png`. Both pictures were drawn by
+`flow/scripts/image.py` from run 28's final databases.
 
-Status: release 1.1 (commit 42cab7d) is signed off on both levels, from
-one clean `make -j2 signoff` (run 27). It is release 1.0 (commit 062e951,
-also signed off) with a change of the STATUS read path taken into release
-1.0's routed top by a functional ECO; the partition is release 1.0's,
-unchanged. The releases are named by commit, since a clone carries no tag
-for them.
+Status: both levels were laid out anew from the mended RTL (commit d52fa6d)
+in run 28 (`runs/28_new_layout.rst`), signed off at commit d02373f. The
+partition has SIGNOFF PASS (28 checks; setup +2.7 ps, hold +6.9 ps). The
+top passed 28 checks (setup +9.4 ps, hold +6.3 ps) and failed only
+`levels`, whose read of the partition's report came before that run had
+ended; the top has not been signed off again since. `make verify` passed
+every target but the top's static drop stand-in (VDD 2.32% against 2%, at
+SS with default activity; listed in `signoff/pending`); the drop sum of
+both levels is at most 2.12% against 3%. The tables below still give
+releases 1.0 and 1.1; run 28 is not a release.
 
 ## Releases
 
@@ -29,12 +32,9 @@ for them.
 | 1.0 | 062e951 | first release | SIGNOFF PASS on `mstb_port` (29 checks) and `mstb` (30 checks) inside `make -j2 signoff` from a clean checkout, and `signoff run --release` PASS on both; every `make verify` target passed | run 25 (`runs/25_clean_build.rst`) |
 | 1.1 | 42cab7d | a STATUS read in the transfer right after an accepted SWITCH shows switch busy 1, and right after CLEAR shows link reset seen as the CLEAR left it (RTL commit d2b53de). The top is release 1.0's routed top, built from commit 062e951's files inside the same build, with the new cones copied in by a functional ECO (frozen: 91 cells added, 14 removed, 0 resized, 0 moved, 262 nets rerouted); the partition is release 1.0's, unchanged | SIGNOFF PASS on `mstb_port` (29 checks) and `mstb` (31 checks, frozen included) inside `make -j2 signoff` from a clean checkout, and `signoff run --release` PASS on both; every `make verify` target passed | run 27 (`runs/27_clean_build.rst`); the ECO was first built in run 26 (`runs/26_functional_eco.rst`) |
 
-![Release 1.1's top after the functional ECO, added cells ringed](runs/mstb_eco.png)
-
-The picture above is the top of run 26 (layout at commit 07bff8f) with each cell that the ECO added
-ringed; drawn the same way from run 27's final top (release 1.1), it is
-the same byte for byte. The other pictures in `runs/` are release 1.0's,
-drawn from run 25's final databases.
+The release 1.1 build, release 1.0's top with the functional ECO, is
+`flow/release.mk` with the scripts it names (`flow/scripts/eco_*`). No
+makefile of this checkout includes it; it runs at commit 5c966bc.
 
 ## Targets and results
 
@@ -104,23 +104,36 @@ SWITCH whose data phase ends in the read's address phase (Interface,
 Concurrent requests). Release 1.1 takes this change into release 1.0's
 routed top by a functional ECO (Back end, Functional ECO of the top).
 
+Five faults of release 1.1 then reached the RTL, four seen in simulation
+and one read from the RTL and constraints. Commit d52fa6d mends them, and
+both levels were laid out anew from it in run 28. The builder reads an SDP
+header only with both its payload beats in the buffer (specification,
+Output MTP). An SDP that a lost or foreign beat or a switch cuts leaves the
+SDP queue, so its kept beats leave as data (Stream buffers). From the first
+output MTP start after an epoch change, a changed stream keeps only the old
+slots that it still needs for beats before its boundary, and every other
+slot follows the new table (Table switch, Buffer depth). STATUS shows the
+pending bits only beside switch busy. The link reset passes a plain
+two-flop synchronizer, so the link domain takes its assertion at one
+`link_clk` edge (Interface, Resets). The testbench runs `sdp_split`,
+`grow`, `sdp_cut` and `reset_status` fail on release 1.1 and pass on this
+RTL (Verification).
+
 ## Building
 
 You need the installed tools: Yosys (with `read_slang`), OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command
 `signoff`, which is the project's sign-off. `make model` also needs Debian's
-`rumur`. The build exports release 1.0 with `git archive`, so it needs a
-clone that holds commit 062e951.
+`rumur`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: what CI runs |
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid and placement of each level |
-| `make backend-port`, `make views-port` | the partition's final database, GDS and hand-off views: release 1.0's, unchanged (with `TOP_START=full`, the partition's scan, clock tree, routing, ECO and views from this checkout) |
-| `make backend-top` | the top's final database and GDS: release 1.0's routed top with the functional ECO (`TOP_START=full` runs the whole back end from this checkout instead) |
-| `make release-build` | release 1.0's partition and top, from commit 062e951's files, in `build/release/` |
-| `make -j2 signoff` | from a clean checkout: release 1.0's partition and top built from commit 062e951's files, the functional ECO on that top, `signoff run` on each level, the hand-off views, then `make verify` |
+| `make backend-port`, `make views-port` | the partition's scan, clock tree, routing, ECO, final database, GDS and hand-off views |
+| `make backend-top` | the top's back end to its final database and GDS |
+| `make -j2 signoff` | from a clean checkout: both levels to GDS, `signoff run` on each level as soon as its layout is done, the hand-off views, then `make verify` |
 | `make verify` | the project's own checks on the final netlists: reset four-state check, latencies, scan shift, scan data paths, flat timing, bus plan, and the top's static drop on its final database (`make drop-top-final`, which stands in for sign-off's IR check at the top) |
 | `make xcheck-rtl`, `make latency-rtl` | the four-state reset check and the latency probe on the RTL |
 | `make model` | Murphi model checks of the table switch (outside CI) |
@@ -151,12 +164,12 @@ passed, failed and never ran.
 - DRT-1231 (a pin without access point, on a flop no repair touched) has
   stopped ECO routes before. Each attempt restarts in a fresh session with
   the stopping pin's net rerouted, and the last one reroutes every signal
-  net. Run 21's top needed three attempts, and the partition two in runs 22
-  and 25; the top routed in its first in runs 24 and 25. The cause inside the router is not known.
-- The partition of runs 24 and 25 was built against the budgets derived
-  from run 21's top. It meets those derived from run 25's top in every
-  copy (`make port-budgets`), but they are not yet its constraints, and
-  the table in Integration, Port budgets gives run 25's derived budgets.
+  net. Run 21's top needed three attempts, and the partition two in runs
+  22, 25 and 28; the top routed in its first in runs 24, 25 and 28. The
+  cause inside the router is not known.
+- The partition of run 28 is still built against the budgets derived from
+  run 21's top, and `make port-budgets` was not run on run 28's top. The
+  table in Integration, Port budgets gives run 25's derived budgets.
 - The resets run takes a fabric reset at edges 1 to 4 after a SWITCH,
   where the outcome is free, and accepts either outcome. The design loses
   the SWITCH only at edge 1 with the reset driven before the next link
@@ -168,12 +181,6 @@ passed, failed and never ran.
   before the others fail. These cases move tags by SELECT alone, never by
   OUT_TABLE, so no run checks that busy stays set until a partition's
   output table has swapped after such a reset.
-- The ECO copies each changed register's whole fan-in cone from the new
-  netlist. The cones of `ahb_hrdata[1]` and `[2]` reach back through the
-  register crossing's reset logic to the `link_rst_n`, `fabric_rst_n` and
-  `test_mode` ports, so the patch duplicates that logic and runs new nets
-  along the spine (four buffers). Their slack is large (run 26), but cut
-  points at existing nets of the same function would give a smaller patch.
 - A posted write waits on a full command FIFO only while the crossing is
   in reset after a fabric reset: at the 1.0 GHz link clock the link side
   frees each entry before the fabric side can count the FIFO full
@@ -181,13 +188,33 @@ passed, failed and never ran.
   of the fabric clock saw no posted write wait (Verification, STATUS
   after SWITCH and CLEAR). The bench reaches that wait only through the
   fabric reset, so no run shows a write held by the FIFO's own flags.
+- Design review T1 and T2 are open. A stream of one or two output slots
+  that carries SDPs counts an underflow and stops each time an SDP header
+  reaches its read position with fewer than three beats in the buffer, and
+  then stands above its slot count, so the firmware rule for removing it
+  cannot be met at matched rates. A changed stream that has just been
+  drained starts one beat early and can underflow once.
+- The fabric side still takes the link reset's assertion at once (the
+  crossing's fabric side and STATUS bit 0), so that a link reset shorter
+  than a fabric cycle is seen. The same hazard as the link domain's, a
+  register caught half reset, therefore remains possible in the fabric
+  domain. A comment in `rtl/spine/reg_bridge.sv` still says that the link
+  side takes the link reset at once; it was left so that run 28's layout
+  matches the RTL byte for byte.
+- The output lanes carry each beat's slot and kind but not which table a
+  slot follows during a switch transition, so a downstream receiver that
+  demultiplexes by slot cannot tell how long a slot stays with a draining
+  stream. The bench identifies beats by their content.
+- The pipeline model explores one draining stream at a time, and a kept
+  stream that grows into the slots of a removed stream, not of a remapped
+  or moved one (Model checks).
 - Neither level has spare cells. A functional fix after tape-out would
   therefore need new base layers, not a metal-only change.
 - Each partition drives `sts_flags[1]` to `sts_flags[3]` (overflow seen,
   underflow seen, reload busy), which nothing at the top reads. Interface
   names them spare outputs, since PORT_STATUS gives the same flags over the
-  configuration bus. They stay in the partition, because release 1.1 keeps
-  release 1.0's partition unchanged.
+  configuration bus. They stay in the partition, since taking them out
+  changes the partition's ports and budgets.
 - Three mutants survive at the top: the solver's silent flag and the
   saturation of LINK_DOWN_COUNT cannot be reached by a bench within its
   time budget, and the lane decoder's frame entry is equivalent. In the

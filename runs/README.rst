@@ -318,3 +318,23 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 7,754
      - :doc:`27_clean_build`
+   * - 28
+     - ``mstb_port``
+     - new layout of the mended RTL (commit d52fa6d), sign-off with ``--record`` at commit d02373f: SIGNOFF PASS
+     - +2.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 7,082
+     - :doc:`28_new_layout`
+   * - 28
+     - ``mstb``
+     - new layout of the mended RTL, sign-off with ``--record`` at commit d02373f: 28 checks passed, ``levels`` failed (read before the partition's run ended); drop stand-in VDD 2.32%
+     - +9.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,785
+     - :doc:`28_new_layout`

@@ -38,6 +38,17 @@ makefile of this checkout includes it; it runs at commit 5c966bc.
 
 ## Targets and results
 
+The table below is release 1.0's (run 25). Run 28, the new layout of the
+mended RTL at commit d02373f, measured: partition setup +2.7 ps and hold
++6.9 ps, cell area 7,081.8 um2, power 93.6 mW (estimate); top setup +9.4 ps
+and hold +6.3 ps, cell area 7,784.9 um2, power 433.5 mW (estimate); flat
+timing func SS +9.4 ps between registers and +18.0 ps at a port, func FF
+hold +7.0 and +6.3 ps; payload latency 2 cycles in every partition and RS
+corrections at most 19 cycles on the final netlists; throughput 58.64;
+the top's drop stand-in VDD 2.32% (over its 2% share, pending) and the
+sum of both levels at most 2.12% (estimates). The rows below are not yet
+renewed from run 28.
+
 Figures come from the sign-off of each level's final database in run 25
 (`signoff run --release` at commit 062e951, release 1.0; `runs/signoff.csv`
 held the same figures, recorded from run 24 at commit ccb833e) and from

@@ -105,9 +105,17 @@ ended with 0 violations; its ECO routed in the first attempt.
 Sign-off
 --------
 
-SIGNOFF PASS mstb_port (28 checks, `--record`; setup +2.7 ps, hold +6.9 ps, cell area 7,081.8 um2, power 93.6 mW estimate). The top passed 28 checks (setup +9.4 ps, hold +6.3 ps) and failed `levels`: "no run of its own has judged this GDS", read before the partition run, started beside it, had ended. The top was not run again. `make verify`: xcheck, latencies (after the probe started flops known, commit d02373f; payload 2 cycles, corrections at most 19), scan shift, scan paths, flat timing (func SS +9.4 ps registers, +18.0 ps ports; FF hold +7.0 and +6.3 ps), bus plan passed; drop-top-final failed at VDD 2.32% (2% share); drop sum at most 2.12% (3%).
+SIGNOFF PASS mstb_port (28 checks, `--record`; setup +2.7 ps, hold +6.9 ps, cell area 7,081.8 um2, power 93.6 mW estimate). The top passed 28 checks (setup +9.4 ps, hold +6.3 ps) and failed `levels`: "no run of its own has judged this GDS", read before the partition run, started beside it, had ended. After the partition's run had ended, the top was signed off in a run of its own at commit 2f784ec (`signoff run signoff/mstb.toml --record -j 6`, 107 minutes): SIGNOFF PASS mstb, 29 checks (levels included; setup +9.4 ps, hold +6.3 ps, cell area 7,784.9 um2, power 433.5 mW estimate, IR drop VDD 1.44% and VSS 1.36% at TT with the workload's activity). An earlier attempt at a commit with one comment changed in `rtl/spine/reg_bridge.sv` failed `levels` ("changed since: rtl/spine/reg_bridge.sv"), because the partition's report names the top bench's RTL, and that commit was dropped. `make verify`: xcheck, latencies (after the probe started flops known, commit d02373f; payload 2 cycles, corrections at most 19), scan shift, scan paths, flat timing (func SS +9.4 ps registers, +18.0 ps ports; FF hold +7.0 and +6.3 ps), bus plan passed; drop-top-final failed at VDD 2.32% (2% share); drop sum at most 2.12% (3%).
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  ir           2 of 2 items passed, 5314 s
+   PASS  drc          3 of 3 items passed, 6172 s
+   PASS  mutants      2 of 2 items passed, 6202 s
+   SIGNOFF PASS mstb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Not run
 -------
 
-`signoff run --release`, CI by hand, `make port-budgets`, a second top sign-off after the partition's.
+`signoff run --release`, CI by hand, `make port-budgets`.

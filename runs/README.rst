@@ -330,7 +330,7 @@ ideal before the clock tree stage. Area is the standard cell area.
      - :doc:`28_new_layout`
    * - 28
      - ``mstb``
-     - new layout of the mended RTL, sign-off with ``--record`` at commit d02373f: 28 checks passed, ``levels`` failed (read before the partition's run ended); drop stand-in VDD 2.32%
+     - new layout of the mended RTL, sign-off with ``--record`` at commit 2f784ec after the partition's: SIGNOFF PASS (29 checks); drop stand-in VDD 2.32%
      - +9.4
      - 0
      - +6.3
@@ -338,3 +338,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 7,785
      - :doc:`28_new_layout`
+   * - 29
+     - ``mstb_port``
+     - layout of the waiting-header and start-level fixes (``runs/29_fill_wait.patch``), stopped in the ECO
+     - -60.9
+     -
+     - +3.1
+     - 0
+     - 0
+     - 7,132 (global route)
+     - :doc:`29_fill_wait_trial`

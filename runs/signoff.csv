@@ -9,7 +9,7 @@ mstb,exceptions,11
 mstb,hold_slack_ns,0.006277
 mstb,max_delays_ns,21.4
 mstb,period_ns,1
-mstb,power_mw,59.2607
+mstb,power_mw,433.485
 mstb,setup_slack_ns,0.009401
 mstb,synth_cells,53363
 mstb,timed_endpoints,35263

@@ -1,0 +1,71 @@
+Partition layout for the waiting-header and start-level fixes (stopped)
+=======================================================================
+
+The change in ``runs/29_fill_wait.patch`` (RTL, testbench and documents,
+against commit 2f784ec; no makefile applies it, ``git apply`` does) fixes the output MTP
+builder's design review findings T1 and T2. A header that waits for its
+payload sends fill without an underflow, and a stream starts at its slot
+count less a read that the fill level does not show yet. The testbench's
+``sdp_split`` run then adds a one-slot stream whose header waits for its
+payload, which fails on this checkout's RTL (an underflow count of 4 where
+the port showed 2) and passed with the patch, as did the other eleven runs
+(31.2 s in all). The partition was laid out again from that RTL by the flow of
+run 28, 8 threads a stage, starting from run 28's build folder so that only
+the stages whose inputs changed ran. The top was placed again and waited
+for the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Run 28
+   * - 4_place
+     - +96.7
+     - 0
+     -
+     - +79.4
+   * - 5_2_cts
+     - -74.7
+     - -3,384
+     - +13.9
+     - -72.1, hold +14.5
+   * - 5_3_global_route (after repair)
+     - -4.9
+     - -10
+     - -8.6 against a 15 ps margin
+     - -1.7
+   * - 5_3_route
+     - -2.8
+     - -5
+     - -15.7
+     - +0.8, hold -0.4
+   * - 5_4_eco, round 1 and 2
+     - -60.9
+     - 
+     - +3.1
+     - +9.5, hold +4.7
+
+Before repair at global route the partition had 1,887 hold violations,
+worst -71.5 ps at FF, on the SDP staging registers of stream 3 (D from the
+shared spare register, SI from the scan chain), against -28.2 ps in run 28.
+Hold repair inserted about 2,600 buffers there and took cell area from
++0.0% to +3.0% (7,132 um2 at global route). The ECO's first round fixed
+hold and left setup at -60.8 ps after its reroute; the following rounds
+repair hold only, so setup stayed at -60.9 ps. The path of that miss was
+not read: a probe with the plain constraints showed only the unreferenced
+output budgets, not the ECO's view.
+
+The run was stopped in the ECO's third round. Not run: the top's back end,
+either level's sign-off, ``make verify``.
+
+.. code-block:: text
+
+   eco: setup -2.8 ps, hold -15.7 ps, 2 slew and 0 capacitance violations
+   eco: round 1, 120 new or resized cells
+   eco: round 1, 0 router violations
+   eco: setup -60.8 ps, hold 2.3 ps, 2 slew and 0 capacitance violations
+   eco: round 2, 0 router violations
+   eco: setup -60.9 ps, hold 3.1 ps, 2 slew and 0 capacitance violations

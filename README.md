@@ -15,15 +15,15 @@ The routed top level of run 28 is above; the routed partition is in
 `flow/scripts/image.py` from run 28's final databases.
 
 Status: both levels were laid out anew from the mended RTL (commit d52fa6d)
-in run 28 (`runs/28_new_layout.rst`), signed off at commit d02373f. The
-partition has SIGNOFF PASS (28 checks; setup +2.7 ps, hold +6.9 ps). The
-top passed 28 checks (setup +9.4 ps, hold +6.3 ps) and failed only
-`levels`, whose read of the partition's report came before that run had
-ended; the top has not been signed off again since. `make verify` passed
-every target but the top's static drop stand-in (VDD 2.32% against 2%, at
-SS with default activity; listed in `signoff/pending`); the drop sum of
-both levels is at most 2.12% against 3%. The tables below still give
-releases 1.0 and 1.1; run 28 is not a release.
+in run 28 (`runs/28_new_layout.rst`). The partition has SIGNOFF PASS at
+commit d02373f (28 checks; setup +2.7 ps, hold +6.9 ps), and the top
+SIGNOFF PASS at commit 2f784ec in a run of its own after the partition's
+(29 checks, levels included; setup +9.4 ps, hold +6.3 ps). Between those
+commits only documents, run records and `signoff/pending` changed. `make
+verify` passed every target but the top's static drop stand-in (VDD 2.32%
+against 2%, at SS with default activity; listed in `signoff/pending`); the
+drop sum of both levels is at most 2.12% against 3%. The tables below
+still give releases 1.0 and 1.1; run 28 is not a release.
 
 ## Releases
 
@@ -39,7 +39,8 @@ makefile of this checkout includes it; it runs at commit 5c966bc.
 ## Targets and results
 
 The table below is release 1.0's (run 25). Run 28, the new layout of the
-mended RTL at commit d02373f, measured: partition setup +2.7 ps and hold
+mended RTL, signed off at commits d02373f (partition) and 2f784ec (top),
+measured: partition setup +2.7 ps and hold
 +6.9 ps, cell area 7,081.8 um2, power 93.6 mW (estimate); top setup +9.4 ps
 and hold +6.3 ps, cell area 7,784.9 um2, power 433.5 mW (estimate); flat
 timing func SS +9.4 ps between registers and +18.0 ps at a port, func FF
@@ -204,14 +205,18 @@ passed, failed and never ran.
   reaches its read position with fewer than three beats in the buffer, and
   then stands above its slot count, so the firmware rule for removing it
   cannot be met at matched rates. A changed stream that has just been
-  drained starts one beat early and can underflow once.
+  drained starts one beat early and can underflow once. A fix of both,
+  with a testbench check that fails on this RTL, is kept as
+  `runs/29_fill_wait.patch`; its partition layout (run 29) missed setup by
+  60.9 ps after the ECO and was stopped, so it is not in this checkout.
 - The fabric side still takes the link reset's assertion at once (the
   crossing's fabric side and STATUS bit 0), so that a link reset shorter
   than a fabric cycle is seen. The same hazard as the link domain's, a
   register caught half reset, therefore remains possible in the fabric
   domain. A comment in `rtl/spine/reg_bridge.sv` still says that the link
-  side takes the link reset at once; it was left so that run 28's layout
-  matches the RTL byte for byte.
+  side takes the link reset at once. It was left because the partition's
+  sign-off report names every RTL file of the top's bench, so an edit there
+  needs both levels signed off again.
 - The output lanes carry each beat's slot and kind but not which table a
   slot follows during a switch transition, so a downstream receiver that
   demultiplexes by slot cannot tell how long a slot stays with a draining

@@ -554,19 +554,14 @@ Mutants that survive
 --------------------
 
 Sign-off's mutation check draws 30 mutants over the whole top and 20 more in
-its control logic. With this bench it catches 28 and 19 of them, at
-release 1.0 and again at commit 20f5b7b (``signoff run --only
-bench,coverage,mutants``, the same draw, with coverage at 99.7% of lines and
-99.5% of branches). None of the draw lies in the terms of ``ahb_slave.sv``
-that release 1.1 changed, and the two that lie in that module are caught. The
-survivors are listed below with what was found about each. In the
-partition, which the same bench reaches through ``u_port1``, it catches 29
-of 30 and all 20. Mutant 106 there (``port_capture`` keeps its last epoch
-through a link reset) fails the resets run. The one survivor, mutant 14
-(the SDP store's enable held at 1, so that the macro reads in every cycle),
-changes only ``sts_rdata`` in cycles without a reply, which the spine
-ignores. With ``scan_en`` at 0 no input sequence makes it visible at the
-top's pins. It is the last row below.
+its control logic. In run 28 (the top's sign-off at commit 2f784ec) this
+bench caught 26 and 16 of them, with coverage at 99.7% of lines and 99.3%
+of branches. In the partition, which the same bench reaches through
+``u_port1``, it caught 29 of 30 and 17 of 20, one of them proved
+equivalent. The survivors are listed below with what was found about
+each. Five of them show weaknesses of the bench that no run yet covers
+(7, 25, 93, 102 and 109). Each needs a better test, which in turn needs
+both levels signed off again, so none was added for run 28's layout.
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +580,7 @@ top's pins. It is the last row below.
      - The change shows only after 65,535 outages. Each outage and relock
        takes at least one frame (198 cycles), so a test needs about 13
        million cycles, some 25 minutes of RTL simulation.
-   * - 103
+   * - 106 (control)
      - ``rs_decoder.sv``, lane 2's frame entry takes the marker check in
        every cycle but the frame end
      - Equivalent. The lane registers a frame's marker check at word 96,
@@ -597,6 +592,57 @@ top's pins. It is the last row below.
        lane holds at most one frame, because a frame waits at most 13
        cycles for its results and 32 for the other lanes. A link loss
        empties both entries before any of them is compared.
+   * - 7
+     - ``mtp_builder.sv``, port 2's stream 2 compares its start level with
+       its fill with bit 0 inverted
+     - Weakness. The stream starts one beat earlier or later than the
+       rule. No run checks the fill at which a stream starts, only that
+       beats stay in order and the underflow count lies in its range.
+   * - 25
+     - ``sync_2ff.sv``, the first stage of port 1's pending level in
+       STATUS stuck at 1
+     - Weakness. STATUS bit 10 then reads 1 whenever busy reads 1, since
+       bits 12:8 are shown only beside busy. The runs check that no
+       pending bit reads 1 with busy clear and that every level reads
+       pending after a SWITCH, but not that a port's bit clears once that
+       partition has swapped while another level is still pending.
+   * - 93 (control)
+     - ``stream_buffer.sv``, port 3's stream 3 counts three beats or more
+       whenever it holds any
+     - Weakness. The header rule then reads an SDP header before its
+       payload beats, which splits the SDP by fill. Only stream 0
+       (``sdp_split``) carries SDPs at a standing fill below three beats.
+   * - 98 (control)
+     - ``stream_buffer.sv``, port 2's stream 1 resets its three-beat flag
+       to 1
+     - Not visible. The flag is rewritten at the first edge after reset,
+       and in that cycle the one-beat flag, also reset, is 0, so no read
+       can be decided on it.
+   * - 108 (control)
+     - ``stream_buffer.sv``, port 0's stream 2 resets its drain-empty flag
+       to 0
+     - Not visible. The flag is rewritten at the first edge after reset,
+       and it is read only for a stream changed by a switch, while the
+       changed bits reset to 0 and are set only by an epoch change, which
+       comes many cycles after reset.
+   * - 92 (partition, control)
+     - ``stream_buffer.sv``, bit 1 of stream 2's decremented SDP payload
+       count stuck at 0
+     - Equivalent, though not proved by sign-off. The count is loaded with
+       2 at a header and decremented only from 2 or 1, so bit 1 of the
+       decremented value is always 0.
+   * - 102 (partition, control)
+     - ``stream_buffer.sv``, stream 0 cuts an SDP when the next beat is
+       its payload beat, not when it is not
+     - Weakness. Every SDP of the mutated partition's stream 0 then leaves the SDP
+       queue at its first payload beat and leaves as data. Which check
+       should catch this was not found; the bench accepts an SDP's beats
+       as data where an SDP is cut.
+   * - 109 (partition, control)
+     - ``mtp_builder.sv``, the held-slot test leaves out stream 2
+     - Weakness. A slot that a draining stream 2 still holds is then also
+       given to the stream that the new table names. No switch run drains
+       stream 2 in old slots that the new table gives to another stream.
    * - 14 (partition)
      - ``sdp_store.sv``, the store's enable (``ce_in``) held at 1, so that
        the macro reads in every cycle

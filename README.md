@@ -231,12 +231,14 @@ passed, failed and never ran.
   names them spare outputs, since PORT_STATUS gives the same flags over the
   configuration bus. They stay in the partition, since taking them out
   changes the partition's ports and budgets.
-- Three mutants survive at the top: the solver's silent flag and the
-  saturation of LINK_DOWN_COUNT cannot be reached by a bench within its
-  time budget, and the lane decoder's frame entry is equivalent. In the
-  partition, mutant 14 (the SDP store's enable held at 1) changes only
-  `sts_rdata` while `sts_valid` is low, which the spine masks
-  (Verification, Mutants that survive).
+- In run 28's sign-off, eight mutants survive at the top (26 of 30 and 16
+  of 20 caught) and four in the partition (29 of 30 and 17 of 20, one
+  proved equivalent). Five of them show bench weaknesses that no run
+  covers yet: the fill at which a stream starts, a port's pending bit
+  clearing while another level is still pending, the header rule on a
+  stream other than stream 0, an SDP withdrawn at its own payload beat, and
+  a held slot of stream 2 (Verification, Mutants that survive). Better
+  tests need both levels signed off again.
 - CI misses its 20-minute aim. At commit 914f235, by hand with an empty
   HOME, `.ci/run` passed all 11 steps in 41 minutes, beside `make
   port-budgets` on another build, so that about 20 threads shared 15

@@ -38,61 +38,36 @@ makefile of this checkout includes it; it runs at commit 5c966bc.
 
 ## Targets and results
 
-The table below is release 1.0's (run 25). Run 28, the new layout of the
-mended RTL, signed off at commits d02373f (partition) and 2f784ec (top),
-measured: partition setup +2.7 ps and hold
-+6.9 ps, cell area 7,081.8 um2, power 93.6 mW (estimate); top setup +9.4 ps
-and hold +6.3 ps, cell area 7,784.9 um2, power 433.5 mW (estimate); flat
-timing func SS +9.4 ps between registers and +18.0 ps at a port, func FF
-hold +7.0 and +6.3 ps; payload latency 2 cycles in every partition and RS
-corrections at most 19 cycles on the final netlists; throughput 58.64;
-the top's drop stand-in VDD 2.32% (over its 2% share, pending) and the
-sum of both levels at most 2.12% (estimates). The rows below are not yet
-renewed from run 28.
-
-Figures come from the sign-off of each level's final database in run 25
-(`signoff run --release` at commit 062e951, release 1.0; `runs/signoff.csv`
-held the same figures, recorded from run 24 at commit ccb833e) and from
-`make verify` on run 25's final netlists, unless a row says otherwise. Figures that rest on
-the SRAMs' typical-only views are estimates. The table is release 1.0's.
-Release 1.1 (run 27, commit 42cab7d) keeps the partition and its figures;
-its top differs only where the next paragraph says.
+Figures come from the sign-off of each level's final database in run 28
+(the partition at commit d02373f, the top at commit 2f784ec, both with
+`--record`, so `runs/signoff.csv` holds them) and from `make verify` on run
+28's final netlists, unless a row says otherwise. Figures that rest on the
+SRAMs' typical-only views are estimates. Releases 1.0 and 1.1 have their
+figures in `runs/25_clean_build.rst` and `runs/27_clean_build.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +23.9 ps (func, SS); hold +3.9 ps (FF) in both modes; clock pin slew 41.1 ps at TT; port register skew 9.3 ps | run 25, commit 062e951 |
-| link clock, top, routed | as above | setup +12.3 ps (func, SS), +164.0 ps (shift, SS); hold +14.2 ps (FF); clock pin slew 47.2 ps at TT; port register skew 23.1 ps | run 25, commit 062e951 |
-| flat timing, both levels | as above | func SS: +12.3 ps between registers, +20.8 ps at a port; func FF: hold +4.4 ps between registers, +16.1 ps at a port; payload paths +470.4 ps setup (SS), +49.4 ps hold (FF); shift passes | run 25, commit 062e951 |
-| throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | run 25, commit 062e951 |
-| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (RTL and final netlists) | run 25, commit 062e951 |
-| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), RTL and final netlists | run 25, commit 062e951 |
-| static IR drop, partition | 1% a rail | 0.54% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS 1.30% | run 25, commit 062e951 |
-| static IR drop, top | 2% a rail | 1.48% (sign-off, TT, workload power); flat sum of both levels at most 1.92% against 3% (estimates) | run 25, commit 062e951 |
-| partition utilization | 54% | 54.6% routed | run 25, commit 062e951 |
-| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | run 25, commit 062e951 |
-| SLVT share | at most 32% of cells per level | 0.2% (partition), 0.1% (top), final databases | run 25, commit 062e951 |
-| cells | about 24,000 a partition, 18,000 spine | 43,841 and 53,335 at synthesis; 50,319 and 56,023 placed in the final databases (the top's count holds its own cells only) | run 25, commit 062e951 |
-| power | | partition 93.4 mW, top 432.6 mW (TT, workload activity, estimates) | run 25, commit 062e951 |
-| coverage | 90% of lines and branches | partition 100% and 99.6%; top 99.7% and 99.5% | run 25, commit 062e951 |
-| mutants, top | 26 of 30 and 14 of 20 caught | 28 and 19 (two of the three survivors cannot be reached and the third is equivalent, Verification, Mutants that survive) | run 25, commit 062e951 |
-| mutants, partition | as above | 29 of 30 and 20 of 20 (the survivor reaches no pin of the top, Verification, Mutants that survive) | run 25, commit 062e951 |
-| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | run 25, commit 062e951 |
-| gate simulation | the bench on the final netlists | 20 of 20 on each level | run 25, commit 062e951 |
-| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (1,994 cycles), pass | run 25, commit 062e951 |
-| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 25, commit 062e951 |
-| port budgets | each partition port, every copy | the signed-off partition meets the budgets derived from run 25's top in all four copies, at least +4.0 ps (hold, FF) and +23.7 ps (setup, SS) (`make port-budgets`) | run 25, commit 062e951 |
-
-Release 1.1's top, from `signoff run --release` and `make verify` in run 27
-at commit 42cab7d (the rows above that this changes; every other row holds
-for release 1.1 too): setup +12.8 ps (func, SS), +163.9 ps (shift, SS);
-hold +14.2 ps (FF); clock pin slew 47.2 ps at TT; port register skew 22.7
-ps; flat timing func SS +12.8 ps between registers and +19.8 ps at a port,
-func FF hold +4.4 ps between registers and +16.4 ps at a port; static drop
-1.48% (estimate); power 432.6 mW (estimate); 53,422 cells at synthesis and
-56,100 placed in the final top (53,335 and 56,023 plus the ECO's 91 cells
-less the 14 swept); cell area 7,753.8 um2; bench 14 of 14 runs, coverage
-99.7% of lines and 99.5% of branches, mutants 28 of 30 and 19 of 20; the
-flat drop sum at most 1.92% (estimate).
+| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +2.7 ps (func, SS), +4332.5 ps (shift, SS, scan input); hold +6.9 ps (FF) in both modes; clock pin slew 38.2 ps at TT; port register skew 10.3 ps (SS) | run 28 |
+| link clock, top, routed | as above | setup +9.4 ps (func, SS), +128.3 ps (shift, SS); hold +6.3 ps (FF) in both modes; clock pin slew 46.7 ps at TT; port register skew 13.3 ps (link), 13.7 ps (fabric) | run 28 |
+| flat timing, both levels | as above | func SS: +9.4 ps between registers, +18.0 ps at a port; func FF: hold +7.0 ps between registers, +6.3 ps at a port; shift passes at SS and FF | run 28 |
+| throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | run 28 |
+| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (final netlists) | run 28 |
+| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), final netlists | run 28 |
+| static IR drop, partition | 1% a rail | VDD 0.69%, VSS 0.34% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS with default activity 1.28% and 1.50% | run 28 |
+| static IR drop, top | 2% a rail | VDD 1.44%, VSS 1.36% (sign-off, TT, workload power); stand-in at SS with default activity VDD 2.32% (over the share, `signoff/pending`) and VSS 1.57%; flat sum of both levels at most 2.12% against 3% (estimates) | run 28 |
+| partition utilization | 54% | 56.1% routed (sign-off) | run 28 |
+| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | run 28 |
+| SLVT share | at most 32% of cells per level | 0.2% (partition), 0.1% (top), final databases | run 28 |
+| cells | about 24,000 a partition, 18,000 spine | 44,860 and 53,363 at synthesis; 53,209 and 56,344 placed in the final databases (the top's count holds its own cells only) | run 28 |
+| power | | partition 93.6 mW, top 433.5 mW with the partitions (TT, workload activity, estimates) | run 28 |
+| coverage | 90% of lines and branches | partition 99.5% and 98.9%; top 99.7% and 99.3% | run 28 |
+| mutants, top | 26 of 30 and 14 of 20 caught | 26 and 16 (Verification, Mutants that survive) | run 28 |
+| mutants, partition | as above | 29 of 30 and 17 of 20, one of them proved equivalent (Verification, Mutants that survive) | run 28 |
+| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | run 28 |
+| gate simulation | the bench on the final netlists | every item passed, 20 on the partition and 24 on the top | run 28 |
+| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (2,004 cycles), pass | run 28 |
+| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 28 |
+| port budgets | each partition port, every copy | not yet judged on run 28 (see Open problems); release 1.0's partition met run 25's derived budgets | run 25, commit 062e951 |
 
 ## RTL freeze
 

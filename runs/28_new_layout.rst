@@ -118,4 +118,4 @@ SIGNOFF PASS mstb_port (28 checks, `--record`; setup +2.7 ps, hold +6.9 ps, cell
 Not run
 -------
 
-`signoff run --release`, CI by hand, `make port-budgets`.
+`signoff run --release`. `make port-budgets` ran afterwards on the final databases (commit 2f784ec) and passed: the partition meets the budgets derived from run 28's top in all four copies, at least +12.9 ps hold (FF, `dn_ready` in shift) and +26.3 ps setup (SS, `dn_ready` in func). Its budgets file and table were not committed, because the partition was built with run 21's.

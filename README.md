@@ -67,7 +67,7 @@ figures in `runs/25_clean_build.rst` and `runs/27_clean_build.rst`.
 | gate simulation | the bench on the final netlists | every item passed, 20 on the partition and 24 on the top | run 28 |
 | scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (2,004 cycles), pass | run 28 |
 | bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 28 |
-| port budgets | each partition port, every copy | not yet judged on run 28 (see Open problems); release 1.0's partition met run 25's derived budgets | run 25, commit 062e951 |
+| port budgets | each partition port, every copy | the signed-off partition meets the budgets derived from run 28's top in all four copies, at least +12.9 ps (hold, FF) and +26.3 ps (setup, SS) (`make port-budgets`) | run 28, commit 2f784ec |
 
 ## RTL freeze
 
@@ -154,9 +154,13 @@ passed, failed and never ran.
   net. Run 21's top needed three attempts, and the partition two in runs
   22, 25 and 28; the top routed in its first in runs 24, 25 and 28. The
   cause inside the router is not known.
-- The partition of run 28 is still built against the budgets derived from
-  run 21's top, and `make port-budgets` was not run on run 28's top. The
-  table in Integration, Port budgets gives run 25's derived budgets.
+- The partition of run 28 is built against the budgets derived from run
+  21's top. `make port-budgets` on run 28's final databases passed: the
+  signed-off partition meets the budgets derived from run 28's top in all
+  four copies, by at least +12.9 ps (hold, FF) and +26.3 ps (setup, SS).
+  Those budgets were not handed over, since `constraints/mstb_port_budgets.tcl`
+  must stay the one that built the partition, so the table in Integration,
+  Port budgets still gives run 25's derived budgets.
 - The resets run takes a fabric reset at edges 1 to 4 after a SWITCH,
   where the outcome is free, and accepts either outcome. The design loses
   the SWITCH only at edge 1 with the reset driven before the next link

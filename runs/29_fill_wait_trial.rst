@@ -53,13 +53,19 @@ worst -71.5 ps at FF, on the SDP staging registers of stream 3 (D from the
 shared spare register, SI from the scan chain), against -28.2 ps in run 28.
 Hold repair inserted about 2,600 buffers there and took cell area from
 +0.0% to +3.0% (7,132 um2 at global route). The ECO's first round fixed
-hold and left setup at -60.8 ps after its reroute; the following rounds
-repair hold only, so setup stayed at -60.9 ps. The path of that miss was
-not read: a probe with the plain constraints showed only the unreferenced
-output budgets, not the ECO's view.
+hold and left the flow's setup at -60.8 ps after its reroute; the
+following rounds repair hold only, so it stayed at -60.9 ps.
 
-The run was stopped in the ECO's third round. Not run: the top's back end,
-either level's sign-off, ``make verify``.
+The run was stopped in the ECO's third round on that figure, which was a
+wrong reading. The path, read afterwards on the second round's database
+and extraction, runs from ``scan_en`` through three hold buffers and a
+slew buffer of fanout 57 to the SE pins of ``u_lane_tx1``'s gearbox
+(-63.8 ps). The flow times ``scan_en`` at the link period, which neither
+sign-off mode does (func holds it at 0, shift at 1), and with ``scan_en``
+at 0 the same database had +7.2 ps of setup (``pl_data[115]`` to its
+capture register). The partition had therefore most likely closed. Not
+run: the rest of the ECO, the top's back end, either level's sign-off,
+``make verify``.
 
 .. code-block:: text
 

@@ -63,9 +63,14 @@ slew buffer of fanout 57 to the SE pins of ``u_lane_tx1``'s gearbox
 (-63.8 ps). The flow times ``scan_en`` at the link period, which neither
 sign-off mode does (func holds it at 0, shift at 1), and with ``scan_en``
 at 0 the same database had +7.2 ps of setup (``pl_data[115]`` to its
-capture register). The partition had therefore most likely closed. Not
-run: the rest of the ECO, the top's back end, either level's sign-off,
-``make verify``.
+capture register). The partition had therefore most likely closed.
+
+The partition was then run again from its routed database
+(``make backend-port views-port``). Its ECO ended as before, three rounds
+with 0 router violations, hold +3.1 ps and the flow's setup at -60.9 ps on
+the same ``scan_en`` paths, and the final database, stream and views were
+written. Not run: the top's back end, the top's sign-off, ``make
+verify``.
 
 .. code-block:: text
 

@@ -69,7 +69,17 @@ The partition was then run again from its routed database
 (``make backend-port views-port``). Its ECO ended as before, three rounds
 with 0 router violations, hold +3.1 ps and the flow's setup at -60.9 ps on
 the same ``scan_en`` paths, and the final database, stream and views were
-written. Not run: the top's back end, the top's sign-off, ``make
+written. Sign-off of that partition (``signoff run
+signoff/mstb_port.toml -j 12``, without ``--record``, on the patched
+checkout) then failed two checks, so the layout needs another ECO round:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.000969 ns (at least 0), pl_data[115] to u_port_capture/pin_data[115]$_DFF_P_/D; 4 of 16206 endpoints miss, by 0.001723 ns in all
+   fail slew/func/SS: 2 pins over; worst u_mtp_builder/_13389_/B 0.3284 ns (at most 0.32), u_mtp_builder/_13317_/B 0.3262 ns (at most 0.32)
+
+The two slew misses are the ECO's own "2 slew" violations, which its hold-only
+later rounds left. Not run: the top's back end, the top's sign-off, ``make
 verify``.
 
 .. code-block:: text

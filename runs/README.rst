@@ -340,9 +340,9 @@ ideal before the clock tree stage. Area is the standard cell area.
      - :doc:`28_new_layout`
    * - 29
      - ``mstb_port``
-     - layout of the waiting-header and start-level fixes (``runs/29_fill_wait.patch``), stopped in the ECO on the flow's ``scan_en`` paths (+7.2 ps with ``scan_en`` at 0)
-     - -60.9
-     -
+     - layout of the waiting-header and start-level fixes (``runs/29_fill_wait.patch``), partition only, sign-off without ``--record``: setup and slew failed
+     - -1.0
+     - -1.7
      - +3.1
      - 0
      - 0

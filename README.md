@@ -186,10 +186,10 @@ passed, failed and never ran.
   cannot be met at matched rates. A changed stream that has just been
   drained starts one beat early and can underflow once. A fix of both,
   with a testbench check that fails on this RTL, is kept as
-  `runs/29_fill_wait.patch`. Its partition layout (run 29) was stopped in
-  the ECO on the flow's setup figure of -60.9 ps, which proved to be
-  `scan_en` paths that sign-off does not time (+7.2 ps with `scan_en` at
-  0), so the fix is not in this checkout's layout or RTL.
+  `runs/29_fill_wait.patch`. Its partition was laid out in run 29, whose
+  sign-off missed setup by 1.0 ps on a payload input and the slew limit on
+  two pins, so it needs another ECO round and then the top's layout. The
+  fix is not in this checkout's layout or RTL.
 - The fabric side still takes the link reset's assertion at once (the
   crossing's fabric side and STATUS bit 0), so that a link reset shorter
   than a fabric cycle is seen. The same hazard as the link domain's, a

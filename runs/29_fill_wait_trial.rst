@@ -1,5 +1,5 @@
-Partition layout for the waiting-header and start-level fixes (stopped)
-=======================================================================
+Partition layout for the waiting-header and start-level fixes
+=============================================================
 
 The change in ``runs/29_fill_wait.patch`` (RTL, testbench and documents,
 against commit 2f784ec; no makefile applies it, ``git apply`` does) fixes the output MTP

@@ -79,7 +79,10 @@ checkout) then failed two checks, so the layout needs another ECO round:
    fail slew/func/SS: 2 pins over; worst u_mtp_builder/_13389_/B 0.3284 ns (at most 0.32), u_mtp_builder/_13317_/B 0.3262 ns (at most 0.32)
 
 The two slew misses are the ECO's own "2 slew" violations, which its hold-only
-later rounds left. Not run: the top's back end, the top's sign-off, ``make
+later rounds left. Of the 21 checks that had ended when the run was stopped
+for the session's end, the other 19 passed, among them bench (13 of 13
+items, the patched testbench on the patched RTL), coverage, equiv, lvs and
+routing. Gatesim, mutants, ir, drc and power had not ended. Not run: the top's back end, the top's sign-off, ``make
 verify``.
 
 .. code-block:: text

@@ -47,26 +47,26 @@ figures in `runs/25_clean_build.rst` and `runs/27_clean_build.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +2.7 ps (func, SS), +4332.5 ps (shift, SS, scan input); hold +6.9 ps (FF) in both modes; clock pin slew 38.2 ps at TT; port register skew 10.3 ps (SS) | run 28 |
-| link clock, top, routed | as above | setup +9.4 ps (func, SS), +128.3 ps (shift, SS); hold +6.3 ps (FF) in both modes; clock pin slew 46.7 ps at TT; port register skew 13.3 ps (link), 13.7 ps (fabric) | run 28 |
-| flat timing, both levels | as above | func SS: +9.4 ps between registers, +18.0 ps at a port; func FF: hold +7.0 ps between registers, +6.3 ps at a port; shift passes at SS and FF | run 28 |
-| throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | run 28 |
-| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (final netlists) | run 28 |
-| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), final netlists | run 28 |
-| static IR drop, partition | 1% a rail | VDD 0.69%, VSS 0.34% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS with default activity 1.28% and 1.50% | run 28 |
-| static IR drop, top | 2% a rail | VDD 1.44%, VSS 1.36% (sign-off, TT, workload power); stand-in at SS with default activity VDD 2.32% (over the share, `signoff/pending`) and VSS 1.57%; flat sum of both levels at most 2.12% against 3% (estimates) | run 28 |
-| partition utilization | 54% | 56.1% routed (sign-off) | run 28 |
-| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | run 28 |
-| SLVT share | at most 32% of cells per level | 0.2% (partition), 0.1% (top), final databases | run 28 |
-| cells | about 24,000 a partition, 18,000 spine | 44,860 and 53,363 at synthesis; 53,209 and 56,344 placed in the final databases (the top's count holds its own cells only) | run 28 |
-| power | | partition 93.6 mW, top 433.5 mW with the partitions (TT, workload activity, estimates) | run 28 |
-| coverage | 90% of lines and branches | partition 99.5% and 98.9%; top 99.7% and 99.3% | run 28 |
-| mutants, top | 26 of 30 and 14 of 20 caught | 26 and 16 (Verification, Mutants that survive) | run 28 |
-| mutants, partition | as above | 29 of 30 and 17 of 20, one of them proved equivalent (Verification, Mutants that survive) | run 28 |
-| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | run 28 |
-| gate simulation | the bench on the final netlists | every item passed, 20 on the partition and 24 on the top | run 28 |
-| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (2,004 cycles), pass | run 28 |
-| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 28 |
+| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +2.7 ps (func, SS), +4332.5 ps (shift, SS, scan input); hold +6.9 ps (FF) in both modes; clock pin slew 38.2 ps at TT; port register skew 10.3 ps (SS) | run 28, partition sign-off at commit d02373f |
+| link clock, top, routed | as above | setup +9.4 ps (func, SS), +128.3 ps (shift, SS); hold +6.3 ps (FF) in both modes; clock pin slew 46.7 ps at TT; port register skew 13.3 ps (link), 13.7 ps (fabric) | run 28, top sign-off at commit 2f784ec |
+| flat timing, both levels | as above | func SS: +9.4 ps between registers, +18.0 ps at a port; func FF: hold +7.0 ps between registers, +6.3 ps at a port; shift passes at SS and FF | run 28, `make verify` at commit d02373f |
+| throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | run 28, top sign-off at commit 2f784ec |
+| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (final netlists) | run 28, `make verify` at commit d02373f |
+| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), final netlists | run 28, `make verify` at commit d02373f |
+| static IR drop, partition | 1% a rail | VDD 0.69%, VSS 0.34% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS with default activity 1.28% and 1.50% | run 28, partition sign-off at d02373f; stand-in and sum by `make verify` at d02373f |
+| static IR drop, top | 2% a rail | VDD 1.44%, VSS 1.36% (sign-off, TT, workload power); stand-in at SS with default activity VDD 2.32% (over the share, `signoff/pending`) and VSS 1.57%; flat sum of both levels at most 2.12% against 3% (estimates) | run 28, top sign-off at 2f784ec; stand-in and sum by `make verify` at d02373f |
+| partition utilization | 54% | 56.1% routed (sign-off) | run 28, partition sign-off at commit d02373f |
+| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | run 28, partition at d02373f, top at 2f784ec |
+| SLVT share | at most 32% of cells per level | 0.2% (partition), 0.1% (top), final databases | run 28, partition at d02373f, top at 2f784ec |
+| cells | about 24,000 a partition, 18,000 spine | 44,860 and 53,363 at synthesis; 53,209 and 56,344 placed in the final databases (the top's count holds its own cells only) | run 28, partition at d02373f, top at 2f784ec |
+| power | | partition 93.6 mW, top 433.5 mW with the partitions (TT, workload activity, estimates) | run 28, partition at d02373f, top at 2f784ec |
+| coverage | 90% of lines and branches | partition 99.5% and 98.9%; top 99.7% and 99.3% | run 28, partition at d02373f, top at 2f784ec |
+| mutants, top | 26 of 30 and 14 of 20 caught | 26 and 16 (Verification, Mutants that survive) | run 28, top sign-off at commit 2f784ec |
+| mutants, partition | as above | 29 of 30 and 17 of 20, one of them proved equivalent (Verification, Mutants that survive) | run 28, partition sign-off at commit d02373f |
+| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | run 28, partition at d02373f, top at 2f784ec |
+| gate simulation | the bench on the final netlists | every item passed, 20 on the partition and 24 on the top | run 28, partition at d02373f, top at 2f784ec |
+| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (2,004 cycles), pass | run 28, `make verify` at commit d02373f |
+| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 28, `make verify` at commit d02373f |
 | port budgets | each partition port, every copy | the signed-off partition meets the budgets derived from run 28's top in all four copies, at least +12.9 ps (hold, FF) and +26.3 ps (setup, SS) (`make port-budgets`) | run 28, commit 2f784ec |
 
 ## RTL freeze

@@ -251,7 +251,8 @@ step 6), the SDP header rule of the builder and the synchronous link reset
 assertion were read by a reviewer who had no part in them, with the same
 brief. Switches that add, remove, remap, move, grow and shrink streams, two
 changed streams at once, a kept stream growing into held slots, the SDP
-queue's withdrawal and the reset timing held. Two findings remain open.
+queue's withdrawal and the reset timing held. The two findings below were
+fixed in the builder.
 
 .. list-table::
    :header-rows: 1
@@ -271,15 +272,17 @@ queue's withdrawal and the reset timing held. Two findings remain open.
        slot count, so the firmware rule for removing it cannot be met at
        matched rates, and a source that stops inside an SDP leaves the
        stream counting an underflow in every MTP.
-     - Open. Proposed: send fill without an underflow and keep the stream
-       started when only a waiting header stops the read.
-     - none
+     - A header that waits for its payload sends fill without an underflow,
+       and the stream stays started (specification, Output MTP).
+     - ``sdp_split`` (a one-slot stream's header waits for its payload in
+       three rounds)
    * - T2
      - minor
      - A changed stream that has just been read to its boundary is started
        one beat early, because its start level reads a fill that still
        counts the last beat read, and can then underflow once.
-     - Open. Proposed: compare the start level with the fill less a read
-       in flight, which also covers a restart after an underflow.
-     - none
+     - The start level is compared with the fill less a read that the
+       level does not show yet, which also covers a restart after an
+       underflow.
+     - none: no bench run reaches the one-beat-early start
 

@@ -56,9 +56,8 @@ one clock domain. Every register has a synchronous reset, because the scan
 flops (SDFH) have no asynchronous one. The link domain's reset therefore
 passes a plain two-flop synchronizer on both edges (``test_mode`` bypasses
 it), so that all its registers take it at one ``link_clk`` edge. The
-fabric side's copies of the link reset assert as soon as the pin falls, so
-that a link reset shorter than a fabric cycle is still seen there, and
-release on the second ``fabric_clk`` edge. Clock gates, synchronizers and SRAMs
+fabric side takes the link reset through a second plain two-flop
+synchronizer on ``fabric_clk`` (Interface, Resets). Clock gates, synchronizers and SRAMs
 sit behind wrapper modules (``clock_gate``, ``sync_2ff``,
 ``codeword_store``, ``stream_ram``, ``sdp_store``). A clock gate is enabled
 by its enable, by its domain's local reset and by ``scan_en``.
@@ -215,15 +214,19 @@ lanes ask for, looks up the active output table (64 entries of valid and
 local stream). An unallocated slot carries fill. A slot of stream s carries
 s's next beat when s is started and can supply it: the buffer holds that
 beat and, when it is an SDP header, both its payload beats too. Otherwise
-the slot carries fill, and a started stream counts an underflow and stops
-being started. The builder sees a beat one cycle after it is written, so a
-started stream whose next beat is still being written sends fill in that
-slot and counts an underflow. An SDP therefore leaves in three successive
-slots of its stream, and fill can come before its header or after its
-second payload beat, never between them. A stream is started once its fill
-reaches the number of output slots that the output table gives it. A stream
-is read from its read count onwards, so the buffer never holds beats out of
-order.
+the slot carries fill. A started stream whose buffer is empty counts an
+underflow and stops being started. A header that waits for its payload
+beats counts nothing, and the stream stays started. A source that stops
+inside an SDP therefore leaves the stream sending fill with no underflow,
+and only its fill level in STREAM_STATUS shows the wait. The builder sees a beat
+one cycle after it is written, so a started stream whose next beat is
+still being written sends fill in that slot and counts an underflow. An SDP
+therefore leaves in three successive slots of its stream, and fill can come
+before its header or after its second payload beat, never between them. A
+stream is started once its fill, less a read that the level does not show
+yet, reaches the number of output slots that the output table gives it. A
+stream is read from its read count onwards, so the buffer never holds beats
+out of order.
 
 SDP replacement (``sdp_replacer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,10 +258,7 @@ a registered copy of it, with the second entry holding the word already in
 flight. Rate matching works on whole beats: fill beats are dropped at
 capture and sent when a stream is empty, so a downstream link at a lower
 rate or a clock offset neither overflows nor underflows while each stream's
-output allocation covers its data rate. A stream of one or two output slots
-that carries SDPs is the exception: it counts an underflow each time an SDP
-header reaches its read position with fewer than three beats in the buffer,
-until its standing fill reaches three beats (Design review, T1).
+output allocation covers its data rate.
 
 Table switch
 ------------
@@ -308,8 +308,8 @@ lost or repeated.
 
 A link reset clears every pending bit and switch busy, empties both copies
 of every table, and sets link reset seen, so that a switch lost to a reset
-is never taken for a completed one. The fabric side sees a link reset at
-once, through its own reset synchronizer, and holds switch busy clear and its
+is never taken for a completed one. The fabric side takes a link reset
+through its own synchronizer (Interface, Resets) and holds switch busy clear and its
 copy of the done toggle at its reset value until the link domain has left
 reset, so a toggle that a reset puts back is never taken for a completion.
 A SWITCH request while the link domain is in reset gets ERROR.

@@ -61,6 +61,7 @@ module mtp_builder
   logic [STREAMS-1:0]        drained;
   logic [STREAMS-1:0]        read_previous;
   logic [STREAMS-1:0]        reached;
+  logic [STREAMS-1:0][7:0]   start_slots;
   logic [2:0]                settle;
   logic [STREAMS-1:0]        fill_ok;
   logic [STREAMS-1:0]        header_ok;
@@ -140,7 +141,8 @@ module mtp_builder
       take_old[s] = beat_ready && old_owner[s] && (transition ? draining[s] : !changed[s] || draining[s]);
       take_new[s] = beat_ready && transition && new_owner[s] && !slot_held && !draining[s];
       read[s] = (take_old[s] && draining[s]) || ((take_old[s] || take_new[s]) && !draining[s] && started[s] && supply_ok[s]);
-      underflow[s] = (take_old[s] || take_new[s]) && !draining[s] && started[s] && !supply_ok[s];
+      // A header that waits for its payload sends fill but is no underflow, so the stream stays started
+      underflow[s] = (take_old[s] || take_new[s]) && !draining[s] && started[s] && !fill_ok[s];
       done[s] = !changed[s] || drained[s] || active_slots[s] == 7'd0;
     end
   end
@@ -249,6 +251,13 @@ module mtp_builder
     end
   end
 
+  // Pick each stream's start level from the table it follows
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      start_slots[s] = {1'b0, transition ? shadow_slots[s] : active_slots[s]};
+    end
+  end
+
   // Start a stream at one MTP of its own slots
   // Starts wait three cycles after a swap, until the levels show the new table and any discard.
   // A changed stream starts again from empty, once read to its boundary.
@@ -261,7 +270,8 @@ module mtp_builder
     end else begin
       read_previous <= read;
       for (int s = 0; s < STREAMS; s++) begin
-        reached[s] <= fill_level[s] >= {1'b0, transition ? shadow_slots[s] : active_slots[s]};
+        // Leave out a read that the level does not show yet
+        reached[s] <= read_previous[s] ? fill_level[s] > start_slots[s] : fill_level[s] >= start_slots[s];
         if ((restart && changed[s]) || underflow[s]) begin
           started[s] <= 1'b0;
         end else if (reached[s] && settle == 3'd0 && (!changed[s] || (transition && drained[s]))) begin

@@ -99,10 +99,11 @@ if {$mode eq "flow"} {
   set_max_delay $shift_budget -to [get_ports scan_out*]
 }
 
-# The link reset is asynchronous: bound its way to the synchronizer (and to
-# every register through the test bypass) to one link cycle, with no hold
-# check. In the shift mode the tester drives it through the bypass like scan
-# data, so it gets the tester's half of the shift period
+# The link reset is asynchronous: bound its way to the two synchronizers,
+# one in each domain (and to every register through the test bypass), to
+# one link cycle, with no hold check. In the shift mode the tester drives it
+# through the bypass like scan data, so it gets the tester's half of the
+# shift period
 set link_reset_bound [expr {$mode eq "shift" ? $link_period / 2 : 1000}]
 if {$mode eq "flow"} {
   set link_reset_bound 5000
@@ -112,9 +113,12 @@ set_false_path -hold -from [get_ports link_rst_n]
 
 # The flow leaves test_mode free and so sees the bypass and the
 # synchronizers at once: give the bypass the shift mode's bound, as above,
-# and the synchronizers' asynchronous resets func's one link cycle
+# and the synchronizers' first stages and the asynchronous resets func's
+# one link cycle
 if {$mode eq "flow"} {
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports link_rst_n] -to [all_registers -async_pins]
+  set link_reset_stages [get_pins {u_link_reset_sync/stage1*/D u_reg_bridge/u_link_state_sync.stage1*/D}]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports link_rst_n] \
+    -to [concat $link_reset_stages [all_registers -async_pins]]
 }
 
 # HRESETn enters the link domain only through the crossing's two-flop

@@ -383,16 +383,44 @@ register of the link domain takes the reset at the same ``link_clk`` edge.
 The link domain enters reset on the second ``link_clk`` rising edge after
 the pin falls and leaves it on the second rising edge after the pin rises,
 and the partitions follow one cycle later. The downstream ports drive
-``dnP_valid`` low from the fourth rising edge after the pin falls. Hold
-``link_rst_n`` low for at least four ``link_clk`` cycles, so that no
-downstream port sends a word after the pin has risen. A link reset alone
-empties every table (both copies), clears all counters, pointers and switch
-pending bits, takes the link down, and sets link reset seen. The fabric side
-sees the reset as soon as the pin falls: STATUS bit 0 reads 1, every access
-to a link-side register gets ERROR, and an access in flight ends with ERROR.
-It learns of the release through its own two-stage synchronizer: STATUS bit
-0 clears on the second ``fabric_clk`` rising edge after ``link_rst_n``
-rises, and until then link-side accesses still get ERROR.
+``dnP_valid`` low from the fourth rising edge after the pin falls. A link
+reset alone empties every table (both copies), clears all counters,
+pointers and switch pending bits, takes the link down, and sets link reset
+seen.
+
+The fabric side takes both edges of ``link_rst_n`` through its own
+two-stage synchronizer on ``fabric_clk``, so every fabric register takes
+them at the same edge. Count the ``fabric_clk`` rising edges from the first
+one that samples the pin low. In nominal timing that is the first edge after
+the fall. When the fall meets that edge's setup or hold window, the
+synchronizer can settle either way, and the count starts one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fabric edge
+     - Effect of a falling ``link_rst_n``
+   * - 1
+     - first synchronizer stage takes the pin
+   * - 2
+     - STATUS bit 0 reads 1 in every read whose address phase ends at edge 3
+       or later
+   * - 3
+     - a link-side access in its data phase ends with the first cycle of
+       ERROR, and a link-side access or SWITCH whose address phase ends here
+       gets ERROR; link reset seen sets, switch busy clears, and the fabric
+       side of both crossing FIFOs is reset
+
+The release takes the same path: STATUS bit 0 clears on the second
+``fabric_clk`` rising edge after ``link_rst_n`` rises, and until then
+link-side accesses still get ERROR.
+
+Hold ``link_rst_n`` low for at least 16 ns (four ``fabric_clk`` cycles).
+Edge 3 then comes by the rise at the latest, so the fabric side has reset
+its side of both crossing FIFOs before the link side leaves reset, and the
+link side never reads a stale fabric pointer. The same length covers the
+link domain's own need of four ``link_clk`` cycles, after which no
+downstream port sends a word once the pin has risen.
 
 ``fabric_rst_n`` is sampled on ``fabric_clk`` like the other AHB inputs.
 Hold it low for at least four ``fabric_clk`` rising edges. The slave is live

@@ -282,7 +282,9 @@ none does yet.
        requested in that window reads as complete with link reset seen
        clear.
      - The fabric side takes the link reset from ``link_rst_n`` through its
-       own reset synchronizer, which asserts at once. While it sees the link
+       own two-flop synchronizer, so it sees the reset no later than any
+       link flop that the reset changes, whose change takes two or three
+       link cycles more and a synchronizer of the same length. While it sees the link
        domain in reset it holds busy clear, its copy of the done toggle at
        the reset value, and the fabric side of the crossing in reset. It
        releases only after the synchronized toggle has settled.

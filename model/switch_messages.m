@@ -9,10 +9,11 @@ const
   RESETS: 1;
   FABRIC_RESETS: 1;
 
-  -- The fabric side sees link_rst_n through its own reset synchronizer, which
-  -- asserts at once, so it sees a link reset before any link flop that the
-  -- reset changes can reach it through a synchronizer. Set false to let the
-  -- done toggle race the reset.
+  -- The fabric side takes link_rst_n through its own two-flop synchronizer.
+  -- A link flop that the reset changes first changes two or three link
+  -- cycles after the pin and reaches the fabric side through a synchronizer
+  -- of the same length, so never at an earlier fabric edge than the reset
+  -- itself. Set false to let the done toggle race the reset.
   RESET_SEEN_FIRST: true;
 
   -- Every partition sets its pending bit before the spine sets its own.

@@ -46,6 +46,7 @@ module reg_bridge (
   logic        fabric_side_rst_n;
   logic        fabric_rst_synced_n;
   logic        link_side_rst_n;
+  logic        link_state_synced_n;
   logic        link_running;
   logic        command_fifo_full;
   logic        command_fifo_almost_full;
@@ -73,14 +74,28 @@ module reg_bridge (
   logic [3:0][15:0] corrected_count;
   logic [3:0][15:0] uncorrectable_count;
 
+  // Tell the fabric side that the link domain is in reset
+  // Both edges of the link reset pass a plain two-flop synchronizer, so
+  // that every fabric-side register takes them at the same fabric_clk edge.
+  sync_2ff u_link_state_sync (
+    .clk(fabric_clk),
+    .d(link_rst_n),
+    .q(link_state_synced_n)
+  );
+
+  assign link_running = test_mode ? link_rst_n : link_state_synced_n;
+  assign link_in_reset = !link_running;
+
   // Reset both sides of the crossing together
-  // The fabric side takes either reset at once. The link side takes the link
-  // reset at once but the fabric reset through a plain two-flop synchronizer,
-  // so that every link-side flop takes it at the same edge. That edge comes
-  // within three link cycles, before the fabric side's pointers, which reset
-  // at the next fabric edge, can cross, so no side sees the other's pointer
-  // jump while live.
-  assign crossing_rst_in_n = link_rst_n && fabric_rst_n;
+  // The fabric side's inputs are fabric_rst_n, a synchronous AHB input, and
+  // the synchronized link reset, so its reset asserts right after a
+  // fabric_clk edge and takes effect at the next one. The link side takes
+  // the fabric reset through a plain two-flop synchronizer, as it does the
+  // link reset, so that every link-side flop takes it at the same edge. That
+  // edge comes within three link cycles, before the fabric side's pointers,
+  // which reset at the next fabric edge, can cross, so no side sees the
+  // other's pointer jump while live.
+  assign crossing_rst_in_n = link_running && fabric_rst_n;
 
   reset_sync u_fabric_side_reset (
     .clk(fabric_clk),
@@ -96,16 +111,6 @@ module reg_bridge (
   );
 
   assign link_side_rst_n = link_reset_n && (test_mode ? fabric_rst_n : fabric_rst_synced_n);
-
-  // Tell the fabric side that the link domain is in reset
-  reset_sync u_link_state_sync (
-    .clk(fabric_clk),
-    .rst_in_n(link_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(link_running)
-  );
-
-  assign link_in_reset = !link_running;
 
   // Command crossing
   async_fifo #(

@@ -240,8 +240,21 @@ retry started from the router's state and spread to over 2,000 violations
 Before repair, the first round moves each register clock pin whose routed
 slew at SS is over ``clock_sink_slew`` to the nearest leaf buffer of the
 same tree, and reroutes the leaves it changes. The partition sets 70 ps
-(about 59 ps at TT) and repairs no timing (``eco_timing_repair 0``), since
-its routed block meets sign-off's setup and hold.
+(about 59 ps at TT).
+
+After the design repair, the driver of each pin still over its slew limit
+is sized up to the next drive strength of its cell. The design repair
+times a changed net without its wire (EST-0027), and in run 29 it left two
+``NAND2x1`` drivers of 17 fF routes at 328 ps against 320 ps through all
+three rounds.
+
+The partition's ECO settings (``flow/settings/eco_mstb_port.tcl``, read by
+the ECO stage alone) cut setup from ``scan_en``, which both sign-off modes
+hold constant (``constraints/mstb_port_eco.sdc``), repair setup in every
+round, and let hold repair buffer only paths with 10 ps of setup slack
+left. In run 29 the flow's worst setup was a ``scan_en`` path at -60.9 ps,
+so only the first round repaired setup, and the later hold rounds left
+``pl_data[115]`` at +7.2 ps in the flow, which sign-off read as -1.0 ps.
 
 The top's ECO reads the func mode's setup cuts on the scan ports
 (``eco_sdc_files``) on top of the flow's constraints. Without them,

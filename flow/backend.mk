@@ -35,7 +35,7 @@ define backend_level
 $(call backend_stage,$(1),$(3),$(4),scan,4_place.odb,5_1_scan.odb,scan_stitch.tcl,$(5))
 $(call backend_stage,$(1),$(3),$(4),cts,5_1_scan.odb,5_2_cts.odb,cts.tcl,$(5))
 $(call backend_stage,$(1),$(3),$(4),route,5_2_cts.odb,5_3_route.odb,route.tcl,$(5))
-$(call backend_stage,$(1),$(3),$(4),eco,5_3_route.odb,5_4_eco.odb,eco.tcl,$(1)/5_3_route.spef flow/scripts/eco_run.sh $(5) $(7),flow/scripts/eco_run.sh)
+$(call backend_stage,$(1),$(3) $(ECO_SETTINGS_$(2)),$(4),eco,5_3_route.odb,5_4_eco.odb,eco.tcl,$(1)/5_3_route.spef flow/scripts/eco_run.sh $(5) $(7),flow/scripts/eco_run.sh)
 $(call backend_stage,$(1),$(3),$(4),finish,5_4_eco.odb,6_final.odb,finish.tcl,$(5))
 
 $(1)/5_3_route.spef: $(1)/5_3_route.odb
@@ -48,8 +48,11 @@ $(1)/6_final.gds: $(1)/gds.inputs
 	$$(call flow_run,$(1),6_gds,$(3),env FLOW_HOME=$(FLOW_HOME) $(KLAYOUT) -b -r flow/scripts/gds.py -rd level=$(1) -rd design=$(2))
 endef
 
+# A level's own ECO settings, read after its back end's
+ECO_SETTINGS_mstb_port := flow/settings/eco_mstb_port.tcl
+
 # Both levels from this checkout's flow
-$(eval $(call backend_level,$(PORT_DIR),mstb_port,$(PORT_BACKEND),$(PORT_SDC),,))
+$(eval $(call backend_level,$(PORT_DIR),mstb_port,$(PORT_BACKEND),$(PORT_SDC),,,constraints/mstb_port_eco.sdc))
 $(eval $(call backend_level,$(TOP_DIR),mstb,$(TOP_BACKEND),constraints/mstb.sdc,$(TOP_BLOCK_INPUTS),$(PORT_DIR)/6_final.gds,))
 
 scan-port: $(PORT_DIR)/5_1_scan.odb

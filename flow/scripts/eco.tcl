@@ -26,6 +26,10 @@ if {[info exists eco_sdc_files]} {
 }
 source $rc_script
 set_dont_use $dont_use_cells
+set dont_use_names {}
+foreach cell [get_lib_cells -quiet $dont_use_cells] {
+  lappend dont_use_names [get_name $cell]
+}
 read_spef -corner ss $out/5_3_route.spef
 read_spef -corner ff $out/5_3_route.spef
 
@@ -41,6 +45,11 @@ if {![info exists eco_route_attempts]} {
 }
 if {![info exists eco_keep_route_on_failure]} {
   set eco_keep_route_on_failure 0
+}
+# A level whose ECO constraints cut the scan_en paths may repair setup in
+# every round, not only the first
+if {![info exists eco_setup_every_round]} {
+  set eco_setup_every_round 0
 }
 set eco_attempt 1
 if {[info exists ::env(ECO_ATTEMPT)]} {
@@ -69,7 +78,7 @@ file delete -force $out/reports/5_4_eco.status
 
 # Count what is left to mend
 proc count_violations {round} {
-  global eco_timing_repair clock_sink_slew
+  global eco_timing_repair clock_sink_slew eco_setup_every_round setup_margin
   if {!$eco_timing_repair} {
     if {$round > 1 || ![info exists clock_sink_slew]} {
       return 0
@@ -92,6 +101,9 @@ proc count_violations {round} {
   set caps [sta::max_capacitance_violation_count]
   puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $setup $hold $slews $caps]
   set left [expr {$hold < 0 || $slews > 0 || $caps > 0}]
+  if {$eco_setup_every_round && $setup < $setup_margin} {
+    set left 1
+  }
   # The first round always runs: sign-off's extraction read a partition's
   # setup 6.7 ps and a slew 45 ps worse than the flow's (runs 21), and the
   # repair's margins take such paths
@@ -170,6 +182,59 @@ proc move_clock_sinks {} {
   return [dict values $moved]
 }
 
+# Upsize the driver of each pin still over its slew limit to the next
+# drive strength. The repair times a changed net without its wire
+# (EST-0027) and so left two NAND2x1 drivers of 17 fF routes at 328 ps
+# against 320 ps through three rounds of the partition (run 29)
+proc upsize_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+
+  foreach inst [dict values $drivers] {
+    set master [[$inst getMaster] getName]
+    set best {}
+    if {[regexp {^(.+)x(\d+)f?_(ASAP7_75t_\w+)$} $master -> base drive tail]} {
+      set best_drive 0
+      foreach cell [get_lib_cells -quiet ${base}x*_$tail] {
+        set name [get_name $cell]
+        if {![regexp "^${base}x(\\d+)f?_$tail\$" $name -> size] || $size <= $drive
+            || [lsearch -exact $::dont_use_names $name] >= 0} {
+          continue
+        }
+        if {$best eq "" || $size < $best_drive} {
+          set best $name
+          set best_drive $size
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: slew driver [$inst getName] ($master) has no stronger size"
+      continue
+    }
+    replace_cell [$inst getName] $best
+    puts "eco: slew driver [$inst getName] resized from $master to $best"
+  }
+}
+
 # One round: repair on the extracted wires, legalize and reroute what
 # changed, then extract again
 proc eco_round {round} {
@@ -202,7 +267,8 @@ proc eco_round {round} {
       delay_block_clocks eco
     }
     repair_design -slew_margin 15 -cap_margin 15 -verbose
-    if {$round == 1} {
+    upsize_slew_drivers
+    if {$round == 1 || $::eco_setup_every_round} {
       repair_timing -setup -setup_margin $setup_margin -verbose
     }
     set hold_args {}
@@ -360,9 +426,10 @@ proc eco_stopped {reason} {
 }
 
 # Repeat rounds while anything is left, three at most. Only the first
-# repairs setup: the flow's constraints time scan_en at the link period,
-# which neither sign-off mode does, and chasing those paths in later rounds
-# only moves them (and once crashed the setup repair)
+# repairs setup unless the level's ECO constraints cut scan_en: the flow's
+# constraints time scan_en at the link period, which neither sign-off mode
+# does, and chasing those paths in later rounds only moves them (and once
+# crashed the setup repair)
 define_process_corner -ext_model_index 0 X
 set finished 1
 set eco_unchanged 0

@@ -13,6 +13,13 @@ foreach lib [concat $ff_libs $macro_libs $block_ff_libs] {
 read_db $out/5_3_route.odb
 use_block_abstracts
 set ::clock_tree_built 1
+
+# Read the extracted wires before the constraints, whose port budgets count
+# from the mean clock arrival. Without them the mean came from unextracted
+# clock nets, and the partition's pl_data[115] read +10.0 ps against
+# sign-off's -1.1 ps, its reference pin 8 ps earlier (run 30)
+read_spef -corner ss $out/5_3_route.spef
+read_spef -corner ff $out/5_3_route.spef
 read_sdc $sdc_file
 
 # A level may add the sign-off modes' own cuts that the flow's constraints
@@ -30,8 +37,6 @@ set dont_use_names {}
 foreach cell [get_lib_cells -quiet $dont_use_cells] {
   lappend dont_use_names [get_name $cell]
 }
-read_spef -corner ss $out/5_3_route.spef
-read_spef -corner ff $out/5_3_route.spef
 
 # A level may take only the clock sink moves, without timing repair
 if {![info exists eco_timing_repair]} {

@@ -220,7 +220,12 @@ or free-track wire left, and writes ``5_3_route_failed.odb`` for a look.
 ECO
 ---
 
-The ECO stage reads the routed database with its extracted parasitics. If
+The ECO stage reads the routed database with its extracted parasitics,
+before the constraints, because the port budgets count from the mean clock
+arrival, which must come from the extracted clock nets as at sign-off. Read
+the other way round, the partition's reference pin clocked 8 ps earlier
+than sign-off's, and ``pl_data[115]`` read +10.0 ps in the flow where
+sign-off read -1.1 ps (run 30). If
 setup at the slow corner, hold at the fast corner, slew and capacitance are
 all met, it writes the database unchanged. Otherwise it removes the fill,
 repairs design and timing, legalizes only the new and resized cells,

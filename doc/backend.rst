@@ -261,10 +261,9 @@ left. In run 29 the flow's worst setup was a ``scan_en`` path at -60.9 ps,
 so only the first round repaired setup, and the later hold rounds left
 ``pl_data[115]`` at +7.2 ps in the flow, which sign-off read as -1.0 ps.
 
-The top's ECO reads the func mode's setup cuts on the scan ports
-(``eco_sdc_files``) on top of the flow's constraints. Without them,
-``scan_out`` at the link period held the worst setup slack (-177 ps), and
-setup repair never reached the functional paths. The hold repair at the top
+At the top the flow's constraints bound ``scan_in`` and ``scan_out`` at
+the shift mode's 5 ns. At the link period ``scan_out`` held the worst setup
+slack (-177 ps), and setup repair never reached the functional paths. The hold repair at the top
 also asks for 100 ps of setup slack on the paths it buffers
 (``hold_setup_margin``), because it times a new buffer's net without its
 wire. In run 18 a ``BUFx2`` that it put on ``up_valid[2]``, driving the

@@ -406,10 +406,10 @@ synchronizer can settle either way, and the count starts one edge later.
      - STATUS bit 0 reads 1 in every read whose address phase ends at edge 3
        or later
    * - 3
-     - a link-side access in its data phase ends with the first cycle of
-       ERROR, and a link-side access or SWITCH whose address phase ends here
-       gets ERROR; link reset seen sets, switch busy clears, and the fabric
-       side of both crossing FIFOs is reset
+     - a link-side access that waits in its data phase ends with the first
+       cycle of ERROR, and a link-side access or SWITCH whose address phase
+       ends here gets ERROR; link reset seen sets, switch busy clears, and
+       the fabric side of both crossing FIFOs is reset
 
 The release takes the same path: STATUS bit 0 clears on the second
 ``fabric_clk`` rising edge after ``link_rst_n`` rises, and until then
@@ -558,9 +558,9 @@ shows the same as it did then.
        states on the SWITCH (command FIFO full), it is sampled in the last
        cycle of that data phase. With idle cycles between, busy is already
        set. You may poll busy from the first transfer after SWITCH on. If
-       the link domain enters reset in the last cycle of the SWITCH data
-       phase, the SWITCH ends OKAY but is lost, and the read shows busy 0
-       with bit 0 set.
+       the SWITCH data phase ends at fabric edge 3 after a link reset's
+       fall (Resets), the SWITCH ends OKAY but is lost, and the read shows
+       busy 0 with bit 0 set.
      - STATUS bit 2
      - ``+test=resets`` and ``+test=ahb``, first STATUS read after SWITCH
    * - refused SWITCH, then STATUS read in the next transfer
@@ -820,9 +820,10 @@ Resets of one domain
      - Register or signal
      - Check
    * - link reset while posted writes are in the command FIFO
-     - The writes are lost although they ended OKAY. An access whose last
-       cycle spans the assertion also ends OKAY, and a write among them is
-       lost too. A write that the link side has already taken from the FIFO
+     - The writes are lost although they ended OKAY. An access that ends
+       before fabric edge 3 after the fall (Resets), or a write with no wait
+       state whose data phase ends at that edge, also ends OKAY, and a
+       write among them is lost too. A write that the link side has already taken from the FIFO
        when the link domain enters reset lands whole or is lost whole, so
        no register or SDP_STORE word takes part of a command. Link reset
        seen tells you to write the tables again.

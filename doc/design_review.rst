@@ -284,5 +284,7 @@ fixed in the builder.
      - The start level is compared with the fill less a read that the
        level does not show yet, which also covers a restart after an
        underflow.
-     - none: no bench run reaches the one-beat-early start
+     - ``switch`` (a stream read to its boundary during the transition is
+       remapped to a one-slot tag that sends nothing yet, and must neither
+       start nor count an underflow)
 

@@ -149,6 +149,13 @@ Every run prints ``FIGURE cycles``.
        of port 2, whose PHY is now always ready, and on to its streams 2, 1
        and 0, each time on one block of 24 adjacent output slots, so that
        the changed stream is read in successive cycles up to its boundary.
+       I then takes 20 output slots on port 2's stream 0 while tag L gets
+       one upstream slot whose source sends nothing yet. Port 2's ready is
+       held low across the next switch, which remaps that stream from I to
+       L with one output slot, so that I's held beats are read to the
+       boundary during the transition. The stream must then read not
+       started with fill 0 and no new underflow, and L's first four beats
+       must arrive once its source is released (design review T2).
        No stream overflows. Finally, with the link held down by missing
        markers, a switch is left pending and a link reset clears busy and
        the pending bits and sets link reset seen. Port 1's stream 2 also holds beats of
@@ -161,8 +168,9 @@ Every run prints ``FIGURE cycles``.
      - L3, L4, L8 and L9, moved and remapped streams, a stopped stream
        that must not block a switch, growth from 1 to 64 slots, shadow
        writes just ahead of SWITCH, remap after a shrink, a changed stream
-       read in successive cycles up to its boundary
-     - 32,900
+       read in successive cycles up to its boundary, the start level after
+       a drained stream (T2)
+     - 37,700
    * - ``+test=fec``
      - The reference frames (one and two errors at the ends, in adjacent
        symbols and in parity, three-error patterns with one locator root
@@ -317,8 +325,10 @@ Every run prints ``FIGURE cycles``.
        count must equal the poisoned beats less four. An output frame whose
        only poisoned beat is its first one must be inverted on every lane
        (set up on port 1). Port 0's stream 1 runs dry more than 128 times,
-       and each port's underflow count must equal the slots that carried
-       fill right after a slot that carried a beat.
+       and each port's underflow count must lie between the sure
+       underflows and every slot that carried fill right after a slot that
+       carried a beat. An underflow is sure where the stream's next beat is
+       data or an SDP header that cannot yet be in its buffer.
      - overflow and underflow counts, beats in successive cycles at a full
        buffer, poison queue full, poison of a frame's first beat
      - 21,500
@@ -326,8 +336,9 @@ Every run prints ``FIGURE cycles``.
      - ID, sizes other than a word, unaligned and unmapped addresses,
        read-back of every RW register kind, ignored writes to read-only
        registers, requests while a switch is busy, a fabric reset
-       followed by a link reset while the first write after it waits for the
-       crossing (the write ends with ERROR), and link-side accesses during
+       followed by a link reset that falls in the address phase of the
+       first write after it, so that fabric edge 3 comes while the write
+       waits for the crossing (the write ends with ERROR), and link-side accesses during
        that link reset, all under traffic on every port.
        PORT_STATUS underflow seen must agree with the stream's underflow
        count, LINK_DOWN_COUNT must be 1 after the outage that holds the
@@ -335,7 +346,7 @@ Every run prints ``FIGURE cycles``.
        first STATUS read after each SWITCH and CLEAR is checked as given in
        STATUS after SWITCH and CLEAR, below. For the SWITCH with wait states
        the run takes one more fabric reset, and for the last CLEAR one more
-       link reset of four cycles.
+       link reset of 20 cycles.
      - register map, L4, L9, STATUS in the first read after SWITCH and
        CLEAR
      - 8,800
@@ -345,9 +356,17 @@ Every run prints ``FIGURE cycles``.
        cycle, so its stream runs dry and starts again often. Three beats in
        ten start an SDP. At every port each SDP header must be followed by
        its two payload beats in the stream's next two slots, with fill only
-       before the header or after the second payload beat.
-     - Output MTP: SDPs never split by fill
-     - 14,600
+       before the header or after the second payload beat. Tag 3 has one
+       upstream slot and one output slot on port 0's stream 1. In three
+       rounds the source holds it back before an SDP header until the
+       stream has run dry, then sends ten beats. The stream starts on the
+       header alone and must wait for the payload beats without an
+       underflow and without stopping, so each round counts exactly one
+       underflow. Every stream's underflow count is checked as in the
+       limits run.
+     - Output MTP: SDPs never split by fill, a waiting header is no
+       underflow (design review T1)
+     - 16,500
    * - ``+test=grow``
      - On every port stream 0 takes tag 7 (one upstream slot, two output
        slots) and stream 1 tag 9 (40 upstream, 42 output slots), ready in
@@ -373,16 +392,23 @@ Every run prints ``FIGURE cycles``.
      - 26,600
    * - ``+test=reset_status``
      - Sign-off runs it ahead of the AHB run, inside ``+test=ahb``, since
-       the bench may hold twelve runs. A SWITCH is held pending on a down link, then a link reset of four
-       to ten cycles falls at set times after a fabric edge (the first four
-       with link_clk edges 0 to 3 after it), and STATUS is read in every
-       transfer across it. No read may show bits 12:8 set beside bit 2 at
-       0. In this run and every other, a port that was sending must still
-       hold ``dnP_valid`` at the third ``link_clk`` edge after
-       ``link_rst_n`` falls, and must drop it by the fifth.
+       the bench may hold twelve runs. A SWITCH is held pending on a down
+       link, then a link reset of 20 to 26 link cycles falls at set times
+       after a fabric edge (the first four with link_clk edges 0 to 3 after
+       it), and STATUS is read in every transfer across it. No read may
+       show bits 12:8 set beside bit 2 at 0. STATUS bit 0 must read 0 in
+       the reads whose address phase ends at fabric edges 1 and 2 after the
+       fall, 1 from edge 3 to edge 2 after the rise, and 0 from edge 3
+       after the rise, and each reset must put a read on edges 1 to 3 after
+       the fall and after the rise. A ninth link reset falls 0.13 ns after
+       the address phase of a PORT_STATUS read, and HRESP must first rise
+       in the cycle that starts at fabric edge 3. In this run and every
+       other, a port that was sending must still hold ``dnP_valid`` at the
+       third ``link_clk`` edge after ``link_rst_n`` falls, and must drop it
+       by the fifth, and every link reset lasts at least 16 ns.
      - STATUS pending bits against busy; the link reset's assertion at a
-       ``link_clk`` edge
-     - 1,400
+       ``link_clk`` edge and at fabric edge 3 (Interface, Resets)
+     - 1,500
 
 STATUS after SWITCH and CLEAR
 -----------------------------

@@ -115,10 +115,12 @@ module mstb_tb;
   endtask
 
   // Start the fabric clock at an odd phase to the link clock
+  localparam real FABRIC_PERIOD_NS = 4.0;
+
   initial begin
     fabric_clk = 1'b0;
     #1.37;
-    forever #2.0 fabric_clk = ~fabric_clk;
+    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
   end
 
   always @(posedge link_clk) begin
@@ -158,6 +160,7 @@ module mstb_tb;
     int waits;
     int idle_before;
     realtime address_time;
+    realtime address_end;
   } ahb_op_t;
 
   ahb_op_t ahb_ops [$];
@@ -201,6 +204,7 @@ module mstb_tb;
     int phases [$];
     int phase;
     int address_index;
+    int ended;
 
     // Lay out the address phases, -1 for IDLE
     foreach (ahb_ops[i]) begin
@@ -235,6 +239,7 @@ module mstb_tb;
         ahb_data_index = -1;
         return;
       end
+      ended = -1;
       if (ahb_hreadyout) begin
         if (ahb_data_index >= 0) begin
           ahb_ops[ahb_data_index].rdata = ahb_hrdata;
@@ -242,6 +247,7 @@ module mstb_tb;
           ahb_ops[ahb_data_index].done = 1'b1;
         end
         ahb_data_index = address_index;
+        ended = address_index;
         phase++;
         address_index = phase < phases.size() ? phases[phase] : -1;
         if (ahb_data_index < 0 && phase >= phases.size()) begin
@@ -251,6 +257,9 @@ module mstb_tb;
         ahb_ops[ahb_data_index].waits++;
       end
       @(posedge fabric_clk);
+      if (ended >= 0) begin
+        ahb_ops[ended].address_end = $realtime;
+      end
     end
   endtask
 
@@ -288,6 +297,7 @@ module mstb_tb;
     op.waits = 0;
     op.idle_before = idle_before;
     op.address_time = -1.0;
+    op.address_end = -1.0;
     ahb_ops.push_back(op);
   endfunction
 
@@ -722,6 +732,7 @@ module mstb_tb;
 
   // Table switch under traffic, served by one process
   bit switch_request;
+  event epoch_seen;
   bit switch_first;
   bit switch_refusals;
   bit switch_timed;
@@ -827,6 +838,7 @@ module mstb_tb;
         fail($sformatf("%s: epoch never toggled", label));
       end
     end while (value[5] == epoch);
+    -> epoch_seen;
     if (window_on) begin
       done_request = 1'b1;
       while (window_on) begin
@@ -1150,7 +1162,7 @@ module mstb_tb;
   task automatic power_up();
     link_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
-    wait_cycles(12);
+    wait_cycles(20);
     $asserton;
     #0.31;
     link_rst_n = 1'b1;
@@ -1586,17 +1598,42 @@ module mstb_tb;
   endtask
 
   // Run the queued transfers and take a link reset a number of fabric cycles after the address phase of one
-  task automatic reset_during(input int index, input int edges);
+  realtime link_fall_time;
+  int link_fall_end_edge;
+
+  // With in_address set, the reset falls during the address phase of that transfer instead, 1.3 ns after the
+  // fabric edge that starts it, and link_fall_end_edge gives the fabric edge after the fall at which the transfer
+  // ended (0 if it never did)
+  task automatic reset_during(input int index, input int edges, input bit in_address = 1'b0);
     fork
       ahb_run();
       begin
-        do begin
-          @(posedge fabric_clk);
-        end while (ahb_data_index != index);
-        repeat (edges) @(posedge fabric_clk);
-        #1.3;
+        if (in_address) begin
+          do begin
+            @(posedge fabric_clk);
+            #1.3;
+          end while (ahb_ops[index].address_time < 0.0);
+        end else begin
+          do begin
+            @(posedge fabric_clk);
+          end while (ahb_data_index != index);
+          repeat (edges) @(posedge fabric_clk);
+          #1.3;
+        end
         link_rst_n = 1'b0;
+        link_fall_time = $realtime;
         forget_traffic();
+
+        // Count fabric edges until the transfer has ended
+        if (in_address) begin
+          link_fall_end_edge = 0;
+          for (int edge_count = 1; edge_count <= 64 && !ahb_ops[index].done; edge_count++) begin
+            @(posedge fabric_clk);
+            if (ahb_ops[index].done) begin
+              link_fall_end_edge = edge_count;
+            end
+          end
+        end
       end
     join
   endtask
@@ -1713,7 +1750,7 @@ module mstb_tb;
     #0.7;
     link_rst_n = 1'b0;
     forget_traffic();
-    wait_cycles(4);
+    wait_cycles(16);
     ahb_ops.delete();
     ahb_release_link = 1'b1;
     ahb_queue(1'b0, reg_alloc(3), 32'd0);
@@ -2189,7 +2226,7 @@ module mstb_tb;
   endtask
 
   // A link reset puts switch done back to its reset value, which must never read as a completion. Request a
-  // switch, take a link reset of three cycles just after it, then request again as soon as the link side takes
+  // switch, take a link reset of 16 ns just after it, then request again as soon as the link side takes
   // requests. Expects switch done toggled and the link up, and leaves them so.
   task automatic done_against_reset(input real delay_ns, input bit aim);
     logic [31:0] value;
@@ -2227,7 +2264,7 @@ module mstb_tb;
         #(delay_ns);
         link_rst_n = 1'b0;
         forget_traffic();
-        #4.0;
+        #16.0;
         link_rst_n = 1'b1;
       end
     join_none
@@ -2636,8 +2673,14 @@ module mstb_tb;
     ahb_release_fabric = 1'b1;
     ahb_ops.delete();
     ahb_queue(1'b1, reg_store(2, 40), 32'h1234_5678);
-    reset_during(0, 1);
+    reset_during(0, 0, 1'b1);
+    $display("[%0d] ahb: link reset in the address phase, write ended at fabric edge %0d after the fall with %s",
+             cycle, link_fall_end_edge, !ahb_ops[0].done ? "no response" : ahb_ops[0].error ? "ERROR" : "OKAY");
     ahb_expect(0, 1'b1);
+    if (link_fall_end_edge < 3) begin
+      fail($sformatf("ahb: the write ended at fabric edge %0d after the link reset fell, before edge 3",
+                     link_fall_end_edge));
+    end
     ahb_ops.delete();
 
     // Link-side registers while the link domain is in reset
@@ -2656,6 +2699,10 @@ module mstb_tb;
     status_after("ahb: CLEAR while the link domain is in reset", REG_CLEAR, 32'h2, 0, 1'b0, 32'h3, 32'h3);
     status_after("ahb: CLEAR while the link domain is in reset", REG_CLEAR, 32'h2, 3, 1'b0, 32'h3, 32'h3);
     #0.29;
+    if ($realtime < link_fall_time + 16.0) begin
+      fail($sformatf("ahb: link reset released %0.1f ns after it fell, under 16 ns", $realtime - link_fall_time));
+    end
+    $display("[%0d] ahb: link reset released %0.1f ns after it fell", cycle, $realtime - link_fall_time);
     link_rst_n = 1'b1;
     wait_bit(REG_STATUS, 0, 1'b0, 200, "link domain out of reset");
     reg_expect(reg_alloc(1), 32'hF, 32'h0);
@@ -2672,12 +2719,75 @@ module mstb_tb;
     #0.7;
     link_rst_n = 1'b0;
     forget_traffic();
-    wait_cycles(4);
+    wait_cycles(20);
     link_rst_n = 1'b1;
     wait_bit(REG_STATUS, 0, 1'b0, 200, "link domain out of reset");
     reg_expect(REG_STATUS, 32'h2, 32'h2);
     status_after("ahb: CLEAR", REG_CLEAR, 32'h2, 0, 1'b0, 32'h3, 32'h0);
     reg_expect(REG_STATUS, 32'h2, 32'h0);
+  endtask
+
+  // Remap a stream under the firmware rule to a tag with one output slot whose source has not started, while port
+  // 2's PHY holds ready low from before the request until the epoch change. The old beats then outlast the first
+  // output MTP and are read up to the boundary during the transition. The stream must stay stopped with no
+  // underflow, even though its fill level still counts the last old beat for one cycle after that read.
+  task automatic remap_held_back();
+    int counts [4];
+    logic [31:0] value;
+    logic [7:0] underflows;
+    longint limit;
+
+    // Give I more output slots than input slots on port 2 until its fill is within them, and L one input slot that
+    // sends nothing yet
+    src_limit[12] = 0;
+    place_tag(12, 1, 0);
+    counts = '{20, 0, 0, 0};
+    set_out(2, counts);
+    switch_tables(1'b0, "give I twenty output slots on port 2, add L without traffic");
+    wait_fill(2, 0, 1'b0, 20, "switch: I at twenty output slots");
+
+    // Hold port 2 until the epoch change, or for 600 cycles at most so that I cannot fill its buffer
+    ready_hold[2] = 1'b1;
+    fork
+      begin
+        @(epoch_seen);
+        ready_hold[2] = 1'b0;
+      end
+      begin
+        wait_cycles(600);
+        ready_hold[2] = 1'b0;
+      end
+    join_none
+    reg_read(reg_stream_status(2, 0), value);
+    underflows = value[23:16];
+    $display("[%0d] switch: port 2 stream 0 holds %0d beats of I as its PHY stops", cycle, value[7:0]);
+
+    // Remap stream 0 of port 2 from I to L
+    sel_new[2][9] = 3'b000;
+    sel_new[2][12] = 3'b100;
+    counts = '{1, 0, 0, 0};
+    set_out(2, counts);
+    switch_tables(1'b0, "remap stream 0 of port 2 from I to L while the PHY holds ready low");
+    reg_read(reg_stream_status(2, 0), value);
+    $display("[%0d] switch: port 2 stream 0 status 0x%08h after I has drained", cycle, value);
+    if (value[23:16] != underflows) begin
+      fail($sformatf("switch: port 2 stream 0 counted %0d underflows after I had drained, with no beat of L",
+                     8'(value[23:16] - underflows)));
+    end
+    if (value[24] || value[7:0] != 0) begin
+      fail($sformatf("switch: port 2 stream 0 reads 0x%08h after I has drained, expected it stopped and empty", value));
+    end
+
+    // Start L's source, which must start the stream
+    src_limit[12] = NEVER;
+    limit = cycle + 4000;
+    while (expect_index[2][12] < 4) begin
+      if (cycle > limit) begin
+        fail("switch: port 2 has not sent four beats of L");
+      end
+      wait_cycles(50);
+    end
+    check_no_overflow("switch");
   endtask
 
   task automatic run_switch();
@@ -2850,7 +2960,17 @@ module mstb_tb;
       switch_tables(1'b0, $sformatf("move I to stream %0d of port 2 on adjacent slots", stream));
     end
     check_no_overflow("switch");
+
+    // Return port 2 to its paced ready through one cycle with ready low. The sink judges a cycle under the mode of
+    // its own time, so a bubble under the free ready must not fall in the cycle after the change.
+    ready_hold[2] = 1'b1;
+    wait_cycles(1);
+    #0.1;
     ready_mode[2] = READY_UHBR20;
+    ready_hold[2] = 1'b0;
+
+    // Remap a stream read to its boundary during the transition
+    remap_held_back();
 
     // Link reset while a switch is pending
     $display("[%0d] switch: link reset while a switch is pending", cycle);
@@ -2868,6 +2988,11 @@ module mstb_tb;
     ahb_expect(0, 1'b1);
     ahb_ops.delete();
     wait_cycles(5);
+
+    // Hold the reset for 16 ns even when the read ends early
+    while ($realtime < link_fall_time + 16.0) begin
+      wait_cycles(1);
+    end
     #0.41;
     link_rst_n = 1'b1;
     wait_bit(REG_STATUS, 0, 1'b0, 200, "link domain out of reset");
@@ -2943,10 +3068,10 @@ module mstb_tb;
   endfunction
 
   // Check each counter against what the ports showed before it was read and shortly after: the underflows of
-  // every stream with output slots, and the overflows of streams 1 and 3 of port 2, which lose beats at a full
-  // buffer
+  // every stream with output slots, at least the sure ones before and at most those seen after, and the overflows
+  // of streams 1 and 3 of port 2, which lose beats at a full buffer
   task automatic check_counts(input string what);
-    longint seen_under [PORTS][4];
+    longint sure_under [PORTS][4];
     longint seen_over [2];
     logic [31:0] status [PORTS][4];
     bit used [PORTS][4];
@@ -2954,7 +3079,7 @@ module mstb_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < STREAMS; s++) begin
         used[p][s] = out_count(1'b0, p, s) > 0;
-        seen_under[p][s] = underflows_seen[p][s];
+        sure_under[p][s] = underflows_sure[p][s];
       end
     end
     seen_over[0] = tag_lost[4];
@@ -2970,10 +3095,10 @@ module mstb_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < STREAMS; s++) begin
         if (used[p][s]) begin
-          if (status[p][s][23:16] < saturated(seen_under[p][s]) ||
+          if (status[p][s][23:16] < saturated(sure_under[p][s]) ||
               status[p][s][23:16] > saturated(underflows_seen[p][s])) begin
             fail($sformatf("%s: port %0d stream %0d underflow count %0d, the port showed %0d to %0d", what, p, s,
-                           status[p][s][23:16], seen_under[p][s], underflows_seen[p][s]));
+                           status[p][s][23:16], sure_under[p][s], underflows_seen[p][s]));
           end
         end
       end
@@ -3186,9 +3311,9 @@ module mstb_tb;
 
     // Streams 1 and 2 of port 0 run dry until stream 1 has counted past 128
     limit = cycle + 20000;
-    while (underflows_seen[0][1] < LIMIT_UNDERFLOWS) begin
+    while (underflows_sure[0][1] < LIMIT_UNDERFLOWS) begin
       if (cycle > limit) begin
-        fail($sformatf("limits: port 0 stream 1 ran dry only %0d times", underflows_seen[0][1]));
+        fail($sformatf("limits: port 0 stream 1 ran dry only %0d times", underflows_sure[0][1]));
       end
       wait_cycles(200);
     end
@@ -3213,12 +3338,94 @@ module mstb_tb;
     end
   endfunction
 
-  // Tag 2 has two input slots, and port P gives it 2P + 2 output slots, so that its stream runs dry and starts
-  // again often. Three beats in ten start an SDP, and fill must never come between an SDP's three beats.
+  // Check the underflow count of every stream with output slots against the ports: at least the sure underflows
+  // before the read, at most those seen shortly after
+  task automatic check_underflows(input string what);
+    longint sure_under [PORTS][4];
+    logic [31:0] status [PORTS][4];
+    bit used [PORTS][4];
+    int wrong;
+    string counts;
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        used[p][s] = out_count(1'b0, p, s) > 0;
+        sure_under[p][s] = underflows_sure[p][s];
+        if (used[p][s]) begin
+          reg_read(reg_stream_status(p, s), status[p][s]);
+        end
+      end
+    end
+    wait_cycles(400);
+    wrong = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (used[p][s] && (status[p][s][23:16] < saturated(sure_under[p][s]) ||
+                           status[p][s][23:16] > saturated(underflows_seen[p][s]))) begin
+          $display("[%0d] %s: port %0d stream %0d underflow count %0d, the port showed %0d to %0d", cycle, what, p, s,
+                   status[p][s][23:16], sure_under[p][s], underflows_seen[p][s]);
+          wrong++;
+        end
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s: %0d underflow counts outside what the ports showed", what, wrong));
+    end
+    counts = "";
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (used[p][s]) begin
+          counts = {counts, $sformatf(" %0d (%0d to %0d)", status[p][s][23:16], sure_under[p][s],
+                                      underflows_seen[p][s])};
+        end
+      end
+    end
+    $display("[%0d] %s: underflows counted (and shown) on port 0 streams 0 and 1, ports 1 to 3 stream 0:%s", cycle,
+             what, counts);
+  endtask
+
+  // Wait until port 0 has sent tag 3 up to a schedule position and its stream has run dry after it
+  task automatic wait_dry(input longint position, input string what, output logic [31:0] value);
+    longint limit;
+
+    limit = cycle + 6000;
+    while (expect_index[0][3] < position) begin
+      if (cycle > limit) begin
+        fail($sformatf("%s: port 0 sent tag 3 only up to beat %0d", what, expect_index[0][3] - 1));
+      end
+      wait_cycles(50);
+    end
+    wait_cycles(2 * FRAME_CYCLES);
+    check_underflows(what);
+    reg_read(reg_stream_status(0, 1), value);
+    $display("[%0d] %s: port 0 stream 1 status 0x%08h", cycle, what, value);
+    if (value[24] || value[7:0] != 0) begin
+      fail($sformatf("%s: port 0 stream 1 status 0x%08h, expected a stopped stream that has run dry", what, value));
+    end
+  endtask
+
+  // Tag 2 has two input slots, and port P gives it 2P + 2 output slots on stream 0. Three beats in ten start an SDP,
+  // and fill must never come between an SDP's three beats. Ports 1 to 3 read faster than tag 2 arrives, so that
+  // their streams run dry and start again often.
+  // Tag 3 has one input slot and one output slot on stream 1 of port 0, with the same SDP pattern from its fifth
+  // beat on. In each round the source holds tag 3 back before an SDP header until the stream has run dry, then
+  // sends ten beats. The stream starts again on the header alone and must wait for the payload beats without an
+  // underflow, so each round counts exactly one underflow, where the stream runs dry at its end. The slot before
+  // each wait carries fill, so the port cannot show an underflow there.
+  localparam int WAIT_ROUNDS = 3;
+
   task automatic run_sdp_split();
     longint stop;
     int sdps;
     int splits;
+    int free_slot;
+    longint header;
+    logic [31:0] value;
+    logic [31:0] dry;
+    string round_name;
+    int polls;
+    int highest;
+    bit restarted;
 
     for (int s = 0; s < slot_end; s++) begin
       alloc_new[s] = 0;
@@ -3228,32 +3435,83 @@ module mstb_tb;
     end
     alloc_new[10] = 4'd2;
     alloc_new[42] = 4'd2;
+    alloc_new[26] = 4'd3;
     for (int p = 0; p < PORTS; p++) begin
       scatter_out(p, 0, 2 * p + 2);
       sel_new[p][2] = 3'b100;
     end
+    free_slot = 0;
+    while (out_new[0][free_slot][2]) begin
+      free_slot++;
+    end
+    out_new[0][free_slot] = 3'b101;
+    sel_new[0][3] = 3'b101;
     for (int s = 0; s < slot_end; s++) begin
       src_table[s] = alloc_new[s];
     end
     sdp_group[2] = 3;
     data_group[2] = 1;
+    sdp_group[3] = 3;
+    data_group[3] = 1;
+    sched_on[3] = 1'b1;
+    sched_base[3] = 3;
+    src_limit[3] = 0;
     split_count = 1'b1;
     src_started = 1'b1;
     power_up();
     static_tables = 1'b1;
+    slot_tracking = 1'b1;
     copy_views();
-    switch_tables(1'b1, "tag 2 on two input slots and two to eight output slots");
+    switch_tables(1'b1, "tag 2 on two input slots and two to eight output slots, tag 3 on one of each");
     wait_all_ports("sdp_split");
     sched_request[2] = 1'b1;
-    $display("[%0d] sdp_split: SDPs start", cycle);
-
+    src_limit[3] = 4;
     stop = cycle + 12000;
+    $display("[%0d] sdp_split: SDPs of tag 2 start, tag 3 in output slot %0d of port 0", cycle, free_slot);
+
+    // Restart tag 3's stream on a lone SDP header, round after round
+    wait_dry(4, "sdp_split: tag 3 before its SDPs", dry);
+    for (int round = 0; round < WAIT_ROUNDS; round++) begin
+      header = 4 + 10 * round;
+      src_limit[3] = header + 10;
+      $display("[%0d] sdp_split: round %0d sends tag 3 from the SDP header at beat %0d", cycle, round, header);
+
+      // Poll the stream until its first SDP has left, which must not stop it once started
+      polls = 0;
+      highest = 0;
+      restarted = 1'b0;
+      while (expect_index[0][3] < header + 3 && polls < 400) begin
+        reg_read(reg_stream_status(0, 1), value);
+        if (int'(value[7:0]) > highest) begin
+          highest = int'(value[7:0]);
+        end
+        if (restarted && !value[24]) begin
+          fail($sformatf("sdp_split: round %0d, port 0 stream 1 stopped at status 0x%08h while its header waits",
+                         round, value));
+        end
+        restarted = restarted || value[24];
+        polls++;
+      end
+      $display("[%0d] sdp_split: round %0d, port 0 stream 1 stayed started over %0d reads, at most %0d beats", cycle,
+               round, polls, highest);
+
+      round_name = $sformatf("sdp_split: round %0d", round);
+      wait_dry(header + 10, round_name, value);
+      if (value[23:16] != 8'(dry[23:16] + 1)) begin
+        fail($sformatf("%s: port 0 stream 1 counted %0d underflows, expected one where it ran dry", round_name,
+                       8'(value[23:16] - dry[23:16])));
+      end
+      dry = value;
+    end
+    src_limit[3] = NEVER;
+
     while (cycle < stop) begin
       wait_cycles(3000);
       $display("[%0d] sdp_split: SDPs %0d %0d %0d %0d, split %0d %0d %0d %0d", cycle, sdp_done[0], sdp_done[1],
                sdp_done[2], sdp_done[3], sdp_splits[0], sdp_splits[1], sdp_splits[2], sdp_splits[3]);
     end
     wait_cycles(DRAIN_CYCLES);
+    check_underflows("sdp_split");
     sdps = 0;
     splits = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -3342,15 +3600,126 @@ module mstb_tb;
     end
   endtask
 
-  // Hold a switch pending on a down link, take a link reset of four to ten cycles at a set time after a fabric
+  // Number a fabric edge from the first one after a pin change, which is edge 1
+  function automatic int fabric_edge(realtime at, realtime first_edge);
+    return int'($floor((at - first_edge) / FABRIC_PERIOD_NS + 0.5)) + 1;
+  endfunction
+
+  // Take a link reset offset_ns after the current fabric edge, either with the link edge there or on its own, and
+  // release it 0.3 ns after a number of link edges. Return the fall and the first fabric edges after both pin
+  // changes.
+  task automatic link_pulse(input real offset_ns, input bit at_link_edge, input int link_edges,
+                            output realtime fall_time, output realtime fall_edge, output realtime rise_edge);
+    realtime rise_time;
+
+    if (at_link_edge) begin
+      #(offset_ns - 0.1);
+      link_reset_at_edge();
+    end else begin
+      #(offset_ns);
+      link_rst_n = 1'b0;
+    end
+    fall_time = $realtime;
+    fork
+      begin
+        @(posedge fabric_clk);
+        fall_edge = $realtime;
+      end
+      begin
+        repeat (link_edges) @(posedge link_clk);
+        #0.3;
+        link_rst_n = 1'b1;
+        rise_time = $realtime;
+      end
+    join
+    @(posedge fabric_clk);
+    rise_edge = $realtime;
+    if (rise_time - fall_time < 16.0) begin
+      fail($sformatf("bench plan: link reset low for %0.2f ns only", rise_time - fall_time));
+    end
+  endtask
+
+  // Check STATUS bit 0 in every STATUS read of the queue by the fabric edge that ends its address phase. It reads 1
+  // from edge 3 after the fall up to edge 2 after the rise, and 0 elsewhere.
+  task automatic check_reset_bit(input string what, input realtime fall_edge, input realtime rise_edge,
+                                 input bit every_edge);
+    int after_fall;
+    int after_rise;
+    bit expected;
+    bit bit_zero;
+    bit covered [2][4];
+    string fall_bits;
+    string rise_bits;
+    string wrong;
+    string where;
+
+    fall_bits = "";
+    rise_bits = "";
+    wrong = "";
+    for (int e = 0; e < 4; e++) begin
+      covered[0][e] = 1'b0;
+      covered[1][e] = 1'b0;
+    end
+    for (int r = 0; r < ahb_ops.size(); r++) begin
+      if (ahb_ops[r].write || ahb_ops[r].address != REG_STATUS || !ahb_ops[r].done) begin
+        continue;
+      end
+      after_fall = fabric_edge(ahb_ops[r].address_end, fall_edge);
+      after_rise = fabric_edge(ahb_ops[r].address_end, rise_edge);
+      expected = after_fall >= 3 && after_rise <= 2;
+      bit_zero = ahb_ops[r].rdata[0];
+      if (after_fall >= 1 && after_rise <= 0) begin
+        fall_bits = {fall_bits, $sformatf(" %0d:%0d", after_fall, bit_zero)};
+        if (after_fall <= 3) begin
+          covered[0][after_fall] = 1'b1;
+        end
+      end else if (after_rise >= 1 && after_rise <= 4) begin
+        rise_bits = {rise_bits, $sformatf(" %0d:%0d", after_rise, bit_zero)};
+        if (after_rise <= 3) begin
+          covered[1][after_rise] = 1'b1;
+        end
+      end
+      if (bit_zero != expected && wrong == "") begin
+        if (after_rise >= 1) begin
+          where = $sformatf("fabric edge %0d after the rise", after_rise);
+        end else if (after_fall >= 1) begin
+          where = $sformatf("fabric edge %0d after the fall", after_fall);
+        end else begin
+          where = $sformatf("fabric edge %0d before the fall", 1 - after_fall);
+        end
+        wrong = $sformatf("STATUS bit 0 reads %0d, expected %0d, in the read whose address phase ends at %s",
+                          bit_zero, expected, where);
+      end
+    end
+    if (wrong == "") begin
+      $display("[%0d] %s: STATUS bit 0 by fabric edge after the fall%s, after the rise%s, as specified", cycle, what,
+               fall_bits, rise_bits);
+    end else begin
+      $display("[%0d] %s: STATUS bit 0 by fabric edge after the fall%s, after the rise%s, wrong", cycle, what,
+               fall_bits, rise_bits);
+      fail($sformatf("%s: %s", what, wrong));
+    end
+    for (int e = 1; e <= 3 && every_edge; e++) begin
+      if (!covered[0][e] || !covered[1][e]) begin
+        fail($sformatf("%s: no STATUS read ends at fabric edge %0d after the %s", what, e,
+                       covered[0][e] ? "rise" : "fall"));
+      end
+    end
+  endtask
+
+  // Hold a switch pending on a down link, take a link reset of 20 to 26 link cycles at a set time after a fabric
   // edge, and read STATUS in every transfer across it. The first four resets fall with link_clk edges 0 to 3 after
   // the fabric edge, at 0.13 ns plus the edge number.
   task automatic run_reset_status();
     real offsets [8];
     logic [31:0] value;
     realtime fall_time;
+    realtime fall_edge;
+    realtime rise_edge;
+    realtime error_edge;
     bit seen_in_reset;
     string gap;
+    string what;
 
     offsets = '{0.13, 1.13, 2.13, 3.13, 0.41, 1.76, 2.98, 3.62};
     power_up();
@@ -3365,7 +3734,8 @@ module mstb_tb;
         fail($sformatf("reset_status: STATUS 0x%08h, expected busy and every pending bit set on a down link", value));
       end
 
-      // Assert link_rst_n while the reads run
+      // Assert link_rst_n while the reads run. The low time keeps the rise at the same phase to the fabric clock
+      // as a reset of 4 to 10 link cycles, and is at least 16 ns.
       ahb_ops.delete();
       for (int r = 0; r < 24; r++) begin
         ahb_queue(1'b0, REG_STATUS, 32'd0);
@@ -3376,17 +3746,7 @@ module mstb_tb;
           do begin
             @(posedge fabric_clk);
           end while (ahb_data_index != 3);
-          if (i < 4) begin
-            #(offsets[i] - 0.1);
-            link_reset_at_edge();
-          end else begin
-            #(offsets[i]);
-            link_rst_n = 1'b0;
-          end
-          fall_time = $realtime;
-          repeat (3 * (i % 3) + 4) @(posedge link_clk);
-          #0.3;
-          link_rst_n = 1'b1;
+          link_pulse(offsets[i], i < 4, 3 * (i % 3) + 20, fall_time, fall_edge, rise_edge);
         end
       join
 
@@ -3410,9 +3770,60 @@ module mstb_tb;
         fail($sformatf("reset_status: STATUS 0x%08h after the link reset, %s read with the link domain in reset",
                        value, seen_in_reset ? "one" : "no"));
       end
+
+      // The fabric side takes the reset through two flops
+      what = $sformatf("reset_status: reset %0d (%0.2f ns after a fabric edge)", i, offsets[i]);
+      check_reset_bit(what, fall_edge, rise_edge, 1'b1);
       ahb_ops.delete();
       wait_cycles(20);
     end
+
+    // Take a link reset just after the address phase of a partition read, which waits for its reply. HRESP must
+    // stay low until the read's first ERROR cycle, which starts at fabric edge 3. Three link-side reads go ahead
+    // of it, so that the link side's reset moves the crossing's pointers away from the fabric side's.
+    $display("[%0d] reset_status: link reset while a partition read waits for its reply", cycle);
+    ahb_ops.delete();
+    ahb_queue(1'b0, REG_LINK_STATUS, 32'd0);
+    ahb_queue(1'b0, reg_alloc(0), 32'd0);
+    ahb_queue(1'b0, REG_LINK_DOWN, 32'd0);
+    ahb_queue(1'b0, reg_port_status(0), 32'd0);
+    for (int r = 0; r < 12; r++) begin
+      ahb_queue(1'b0, REG_STATUS, 32'd0);
+    end
+    error_edge = -1.0;
+    fork
+      ahb_run();
+      begin
+        do begin
+          @(posedge fabric_clk);
+        end while (ahb_data_index != 3);
+        link_pulse(0.13, 1'b1, 20, fall_time, fall_edge, rise_edge);
+      end
+      begin
+        wait (!link_rst_n);
+        repeat (6) begin
+          @(negedge fabric_clk);
+          if (ahb_hresp && error_edge < 0.0) begin
+            error_edge = $realtime - FABRIC_PERIOD_NS / 2.0;
+          end
+        end
+      end
+    join
+    for (int r = 0; r < ahb_ops.size(); r++) begin
+      ahb_expect(r, r == 3);
+    end
+    if (error_edge < 0.0) begin
+      fail("reset_status: HRESP never rose for the partition read across the link reset");
+    end
+    $display("[%0d] reset_status: partition read ends with ERROR from fabric edge %0d after the fall, %0d wait states",
+             cycle, fabric_edge(error_edge, fall_edge), ahb_ops[3].waits);
+    if (fabric_edge(error_edge, fall_edge) != 3) begin
+      fail($sformatf("reset_status: partition read in its data phase at the link reset: HRESP rises at fabric edge %0d after the fall, expected 3",
+                     fabric_edge(error_edge, fall_edge)));
+    end
+    check_reset_bit("reset_status: reads around the partition read", fall_edge, rise_edge, 1'b0);
+    ahb_ops.delete();
+    wait_cycles(20);
   endtask
 
   // Grow run. Tag 7 takes one input slot and two output slots of stream 0 on every port, tag 9 forty input slots

@@ -101,7 +101,7 @@ module mstb_tb_sink #(
       beat = {payload[3][32 * b +: 32], payload[2][32 * b +: 32], payload[1][32 * b +: 32], payload[0][32 * b +: 32]};
       slot = (slot0 + b) % MTP_SLOTS;
       if (slot_tracking && out_view[PORT][slot][2]) begin
-        note_slot(PORT, int'(out_view[PORT][slot][1:0]), kind != KIND_FILL);
+        note_slot(PORT, int'(out_view[PORT][slot][1:0]), kind != KIND_FILL, word_time[beat_last_word(b)]);
       end
       poisoned_before = poisoned;
       out_beat[PORT] = sink_frames[PORT] * FRAME_BEATS + b;

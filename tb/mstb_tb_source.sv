@@ -116,6 +116,11 @@ module mstb_tb_source (
     rec_poison[tag][r] = poison;
     rec_corrupt[tag][r] = 1'b0;
     src_tag_mtp[tag] = src_mtp;
+
+    // Note the earliest cycle at which the beat can be in its stream buffer. The frame leaves the source over
+    // 2 * FRAME_WORDS cycles from now, and the spine reads it out only after its last word, at most three beats
+    // in any five cycles.
+    rec_ready[tag][r] = cycle + 2 * FRAME_WORDS + 5 * (b / 3) + b % 3;
   endfunction
 
   // Compare a reference frame with the bench's own and keep what the

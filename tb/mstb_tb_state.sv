@@ -66,6 +66,7 @@ package mstb_tb_state;
   bit rec_mtp_first [TAGS][RING];
   bit rec_poison [TAGS][RING];
   bit rec_corrupt [TAGS][RING];
+  longint rec_ready [TAGS][RING];
   beat_t corrupt_beat [longint];
 
   // Lane faults
@@ -180,10 +181,13 @@ package mstb_tb_state;
   int cut_payload_data [PORTS];
   int cut_wrong_header [PORTS];
 
-  // Underflows seen at the ports: a stream's slot with fill right after one with a beat
+  // Underflows seen at the ports. A stream's slot with fill right after one with a beat is an underflow when the
+  // stream's next beat is data, or an SDP header that cannot have reached the buffer yet (underflows_sure). When
+  // the header may have arrived, the fill may instead wait for its payload beats (underflows_seen counts both).
   bit slot_tracking;
   bit slot_had_beat [PORTS][4];
   longint underflows_seen [PORTS][4];
+  longint underflows_sure [PORTS][4];
 
   function automatic void fail(string message);
     if (!failed) begin
@@ -245,6 +249,7 @@ package mstb_tb_state;
         rec_mtp_first[t][r] = 1'b0;
         rec_poison[t][r] = 1'b0;
         rec_corrupt[t][r] = 1'b0;
+        rec_ready[t][r] = 0;
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
@@ -320,6 +325,7 @@ package mstb_tb_state;
         replace_on[p][s] = 1'b0;
         slot_had_beat[p][s] = 1'b0;
         underflows_seen[p][s] = 0;
+        underflows_sure[p][s] = 0;
         template_pending[p][s] = 1'b0;
         template_none[p][s] = 1'b0;
         template_deadline[p][s] = NEVER;
@@ -919,10 +925,33 @@ package mstb_tb_state;
     end
   endfunction
 
-  // Count an underflow where a stream's slot carries fill after one that carried a beat
-  function automatic void note_slot(int port, int stream, bit has_beat);
+  // Tell whether a fill seen at a sink at a cycle may be an SDP header of the stream waiting for its payload
+  function automatic bit header_may_wait(int port, int stream, longint stamp);
+    int tag;
+    longint index;
+    bit is_sdp;
+    longint number;
+    int part;
+
+    tag = stream_tag(port, stream);
+    if (tag == 0 || expect_index[port][tag] < 0) begin
+      return 1'b0;
+    end
+    index = expect_index[port][tag];
+    position_content(tag, index, is_sdp, number, part);
+    if (!is_sdp || part != 0 || index >= src_index[tag]) begin
+      return 1'b0;
+    end
+    return stamp > rec_ready[tag][index % RING];
+  endfunction
+
+  // Count the underflows that a stream's fill after a beat may be
+  function automatic void note_slot(int port, int stream, bit has_beat, longint stamp);
     if (slot_had_beat[port][stream] && !has_beat) begin
       underflows_seen[port][stream]++;
+      if (!header_may_wait(port, stream, stamp)) begin
+        underflows_sure[port][stream]++;
+      end
     end
     slot_had_beat[port][stream] = has_beat;
   endfunction

@@ -14,17 +14,17 @@ mstb,setup_slack_ns,0.009401
 mstb,synth_cells,53363
 mstb,timed_endpoints,35263
 mstb,wire_length_um,542344
-mstb_port,bench_cycles,19369
-mstb_port,bench_throughput_pct,58.64
-mstb_port,cell_area_um2,7081.75
+mstb_port,bench_cycles,19377
+mstb_port,bench_throughput_pct,58.68
+mstb_port,cell_area_um2,7163.94
 mstb_port,core_area_um2,17454
 mstb_port,die_area_um2,18065.2
 mstb_port,excepted_endpoints,0
 mstb_port,exceptions,2
-mstb_port,hold_slack_ns,0.00685
+mstb_port,hold_slack_ns,0.002745
 mstb_port,period_ns,1
-mstb_port,power_mw,93.5562
-mstb_port,setup_slack_ns,0.002684
-mstb_port,synth_cells,44860
+mstb_port,power_mw,93.6253
+mstb_port,setup_slack_ns,0.008513
+mstb_port,synth_cells,45014
 mstb_port,timed_endpoints,32816
-mstb_port,wire_length_um,288785
+mstb_port,wire_length_um,289252

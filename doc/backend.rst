@@ -107,9 +107,10 @@ The chains of the four partitions (``scan_in[15:0]``) lie inside the
 partitions. A chain never changes clock, so the chains need no lockup
 latches. Each synchronizer's first stage is stitched right ahead of its
 second stage, so that no chain ends on a first stage and the first stage
-drives nothing but its second stage. The link reset's synchronizer is such
-a plain pair. The flops of the fabric side's reset synchronizers have an
-asynchronous reset, have no scan twin and stay off the chains.
+drives nothing but its second stage. Both of the link reset's
+synchronizers, one in each domain, are such plain pairs. The flops of the
+fabric side's crossing reset synchronizer have an asynchronous reset, have
+no scan twin and stay off the chains.
 
 The SDFH flop has only an inverting output, so every flop inverts the
 chain. ``scan_chains.txt`` gives the length and the number of inversions of

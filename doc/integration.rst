@@ -462,11 +462,13 @@ Resets
      - Timing at the port
    * - ``link_rst_n``
      - asynchronous, active low
-     - two-stage synchronizer in the spine, released on the second
-       ``link_clk`` rising edge after the pin rises, the partitions one
-       cycle later; ``test_mode`` bypasses the synchronizer
+     - two-stage synchronizer in each clock domain: the link domain is
+       released on the second ``link_clk`` rising edge after the pin rises,
+       the partitions one cycle later, and the fabric side acts on the
+       third ``fabric_clk`` edge after the pin changes; ``test_mode``
+       bypasses the synchronizers
      - a bound of 1 ns from the pin in ``func`` and 5 ns in ``shift``,
-       through the synchronizer or its bypass, with no hold check
+       through the synchronizers or their bypass, with no hold check
    * - ``fabric_rst_n``
      - synchronous AHB reset (HRESETn), active low
      - sampled on ``fabric_clk`` like the other AHB inputs, and the slave
@@ -474,7 +476,7 @@ Resets
        domain passes a synchronizer
      - 1,800 ps input budget, as the AHB inputs
 
-Hold ``link_rst_n`` low for at least four ``link_clk`` cycles, and hold
+Hold ``link_rst_n`` low for at least 16 ns (four ``fabric_clk`` cycles), and hold
 ``fabric_rst_n`` low for at least four ``fabric_clk`` cycles and release it
 on a ``fabric_clk`` edge. Either reset can be asserted alone. A link reset
 alone empties every table, clears the counters, takes the link down and sets

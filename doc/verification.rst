@@ -657,14 +657,14 @@ both levels signed off again, so none was added for run 28's layout.
      - Equivalent, though not proved by sign-off. The count is loaded with
        2 at a header and decremented only from 2 or 1, so bit 1 of the
        decremented value is always 0.
-   * - 102 (partition, control)
+   * - 101 (partition, control)
      - ``stream_buffer.sv``, stream 0 cuts an SDP when the next beat is
        its payload beat, not when it is not
      - Weakness. Every SDP of the mutated partition's stream 0 then leaves the SDP
        queue at its first payload beat and leaves as data. Which check
        should catch this was not found; the bench accepts an SDP's beats
        as data where an SDP is cut.
-   * - 109 (partition, control)
+   * - 108 (partition, control)
      - ``mtp_builder.sv``, the held-slot test leaves out stream 2
      - Weakness. A slot that a draining stream 2 still holds is then also
        given to the stream that the new table names. No switch run drains

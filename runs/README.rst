@@ -348,3 +348,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 7,132 (global route)
      - :doc:`29_fill_wait_trial`
+   * - 30
+     - ``mstb_port``
+     - ECO of run 29's routed partition with the wires read before the constraints (commit a2dabe7), sign-off with ``--record`` at commit 97ad4c6: SIGNOFF PASS (28 checks)
+     - +8.5
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 7,164
+     - :doc:`30_new_layout`

@@ -47,7 +47,7 @@ figures in `runs/25_clean_build.rst` and `runs/27_clean_build.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +2.7 ps (func, SS), +4332.5 ps (shift, SS, scan input); hold +6.9 ps (FF) in both modes; clock pin slew 38.2 ps at TT; port register skew 10.3 ps (SS) | run 28, partition sign-off at commit d02373f |
+| link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +8.5 ps (func, SS), +199.3 ps (shift, SS, `sts_flags[3]` output); hold +2.7 ps (FF) in both modes; clock pin slew 44.9 ps at TT; port register skew 15.8 ps (SS) | run 30, partition sign-off at commit 97ad4c6 |
 | link clock, top, routed | as above | setup +9.4 ps (func, SS), +128.3 ps (shift, SS); hold +6.3 ps (FF) in both modes; clock pin slew 46.7 ps at TT; port register skew 13.3 ps (link), 13.7 ps (fabric) | run 28, top sign-off at commit 2f784ec |
 | flat timing, both levels | as above | func SS: +9.4 ps between registers, +18.0 ps at a port; func FF: hold +7.0 ps between registers, +6.3 ps at a port; shift passes at SS and FF | run 28, `make verify` at commit d02373f |
 | throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | run 28, top sign-off at commit 2f784ec |
@@ -55,14 +55,14 @@ figures in `runs/25_clean_build.rst` and `runs/27_clean_build.rst`.
 | RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), final netlists | run 28, `make verify` at commit d02373f |
 | static IR drop, partition | 1% a rail | VDD 0.69%, VSS 0.34% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS with default activity 1.28% and 1.50% | run 28, partition sign-off at d02373f; stand-in and sum by `make verify` at d02373f |
 | static IR drop, top | 2% a rail | VDD 1.44%, VSS 1.36% (sign-off, TT, workload power); stand-in at SS with default activity VDD 2.32% (over the share, `signoff/pending`) and VSS 1.57%; flat sum of both levels at most 2.12% against 3% (estimates) | run 28, top sign-off at 2f784ec; stand-in and sum by `make verify` at d02373f |
-| partition utilization | 54% | 56.1% routed (sign-off) | run 28, partition sign-off at commit d02373f |
+| partition utilization | 54% | 56.5% routed (sign-off) | run 30, partition sign-off at commit 97ad4c6 |
 | outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | run 28, partition at d02373f, top at 2f784ec |
 | SLVT share | at most 32% of cells per level | 0.2% (partition), 0.1% (top), final databases | run 28, partition at d02373f, top at 2f784ec |
 | cells | about 24,000 a partition, 18,000 spine | 44,860 and 53,363 at synthesis; 53,209 and 56,344 placed in the final databases (the top's count holds its own cells only) | run 28, partition at d02373f, top at 2f784ec |
 | power | | partition 93.6 mW, top 433.5 mW with the partitions (TT, workload activity, estimates) | run 28, partition at d02373f, top at 2f784ec |
 | coverage | 90% of lines and branches | partition 99.5% and 98.9%; top 99.7% and 99.3% | run 28, partition at d02373f, top at 2f784ec |
 | mutants, top | 26 of 30 and 14 of 20 caught | 26 and 16 (Verification, Mutants that survive) | run 28, top sign-off at commit 2f784ec |
-| mutants, partition | as above | 29 of 30 and 17 of 20, one of them proved equivalent (Verification, Mutants that survive) | run 28, partition sign-off at commit d02373f |
+| mutants, partition | as above | 29 of 30 and 17 of 20, one of them proved equivalent (Verification, Mutants that survive) | run 30, partition sign-off at commit 97ad4c6 |
 | DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | run 28, partition at d02373f, top at 2f784ec |
 | gate simulation | the bench on the final netlists | every item passed, 20 on the partition and 24 on the top | run 28, partition at d02373f, top at 2f784ec |
 | scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (2,004 cycles), pass | run 28, `make verify` at commit d02373f |
@@ -103,8 +103,19 @@ slot follows the new table (Table switch, Buffer depth). STATUS shows the
 pending bits only beside switch busy. The link reset passes a plain
 two-flop synchronizer, so the link domain takes its assertion at one
 `link_clk` edge (Interface, Resets). The testbench runs `sdp_split`,
-`grow`, `sdp_cut` and `reset_status` fail on release 1.1 and pass on this
+`grow`, `sdp_cut` and `reset_status` fail on release 1.1 and pass on that
 RTL (Verification).
+
+Two more faults were mended after run 28, and both levels were laid out
+again in run 30. In the builder, an SDP header that waits for its payload
+beats sends fill without counting an underflow and leaves its stream
+started, and a stream's start level leaves out a read that its fill does
+not show yet (specification, Output MTP; Design review T1 and T2). The
+fabric side takes the link reset through a plain two-flop synchronizer on
+`fabric_clk`, so every fabric register takes it at one edge, and
+`link_rst_n` must now stay low for at least 16 ns (Interface, Resets).
+`runs/29_fill_wait.patch`, the builder fix as first tried in run 29,
+applies at commit cd98a58 and is not used by the build.
 
 ## Building
 
@@ -151,16 +162,18 @@ passed, failed and never ran.
 - DRT-1231 (a pin without access point, on a flop no repair touched) has
   stopped ECO routes before. Each attempt restarts in a fresh session with
   the stopping pin's net rerouted, and the last one reroutes every signal
-  net. Run 21's top needed three attempts, and the partition two in runs
-  22, 25 and 28; the top routed in its first in runs 24, 25 and 28. The
-  cause inside the router is not known.
-- The partition of run 28 is built against the budgets derived from run
-  21's top. `make port-budgets` on run 28's final databases passed: the
-  signed-off partition meets the budgets derived from run 28's top in all
-  four copies, by at least +12.9 ps (hold, FF) and +26.3 ps (setup, SS).
-  Those budgets were not handed over, since `constraints/mstb_port_budgets.tcl`
-  must stay the one that built the partition, so the table in Integration,
-  Port budgets still gives run 25's derived budgets.
+  net. The top needed three attempts in runs 21 and 30, and the partition
+  two in runs 22, 25 and 28; the top routed in its first in runs 24, 25
+  and 28. The cause inside the router is not known.
+- The partition of run 30 is built against the budgets derived from run
+  21's top. `make port-budgets` last ran on run 28's final databases and
+  passed: that partition met the budgets
+  derived from run 28's top in all four copies, by at least +12.9 ps
+  (hold, FF) and +26.3 ps (setup, SS). It was not run on run 30's
+  databases. Those budgets were not handed over, since
+  `constraints/mstb_port_budgets.tcl` must stay the one that built the
+  partition, so the table in Integration, Port budgets still gives run
+  25's derived budgets.
 - The resets run takes a fabric reset at edges 1 to 4 after a SWITCH,
   where the outcome is free, and accepts either outcome. The design loses
   the SWITCH only at edge 1 with the reset driven before the next link
@@ -179,25 +192,15 @@ passed, failed and never ran.
   of the fabric clock saw no posted write wait (Verification, STATUS
   after SWITCH and CLEAR). The bench reaches that wait only through the
   fabric reset, so no run shows a write held by the FIFO's own flags.
-- Design review T1 and T2 are open. A stream of one or two output slots
-  that carries SDPs counts an underflow and stops each time an SDP header
-  reaches its read position with fewer than three beats in the buffer, and
-  then stands above its slot count, so the firmware rule for removing it
-  cannot be met at matched rates. A changed stream that has just been
-  drained starts one beat early and can underflow once. A fix of both,
-  with a testbench check that fails on this RTL, is kept as
-  `runs/29_fill_wait.patch`. Its partition was laid out in run 29, whose
-  sign-off missed setup by 1.0 ps on a payload input and the slew limit on
-  two pins, so it needs another ECO round and then the top's layout. The
-  fix is not in this checkout's layout or RTL.
-- The fabric side still takes the link reset's assertion at once (the
-  crossing's fabric side and STATUS bit 0), so that a link reset shorter
-  than a fabric cycle is seen. The same hazard as the link domain's, a
-  register caught half reset, therefore remains possible in the fabric
-  domain. A comment in `rtl/spine/reg_bridge.sv` still says that the link
-  side takes the link reset at once. It was left because the partition's
-  sign-off report names every RTL file of the top's bench, so an edit there
-  needs both levels signed off again.
+- Two checks that the ahb run gained in run 30 have not been seen to fail
+  on a bad input: that the write caught by the link reset after a fabric
+  reset ends no earlier than fabric edge 3, and that the bench holds
+  `link_rst_n` low for 16 ns before it releases it. The checks of STATUS
+  bit 0 by fabric edge and of HRESP at edge 3 fail on the RTL of commit
+  cd98a58 and on a moved reset in a scratch copy.
+- A stream with no output slots reads started (STREAM_STATUS bit 24) as 1,
+  because its start level is 0. Interface does not say what started means
+  for such a stream, and the bench masks the bit in its all-zero checks.
 - The output lanes carry each beat's slot and kind but not which table a
   slot follows during a switch transition, so a downstream receiver that
   demultiplexes by slot cannot tell how long a slot stays with a draining
@@ -220,13 +223,11 @@ passed, failed and never ran.
   stream other than stream 0, an SDP withdrawn at its own payload beat, and
   a held slot of stream 2 (Verification, Mutants that survive). Better
   tests need both levels signed off again.
-- CI misses its 20-minute aim. At commit 914f235, by hand with an empty
-  HOME, `.ci/run` passed all 11 steps in 41 minutes, beside `make
-  port-budgets` on another build, so that about 20 threads shared 15
-  cores. The partition's quick sign-off took 40 of them: its bench and
-  mutant builds spent 12 and 25 minutes in the C++ compiler. With the
-  steps one after another it took 33 minutes on the landing of commit
-  4ce96a1.
+- CI misses its 20-minute aim. At commit 3e67ba5, by hand from a clean
+  clone with an empty HOME, `.ci/run` passed all 12 steps in 68 minutes.
+  Its longest step, the partition's quick sign-off, took 67 minutes, most
+  of them in the C++ compiler for the bench and mutant builds. CI of
+  commit cd98a58 passed in 84 minutes.
 - A top ECO or detailed route needs about 26 to 28 GB and the partition's
   detailed route about 19 GB, so the two cannot run side by side on a
   48 GB machine.

@@ -8,11 +8,11 @@ streams. Four copies of one hardened port partition select, buffer and
 rebuild those streams for four downstream links. The spine is the top level
 `mstb`; the partition is `mstb_port`, placed as `u_port0` to `u_port3`.
 
-![Routed top level of run 28](runs/mstb_final.png)
+![Routed top level of run 30](runs/mstb_final.png)
 
-The routed top level of run 28 is above; the routed partition is in
+The routed top level of run 30 is above; the routed partition is in
 `runs/mstb_port_route.png`. Both pictures were drawn by
-`flow/scripts/image.py` from run 28's final databases.
+`flow/scripts/image.py` from run 30's final databases.
 
 Status: both levels were laid out anew from the mended RTL (commit d52fa6d)
 in run 28 (`runs/28_new_layout.rst`). The partition has SIGNOFF PASS at

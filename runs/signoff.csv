@@ -1,19 +1,19 @@
 name,figure,value
-mstb,bench_cycles,19369
-mstb,bench_throughput_pct,58.64
-mstb,cell_area_um2,7784.9
+mstb,bench_cycles,19377
+mstb,bench_throughput_pct,58.68
+mstb,cell_area_um2,7763.57
 mstb,core_area_um2,95201.6
 mstb,die_area_um2,96566.7
-mstb,excepted_endpoints,5354
+mstb,excepted_endpoints,5346
 mstb,exceptions,11
-mstb,hold_slack_ns,0.006277
+mstb,hold_slack_ns,0.013451
 mstb,max_delays_ns,21.4
 mstb,period_ns,1
-mstb,power_mw,433.485
-mstb,setup_slack_ns,0.009401
-mstb,synth_cells,53363
-mstb,timed_endpoints,35263
-mstb,wire_length_um,542344
+mstb,power_mw,433.474
+mstb,setup_slack_ns,0.015217
+mstb,synth_cells,53425
+mstb,timed_endpoints,35265
+mstb,wire_length_um,518254
 mstb_port,bench_cycles,19377
 mstb_port,bench_throughput_pct,58.68
 mstb_port,cell_area_um2,7163.94

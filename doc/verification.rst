@@ -580,14 +580,14 @@ Mutants that survive
 --------------------
 
 Sign-off's mutation check draws 30 mutants over the whole top and 20 more in
-its control logic. In run 28 (the top's sign-off at commit 2f784ec) this
-bench caught 26 and 16 of them, with coverage at 99.7% of lines and 99.3%
+its control logic. In run 30 (the top's sign-off at commit 97ad4c6) this
+bench caught 27 and 16 of them, with coverage at 99.5% of lines and 99.0%
 of branches. In the partition, which the same bench reaches through
 ``u_port1``, it caught 29 of 30 and 17 of 20, one of them proved
 equivalent. The survivors are listed below with what was found about
-each. Five of them show weaknesses of the bench that no run yet covers
-(7, 25, 93, 102 and 109). Each needs a better test, which in turn needs
-both levels signed off again, so none was added for run 28's layout.
+each. Four of them show weaknesses of the bench that no run yet covers
+(25, 93, 101 and 108). The draw follows the RTL, so a number names
+another mutant than in run 28's draw.
 
 .. list-table::
    :header-rows: 1
@@ -618,12 +618,6 @@ both levels signed off again, so none was added for run 28's layout.
        lane holds at most one frame, because a frame waits at most 13
        cycles for its results and 32 for the other lanes. A link loss
        empties both entries before any of them is compared.
-   * - 7
-     - ``mtp_builder.sv``, port 2's stream 2 compares its start level with
-       its fill with bit 0 inverted
-     - Weakness. The stream starts one beat earlier or later than the
-       rule. No run checks the fill at which a stream starts, only that
-       beats stay in order and the underflow count lies in its range.
    * - 25
      - ``sync_2ff.sv``, the first stage of port 1's pending level in
        STATUS stuck at 1

@@ -113,3 +113,35 @@ register skew 15.8 ps, IR drop VDD 0.94% and VSS 0.42% against 1%, power
    PASS  mutants      2 of 2 items passed, 5042 s
    PASS  ir           2 of 2 items passed, 5081 s
    SIGNOFF PASS mstb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top was signed off at the same commit in a run of its own after the
+partition's (``signoff run signoff/mstb.toml --record -j 8``, 98 minutes):
+SIGNOFF PASS mstb, 29 checks (levels included), setup +15.2 ps (func, SS),
+hold +13.5 ps (FF), clock pin slew 48.8 ps at TT, IR drop VDD 1.18% and VSS
+1.36% at TT with the workload's activity, power 433.5 mW (estimate),
+coverage 99.5% of lines and 99.0% of branches, 27 of 30 and 16 of 20
+mutants caught, gate simulation 24 of 24 items, and the crossings check
+passed with the new synchronizer.
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 375 s
+   PASS  crossings    7 of 7 items passed, 3140 s
+   PASS  mutants      2 of 2 items passed, 5592 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS mstb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make verify`` on the final netlists (commit c93e7e1) passed every target:
+xcheck, latencies (payload 2 cycles, corrections at most 19), scan shift,
+scan paths, flat timing (func SS +21.1 ps between registers, +3.3 ps at a
+port on ``dn3_ready``; FF hold +2.7 ps and +13.5 ps), bus plan, and the
+top's static drop stand-in at VDD 1.41% and VSS 1.57% against its 2% share,
+so the ``drop_top`` row left ``signoff/pending``. The drop sum of both
+levels is at most 1.96% against 3%. ``make model`` passed both models.
+
+Not run
+-------
+
+``signoff run --release``, ``make port-budgets`` on run 30's databases, and
+``.ci/run`` by hand. The route stage still reads its constraints before any
+wire parasitics, as the ECO did before commit a2dabe7.

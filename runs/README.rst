@@ -358,3 +358,13 @@ ideal before the clock tree stage. Area is the standard cell area.
      - 0
      - 7,164
      - :doc:`30_new_layout`
+   * - 30
+     - ``mstb``
+     - new layout with the fabric side's link reset synchronizer, sign-off with ``--record`` at commit 97ad4c6 after the partition's: SIGNOFF PASS (29 checks)
+     - +15.2
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 7,764
+     - :doc:`30_new_layout`

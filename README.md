@@ -14,16 +14,16 @@ The routed top level of run 30 is above; the routed partition is in
 `runs/mstb_port_route.png`. Both pictures were drawn by
 `flow/scripts/image.py` from run 30's final databases.
 
-Status: both levels were laid out anew from the mended RTL (commit d52fa6d)
-in run 28 (`runs/28_new_layout.rst`). The partition has SIGNOFF PASS at
-commit d02373f (28 checks; setup +2.7 ps, hold +6.9 ps), and the top
-SIGNOFF PASS at commit 2f784ec in a run of its own after the partition's
-(29 checks, levels included; setup +9.4 ps, hold +6.3 ps). Between those
-commits only documents, run records and `signoff/pending` changed. `make
-verify` passed every target but the top's static drop stand-in (VDD 2.32%
-against 2%, at SS with default activity; listed in `signoff/pending`); the
-drop sum of both levels is at most 2.12% against 3%. The tables below
-still give releases 1.0 and 1.1; run 28 is not a release.
+Status: both levels were laid out again in run 30
+(`runs/30_new_layout.rst`) with the builder fix of commit c4ac111 and the
+fabric side's link reset synchronizer of commit a520918. At commit 97ad4c6
+the partition has SIGNOFF PASS (28 checks; setup +8.5 ps, hold +2.7 ps),
+and the top SIGNOFF PASS in a run of its own after the partition's (29
+checks, levels included; setup +15.2 ps, hold +13.5 ps). `make verify`
+passed every target, the top's static drop stand-in included (VDD 1.41%
+against 2%), and the drop sum of both levels is at most 1.96% against 3%.
+The tables below still give releases 1.0 and 1.1; run 30 is not a
+release.
 
 ## Releases
 
@@ -38,36 +38,36 @@ makefile of this checkout includes it; it runs at commit 5c966bc.
 
 ## Targets and results
 
-Figures come from the sign-off of each level's final database in run 28
-(the partition at commit d02373f, the top at commit 2f784ec, both with
-`--record`, so `runs/signoff.csv` holds them) and from `make verify` on run
-28's final netlists, unless a row says otherwise. Figures that rest on the
+Figures come from the sign-off of each level's final database in run 30
+(both at commit 97ad4c6, with `--record`, so `runs/signoff.csv` holds
+them) and from `make verify` on run 30's final netlists, unless a row says
+otherwise. Figures that rest on the
 SRAMs' typical-only views are estimates. Releases 1.0 and 1.1 have their
 figures in `runs/25_clean_build.rst` and `runs/27_clean_build.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | link clock, partition, routed | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +8.5 ps (func, SS), +199.3 ps (shift, SS, `sts_flags[3]` output); hold +2.7 ps (FF) in both modes; clock pin slew 44.9 ps at TT; port register skew 15.8 ps (SS) | run 30, partition sign-off at commit 97ad4c6 |
-| link clock, top, routed | as above | setup +9.4 ps (func, SS), +128.3 ps (shift, SS); hold +6.3 ps (FF) in both modes; clock pin slew 46.7 ps at TT; port register skew 13.3 ps (link), 13.7 ps (fabric) | run 28, top sign-off at commit 2f784ec |
-| flat timing, both levels | as above | func SS: +9.4 ps between registers, +18.0 ps at a port; func FF: hold +7.0 ps between registers, +6.3 ps at a port; shift passes at SS and FF | run 28, `make verify` at commit d02373f |
-| throughput | at least 57 data beats per 100 cycles | 58.64 (RTL bench, workload run) | run 28, top sign-off at commit 2f784ec |
-| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (final netlists) | run 28, `make verify` at commit d02373f |
-| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), final netlists | run 28, `make verify` at commit d02373f |
-| static IR drop, partition | 1% a rail | VDD 0.69%, VSS 0.34% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS with default activity 1.28% and 1.50% | run 28, partition sign-off at d02373f; stand-in and sum by `make verify` at d02373f |
-| static IR drop, top | 2% a rail | VDD 1.44%, VSS 1.36% (sign-off, TT, workload power); stand-in at SS with default activity VDD 2.32% (over the share, `signoff/pending`) and VSS 1.57%; flat sum of both levels at most 2.12% against 3% (estimates) | run 28, top sign-off at 2f784ec; stand-in and sum by `make verify` at d02373f |
+| link clock, top, routed | as above | setup +15.2 ps (func, SS), +175.6 ps (shift, SS); hold +13.5 ps (FF) in both modes; clock pin slew 48.8 ps at TT; port register skew 11.8 ps (link), 8.9 ps (fabric) | run 30, top sign-off at commit 97ad4c6 |
+| flat timing, both levels | as above | func SS: +21.1 ps between registers, +3.3 ps at a port (`dn3_ready`); func FF: hold +2.7 ps between registers, +13.5 ps at a port; shift passes at SS and FF | run 30, `make verify` at commit c93e7e1 |
+| throughput | at least 57 data beats per 100 cycles | 58.68 (RTL bench, workload run) | run 30, top sign-off at commit 97ad4c6 |
+| payload latency | at most 4 cycles, equal in all partitions | 2 cycles in all four (final netlists) | run 30, `make verify` at commit c93e7e1 |
+| RS correction latency | at most 24 cycles | 17 (frame ready), 19 (last result), final netlists | run 30, `make verify` at commit c93e7e1 |
+| static IR drop, partition | 1% a rail | VDD 0.94%, VSS 0.42% fed only at the top's M7 crossings (sign-off `ir`, estimate: typical-only SRAM power); stand-in at SS with default activity 1.28% and 1.33% | run 30, partition sign-off at 97ad4c6; stand-in and sum by `make verify` at c93e7e1 |
+| static IR drop, top | 2% a rail | VDD 1.18%, VSS 1.36% (sign-off, TT, workload power); stand-in at SS with default activity VDD 1.41% and VSS 1.57%; flat sum of both levels at most 1.96% against 3% (estimates) | run 30, top sign-off at 97ad4c6; stand-in and sum by `make verify` at c93e7e1 |
 | partition utilization | 54% | 56.5% routed (sign-off) | run 30, partition sign-off at commit 97ad4c6 |
-| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | run 28, partition at d02373f, top at 2f784ec |
-| SLVT share | at most 32% of cells per level | 0.2% (partition), 0.1% (top), final databases | run 28, partition at d02373f, top at 2f784ec |
-| cells | about 24,000 a partition, 18,000 spine | 44,860 and 53,363 at synthesis; 53,209 and 56,344 placed in the final databases (the top's count holds its own cells only) | run 28, partition at d02373f, top at 2f784ec |
-| power | | partition 93.6 mW, top 433.5 mW with the partitions (TT, workload activity, estimates) | run 28, partition at d02373f, top at 2f784ec |
-| coverage | 90% of lines and branches | partition 99.5% and 98.9%; top 99.7% and 99.3% | run 28, partition at d02373f, top at 2f784ec |
-| mutants, top | 26 of 30 and 14 of 20 caught | 26 and 16 (Verification, Mutants that survive) | run 28, top sign-off at commit 2f784ec |
+| outline | partition about 1:2 | partition 95.04 x 190.08 um, top 254.016 x 380.16 um, both routed | run 30, both at commit 97ad4c6 |
+| SLVT share | at most 32% of cells per level | 0.3% (partition), 0.1% (top), final databases | run 30, both at commit 97ad4c6 |
+| cells | about 24,000 a partition, 18,000 spine | 45,014 and 53,425 at synthesis; 54,381 and 56,366 placed in the final databases (the top's count holds its own cells only) | run 30, both at commit 97ad4c6 |
+| power | | partition 93.6 mW, top 433.5 mW with the partitions (TT, workload activity, estimates) | run 30, both at commit 97ad4c6 |
+| coverage | 90% of lines and branches | partition 99.5% and 98.9%; top 99.5% and 99.0% | run 30, both at commit 97ad4c6 |
+| mutants, top | 26 of 30 and 14 of 20 caught | 27 and 16 (Verification, Mutants that survive) | run 30, top sign-off at commit 97ad4c6 |
 | mutants, partition | as above | 29 of 30 and 17 of 20, one of them proved equivalent (Verification, Mutants that survive) | run 30, partition sign-off at commit 97ad4c6 |
-| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | run 28, partition at d02373f, top at 2f784ec |
-| gate simulation | the bench on the final netlists | every item passed, 20 on the partition and 24 on the top | run 28, partition at d02373f, top at 2f784ec |
-| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (2,004 cycles), pass | run 28, `make verify` at commit d02373f |
-| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 28, `make verify` at commit d02373f |
-| port budgets | each partition port, every copy | the signed-off partition meets the budgets derived from run 28's top in all four copies, at least +12.9 ps (hold, FF) and +26.3 ps (setup, SS) (`make port-budgets`) | run 28, commit 2f784ec |
+| DRC, LVS | no error class beyond a stock block's | both levels: DRC pass, LVS pass (metal traced to pins, no device extraction in the kit) | run 30, both at commit 97ad4c6 |
+| gate simulation | the bench on the final netlists | every item passed, 20 on the partition and 24 on the top | run 30, both at commit 97ad4c6 |
+| scan shift | every chain of the final netlists | partition 4 chains, top 21 chains (2,004 cycles), pass | run 30, `make verify` at commit c93e7e1 |
+| bus plan | routed layers and flops as planned | pass: 20 bus instances match the plan's layers and flop counts, no feedthrough | run 30, `make verify` at commit c93e7e1 |
+| port budgets | each partition port, every copy | the partition of run 28 met the budgets derived from run 28's top in all four copies, at least +12.9 ps (hold, FF) and +26.3 ps (setup, SS) (`make port-budgets`); not run on run 30 | run 28, commit 2f784ec |
 
 ## RTL freeze
 
@@ -215,14 +215,13 @@ passed, failed and never ran.
   names them spare outputs, since PORT_STATUS gives the same flags over the
   configuration bus. They stay in the partition, since taking them out
   changes the partition's ports and budgets.
-- In run 28's sign-off, eight mutants survive at the top (26 of 30 and 16
+- In run 30's sign-off, seven mutants survive at the top (27 of 30 and 16
   of 20 caught) and four in the partition (29 of 30 and 17 of 20, one
-  proved equivalent). Five of them show bench weaknesses that no run
-  covers yet: the fill at which a stream starts, a port's pending bit
-  clearing while another level is still pending, the header rule on a
-  stream other than stream 0, an SDP withdrawn at its own payload beat, and
-  a held slot of stream 2 (Verification, Mutants that survive). Better
-  tests need both levels signed off again.
+  proved equivalent). Four of them show bench weaknesses that no run
+  covers yet: a port's pending bit clearing while another level is still
+  pending, the header rule on a stream other than stream 0, an SDP
+  withdrawn at its own payload beat, and a held slot of stream 2
+  (Verification, Mutants that survive).
 - CI misses its 20-minute aim. At commit 3e67ba5, by hand from a clean
   clone with an empty HOME, `.ci/run` passed all 12 steps in 68 minutes.
   Its longest step, the partition's quick sign-off, took 67 minutes, most

@@ -744,8 +744,8 @@ plan. On the bad plan table the check failed as it must:
 Static drop of the top
 ----------------------
 
-``signoff`` does not compute power or IR drop at the top (see
-``signoff/pending``), so ``make drop-top-final`` stands in for it. It runs
+Sign-off's ``ir`` check judges the top at TT with the workload's power.
+``make drop-top-final`` adds a stand-in at SS with default activity. It runs
 ``flow/scripts/pdn_drop.tcl``, the placement stage's drop analysis, on the
 top's final database: cells draw the power that OpenSTA estimates at SS with
 its default activity, each SRAM the required figure, and each partition its

@@ -268,12 +268,16 @@ fixed in the builder.
      - A stream of one or two output slots starts at a fill of one or two
        beats. When an SDP header reaches its read position, the header rule
        sends fill, counts an underflow and stops the stream, until the
-       standing fill reaches three beats. The stream then stands above its
-       slot count, so the firmware rule for removing it cannot be met at
-       matched rates, and a source that stops inside an SDP leaves the
-       stream counting an underflow in every MTP.
+       standing fill reaches three beats. The stream then stands up to two
+       beats above its slot count at matched rates, so a firmware rule that
+       allows no fill above the slot count never lets firmware remove it,
+       and a source that stops inside an SDP leaves the stream counting an
+       underflow in every MTP.
      - A header that waits for its payload sends fill without an underflow,
-       and the stream stays started (specification, Output MTP).
+       and the stream stays started (specification, Output MTP). The wait
+       itself still leaves such a stream up to two beats above its slot
+       count, so the firmware rule allows a fill of at most two beats above
+       the slot count (specification, Table switch, Buffer depth).
      - ``sdp_split`` (a one-slot stream's header waits for its payload in
        three rounds)
    * - T2

@@ -480,10 +480,11 @@ Hold ``link_rst_n`` low for at least 16 ns (four ``fabric_clk`` cycles), and hol
 ``fabric_rst_n`` low for at least four ``fabric_clk`` cycles and release it
 on a ``fabric_clk`` edge. Either reset can be asserted alone. A link reset
 alone empties every table, clears the counters, takes the link down and sets
-link reset seen, and while it lasts every access to a link-side register
-ends with ERROR. A fabric reset alone clears the fabric registers and both
-crossing FIFOs, while link-side tables, traffic and a running table switch
-go on, and switch busy stays set until that switch is done.
+link reset seen, and from the third ``fabric_clk`` edge after the fall
+until the release reaches the fabric side, every access to a link-side
+register ends with ERROR. A fabric reset alone clears the fabric registers
+and both crossing FIFOs, while link-side tables, traffic and a running table
+switch go on, and switch busy stays set until that switch is done.
 :doc:`interface` (Resets) gives the full rules.
 
 Scan

@@ -313,9 +313,11 @@ none does yet.
        new beats pile up for as long as the old ones take to leave through
        two slots, and the buffer overflows.
      - Firmware removes, remaps or moves a stream only while its fill level
-       (``STREAM_STATUS``) is at most its slot count. A kept stream keeps
-       the fill that it had before a shrink, so the depth argument of the
-       specification holds only under this rule.
+       (``STREAM_STATUS``) is at most its slot count. The model has no SDPs,
+       so it takes the firmware rule without the two beats that the
+       specification allows for an SDP header that waits for its payload. A
+       kept stream keeps the fill that it had before a shrink, so the depth
+       argument of the specification holds only under this rule.
      - ``+test=switch``, after H grows to 64 slots: a shrink to two
        slots, a wait until the fill is within 16 slots, then a remap
    * - Firmware requests a switch and the link side takes the command. A

@@ -338,10 +338,17 @@ Ordering rules that the switch depends on:
   leaves as data.
 
 Firmware rule: remove, remap or move a stream only while its fill
-(STREAM_STATUS) is at most its number of output slots. The buffer depth
-argument below holds only under this rule. A stream that has grown and then
-shrunk keeps its standing fill, and remapping it at once would let its new
-beats pile up behind the old ones.
+(STREAM_STATUS) is at most two beats above its number of output slots. The
+two beats are an SDP header's two payload beats. The header leaves only with
+both of them in the buffer (Output MTP), and while it waits the stream's
+slots carry fill and its input goes on, so at matched input and output
+rates a stream that carries SDPs can stand up to two beats above its slot
+count for as long as its source runs. The fill also moves within an MTP as
+beats are written and read, so a stream that reads above the rule in one
+read can read within it in the next. The buffer depth argument below holds
+only under this rule. A stream that has grown and then shrunk keeps its
+standing fill, and remapping it at once would let its new beats pile up
+behind the old ones.
 
 The table switch is model-checked in Murphi; the models and what they leave
 out are described in :doc:`model_check`.
@@ -369,12 +376,13 @@ N\ :sub:`c`): 64 beats plus the amount by which these fills exceed their
 old slot counts at the epoch change. After the last held slot k is read in
 every slot and its fill no longer rises.
 
-Under the firmware rule no changed stream stands above its slot count when
-firmware reads it, and a stream's fill moves by only a few beats within an
-MTP, so the peak stays well within the 128 beats of a stream buffer. The
-testbench's grow run, a stream that grows from 1 to 64 upstream slots while
-a stream of 40 upstream and 42 output slots is removed, measures it
-(:doc:`verification`).
+Under the firmware rule no changed stream stands more than two beats above
+its slot count when firmware reads it. The changed streams, at most the
+three other streams of the partition, then add at most six beats to the 64,
+and a stream's fill moves by only a few beats within an MTP, so the peak
+stays well within the 128 beats of a stream buffer. The testbench's grow
+run, a stream that grows from 1 to 64 upstream slots while a stream of 40
+upstream and 42 output slots is removed, measures it (:doc:`verification`).
 
 Fixed latencies
 ---------------

@@ -370,9 +370,10 @@ Every run prints ``FIGURE cycles``.
    * - ``+test=grow``
      - On every port stream 0 takes tag 7 (one upstream slot, two output
        slots) and stream 1 tag 9 (40 upstream, 42 output slots), ready in
-       every other cycle. Firmware checks the firmware rule on
-       STREAM_STATUS, then switches to tag 7 on all 64 upstream and output
-       slots with tag 9 removed, at several phases, and back. No beat may
+       every other cycle. Firmware waits until STREAM_STATUS shows each
+       stream's fill at most its slot count, which keeps the firmware rule
+       with two beats to spare, then switches to tag 7 on all 64 upstream
+       and output slots with tag 9 removed, at several phases, and back. No beat may
        be lost or repeated and no overflow counted, and tag 9's last beat
        must leave. ``make grow-probe`` runs it with probes bound in from
        ``tests/grow/``, which steer the epoch change over the output MTP and

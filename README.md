@@ -91,31 +91,14 @@ SWITCH whose data phase ends in the read's address phase (Interface,
 Concurrent requests). Release 1.1 takes this change into release 1.0's
 routed top by a functional ECO (Back end, Functional ECO of the top).
 
-Five faults of release 1.1 then reached the RTL, four seen in simulation
-and one read from the RTL and constraints. Commit d52fa6d mends them, and
-both levels were laid out anew from it in run 28. The builder reads an SDP
-header only with both its payload beats in the buffer (specification,
-Output MTP). An SDP that a lost or foreign beat or a switch cuts leaves the
-SDP queue, so its kept beats leave as data (Stream buffers). From the first
-output MTP start after an epoch change, a changed stream keeps only the old
-slots that it still needs for beats before its boundary, and every other
-slot follows the new table (Table switch, Buffer depth). STATUS shows the
-pending bits only beside switch busy. The link reset passes a plain
-two-flop synchronizer, so the link domain takes its assertion at one
-`link_clk` edge (Interface, Resets). The testbench runs `sdp_split`,
-`grow`, `sdp_cut` and `reset_status` fail on release 1.1 and pass on that
-RTL (Verification).
-
-Two more faults were mended after run 28, and both levels were laid out
-again in run 30. In the builder, an SDP header that waits for its payload
-beats sends fill without counting an underflow and leaves its stream
-started, and a stream's start level leaves out a read that its fill does
-not show yet (specification, Output MTP; Design review T1 and T2). The
-fabric side takes the link reset through a plain two-flop synchronizer on
-`fabric_clk`, so every fabric register takes it at one edge, and
-`link_rst_n` must now stay low for at least 16 ns (Interface, Resets).
-`runs/29_fill_wait.patch`, the builder fix as first tried in run 29,
-applies at commit cd98a58 and is not used by the build.
+The RTL differs from release 1.1 in five places, each stated where it
+applies: the builder's SDP header rule and start level (specification,
+Output MTP; Design review T1 and T2), cut SDPs leaving as data
+(specification, Stream buffers), the slot-by-slot output table transition
+(specification, Table switch and Buffer depth), STATUS pending bits shown
+only beside switch busy (Interface, Registers), and the plain two-flop
+synchronizers that take `link_rst_n` in both clock domains, with its
+minimum low time of 16 ns (Interface, Resets).
 
 ## Building
 

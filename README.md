@@ -188,6 +188,13 @@ passed, failed and never ran.
   slot follows during a switch transition, so a downstream receiver that
   demultiplexes by slot cannot tell how long a slot stays with a draining
   stream. The bench identifies beats by their content.
+- The firmware rule allows a fill of two beats above a stream's slot
+  count (specification, Table switch), but the bench's grow and switch
+  runs wait for a fill at most the slot count, and the pipeline model,
+  which has no SDPs, takes the rule without the two beats. No run removes,
+  remaps or moves a stream that stands in those two beats, and the grow
+  run's comment in `tb/mstb_tb.sv` still calls the stricter wait the
+  firmware rule.
 - The pipeline model explores one draining stream at a time, and a kept
   stream that grows into the slots of a removed stream, not of a remapped
   or moved one (Model checks).
